@@ -1,0 +1,138 @@
+Plumet-TNC design review
+========================
+
+Before design work began, the Plumet-TNC architecture plan was reviewed against the
+Plumet-TNC requirements by reviewers who had no part in it. They worked concrete cases
+through the plan and reported only faults they could show, each with its failing case.
+Findings DR-1 to DR-9 come from that review and R-10 to R-12 from a later review of the
+plan. Every fix is in the Plumet-TNC specification or the Plumet-TNC interface. Later work
+that changes the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - With the streams in step and an integer delay of 0 to 3, x[n] needs aux sample
+       n - D + 1 one slot before main sample n, while that sample is still in the FIFO or
+       not yet sent. The Farrow reads an entry 511 samples old or zero, and every output
+       differs from the model. At D = 0 the latency would be 38 cycles against 20.
+     - An arrival window of one slot either way is fixed at the ports. The least integer
+       delay derived from it is 5, and the largest, from the 512 words, is 500. A read of
+       an index that has not arrived returns 0 and sets LATE.
+     - Bench runs at D = 5 and D = 500 with the aux lead at both ends of the window, and
+       a run outside the window that expects LATE
+   * - DR-2
+     - high
+     - With 7,680-cycle blocks, a stop lands 200 cycles after the solver starts reading
+       branch 1's closed bank, and the root gate closes. The solver reads a frozen
+       register and stores taps solved from it, which the wake restores. A wake before the
+       solve ends lets its write-back overwrite the restored taps.
+     - On a stop request the solver and the tracker drop the branch and write nothing more
+       for it. The gate closes only when the branch is stopped and the solver has released
+       it. A restarted branch is solved again from its first full block.
+     - Bench run with a stop during a solver read and a wake before the solve would have
+       ended, checked against the model
+   * - DR-3
+     - high
+     - A full-scale diagonal product is 2^31, outside a signed 32-bit part, and 32 updates
+       at -12 dBFS reach 2^32. The first update of a block added to the sums of block
+       k - 2, and after power-up to unknown values, so taps and cor_data went unknown in a
+       netlist simulation.
+     - BLOCK_UPDATES is a power of two from 32 to 256. Each product is shifted right by 9
+       with rounding, so 256 full-scale updates sum to at most 2^30. The first update of a
+       block writes without reading.
+     - Bench run with full-scale aux at BLOCK_UPDATES = 256, and gate-level runs from
+       random starts with no unknown output
+   * - DR-4
+     - high
+     - In scan shift with test_mode, scan_en and rst_n at 1, a 0 passing through a
+       restart-hold flop pulls the branch's reset low through the AND gate, and the
+       bypass clears every flop of that branch in mid-shift.
+     - In test mode every asynchronous reset follows the pin alone. The branch's reset is
+       rst_n AND (hold released OR test_mode).
+     - Scan shift simulation through every chain, loading 0 and 1 into every restart-hold
+       flop
+   * - DR-5
+     - medium
+     - A delay step of +1 goes live at block k + 2 with taps solved at the old delay. A
+       leak at tap 11 is then estimated one sample late, and the residual stays 3 dB above
+       the uncancelled leak for at least one block. The tracker may step again on block
+       k + 1.
+     - Taps that go live with a step of s samples are shifted by s with zero fill. The
+       tracker decides only from blocks collected at the delay in force.
+     - Tracking run in which the leak moves by more than one sample, checked against the
+       model, with the residual falling back below the leak after each move
+   * - DR-6
+     - medium
+     - After an aux power-down the decimator restarts at its own phase, so aux index 0 can
+       lie a sample or a fraction away from main index 0. The restored delay is then off by
+       that amount until the tracker recovers. The index-based model moves the same way, so
+       a comparison with the model alone cannot see it.
+     - The radio starts both streams of a restarted branch on the same sample instant.
+       The tracker corrects remaining drift from the next full block.
+     - Restart run with the aux clock phase changed across the stop, checked against the
+       model and for the residual to return below the leak
+   * - DR-7
+     - medium
+     - A hold of 8 clk_dsp cycles (69.4 ns) is 2.1 clk_aux periods, so the aux domain saw
+       two or three edges under reset, and none with clk_aux started late.
+     - The hold is 31 clk_dsp cycles, at least 8 clk_aux cycles at any phase. The aux
+       domain adds an 8-edge hold after its synchronizer, and ready rises only when both
+       releases are seen in the dsp domain.
+     - Assertion in the branch that each domain sees at least 8 edges of its clock under
+       reset, and a restart run with clk_aux started late in which ready waits
+   * - DR-8
+     - high
+     - The partition's cells take 4,000 x 63.5 + 13,000 x 12 = 410,000 um2, not 380,000.
+       With 266,000 um2 of SRAM the planned 890 x 1,300 um outline is at 58.4%, above the
+       56% starting utilization.
+     - The estimate is corrected to 1.21 mm2 (about 910 x 1,330 um) and a die of about
+       3,830 x 1,530 um, to be replaced by the first synthesis.
+     - First synthesis and placement, and the utilization script in CI
+   * - DR-9
+     - medium
+     - A bank channel of 90 um (70,600 um2) cannot hold ``cov_engine`` with its four
+       multipliers, regressor copy and read registers (about 74,500 um2 of cells). Metal1
+       to Metal4 are blocked over both banks, so the overflow lands in the west gap.
+     - The channel holds only the bank multiplexers and registers and shrinks to about
+       40 um. ``cov_engine`` stands beside ``fir_mac``.
+     - Placed branch, with the congestion map and the utilization of the channel and the
+       gap
+   * - R-10
+     - medium
+     - After a delay step, block k + 1 was collected at the old delay, and its taps would
+       go live at block k + 3 without a shift, one sample off for a whole block.
+     - Each closed block carries the delay it was collected at (sol_delay, sol_mu). Taps
+       are shifted by the difference between that delay and the one in force when they
+       go live.
+     - Tracking run
+   * - R-11
+     - high
+     - The south port budgets assume that the chip's registers are clocked with a latency
+       matching the block's insertion, which the plan never stated. A chip that clocks its
+       cor capture register at the block's clock pin leaves 4.12 - 5.1 ns, less than 0.
+     - Budgets count from the mean clock arrival at the port registers (at_mean_arrival in
+       both levels' SDC). The integration notes state the latency the chip must give, the
+       measured mean insertion, estimated at 5.1 ns until the clock-tree run.
+     - Sign-off's port-skew and port-budget checks
+   * - R-12
+     - medium
+     - After a delay step the regressor still held values interpolated at the old delay
+       for 11 samples, so each of those estimates mixed two delays.
+     - Every estimate uses regressor values all interpolated at the delay in force. The
+       branch computes a shadow regressor at the next block's delay in the last 12 slots
+       of a block and switches line, delay and taps together.
+     - Tracking run
+
+The review also recomputed the port budgets after the 260 ps uncertainty, the SRAM read
+margins, the root-gate enable, the solver's share of a block, the bank port at 13 taps,
+the IR split and the branch's north-edge pins, and found them sufficient. The solver's
+budget was later cut from 1,900 to 1,800 cycles per branch, because taps must reach the
+branch before the last 16 samples of a block (Plumet-TNC specification, section Solver).

@@ -1,0 +1,209 @@
+Plumet-TNC reset scheme
+=======================
+
+Plumet-TNC has one reset pin, ``rst_n``, active low. It asserts every clock domain
+asynchronously, and each domain releases through its own ``reset_sync``, two edges of its
+own clock after the reset at its input rises. A branch's reset input is the pin ANDed with
+that branch's restart hold, so the top can hold one branch in reset while the rest of the
+design runs. Every flop that needs a reset has an asynchronous active-low reset from its
+domain's synchronizer. The scheme meets the Plumet-TNC requirements, section 5 (Reset and
+clock stop) and section 6 (Known risks).
+
+
+Domains
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Domain
+     - Synchronizer
+     - Placement and clock
+     - Release
+   * - Top clk_dsp
+     - ``reset_sync`` in ``clk_rst_ctrl``
+     - Middle of the top strip, clocked as a normal leaf of the top's tree
+     - 2 clk_dsp edges after rst_n rises
+   * - Top clk_ring
+     - ``reset_sync`` in the ring domain of ``ring_node``
+     - West end of the strip, leaf of clk_ring
+     - 2 clk_ring edges after rst_n rises
+   * - Branch clk_dsp
+     - ``reset_sync`` in ``branch_ctrl``
+     - Centre of the partition, clocked as a normal leaf of the branch's tree
+     - 2 clk_dsp edges after the branch's rst_n rises
+   * - Branch clk_aux
+     - ``reset_sync`` in ``branch_ctrl``, then an 8-edge hold in the aux domain
+     - Beside ``aux_fifo``, leaf of clk_aux
+     - 2 + 8 clk_aux edges after the branch's rst_n rises
+
+The top's four clk_aux port registers (one sample of aux<b>_data and aux<b>_valid each)
+have no reset. They hold nothing beyond one sample, and the branch's aux domain takes
+their output only after its own release, by which time at least two clk_aux edges have
+refreshed them.
+
+The branch's domains share one reset input, and the dsp domain always releases first,
+because two clk_dsp edges (17.4 ns) come sooner than ten clk_aux edges. Every crossing
+between the domains starts from its reset value on both sides, so no transfer is seen
+across a crossing until both sides are released.
+
+
+Branch reset tree
+-----------------
+
+The branch's dsp reset reaches about 4,000 flops (an estimate from the plan) in a partition
+of about 910 x 1,330 um. With the kit's fanout limit of 8 the buffer tree has at least four
+levels (8^4 = 4,096), and its longest run from the centre to a corner is about 1.1 mm.
+
+The synchronizer stands at the centre of the partition and is clocked as a normal leaf of
+the branch's clock tree. Its release is therefore launched by a clock edge that reaches it
+at the same time as it reaches the flops it releases, within the clock skew. Were it
+clocked near the root, the release would be launched up to the 5.1 ns insertion before the
+capturing edge, and removal at the fast corner would need a reset tree slower than that
+difference. The top's dsp synchronizer follows the same rule, and it stands in the middle
+of the strip so that its tree spans at most half the die width, about 1.9 mm.
+
+The restart hold is a flop in ``clk_rst_ctrl`` beside the branch's root gate, in the top's
+clk_dsp domain. Its output and the pin meet in one AND gate, the only logic on the
+branch's reset path. The hold flop changes only at the start and the end of a hold, so
+the gate passes no glitch.
+
+
+Timing targets
+--------------
+
+Recovery at the slow corner and removal at the fast corner close with slack of at least 0
+in both modes, at the 56% starting utilization, for every flop released by a synchronizer.
+
+The recovery path is the synchronizer's clock-to-output and the reset tree. It has
+8.68 - 0.26 - 0.7 = 7.72 ns after the setup uncertainty and the clk_dsp skew. With about
+0.5 ns of clock-to-output and 0.3 ns of recovery time (estimates), the tree has about
+6.9 ns, against the 2 to 3 ns that four buffer levels over 1.1 mm are expected to take at
+the slow corner (an estimate until the clock tree is built).
+
+Removal holds when the synchronizer's clock-to-output plus the shortest path through the
+tree exceeds the leaf-to-leaf skew at the fast corner, the removal time and the 50 ps hold
+uncertainty. Because the synchronizer is a leaf of the same tree, that skew is bounded by
+the 0.7 ns target and not by the insertion. The flow's hold repair treats the reset nets
+like any other, and sign-off measures both checks after extraction.
+
+``rst_n`` is an asynchronous input at both levels. Its paths keep a bound in each mode,
+set by ``set_max_delay`` with clock latency ignored and with the hold check removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Mode
+     - Path
+     - plumet_tnc
+     - tnc_branch
+   * - func
+     - Pin or port to every synchronizer's reset pins
+     - 8.68 ns
+     - 8.68 ns
+   * - shift
+     - Pin or port to every flop's reset pin, through the bypass
+     - 20 ns
+     - 10 ns
+
+In shift mode the tester holds rst_n high while it shifts, so these bounds serve only the
+pulses it applies between loads.
+
+
+Restart hold and ready
+----------------------
+
+A wake opens the branch's root gate and holds the branch's rst_n low for 31 clk_dsp
+cycles, 269 ns. That is at least 8 cycles of clk_dsp and, at any phase, at least 8 cycles
+of a running clk_aux (8 x 32.55 = 260 ns). The hold then releases.
+
+``ready`` rises when the dsp domain is released, the aux domain is released, and the aux
+release has been seen in the dsp domain through ``sync_2ff``. Each domain's logic must have
+seen at least 8 edges of its own clock while its reset was asserted, which an assertion in
+the branch counts in each domain. The 31-cycle hold gives the dsp domain its edges. The
+aux domain gets them from the hold when clk_aux runs through it, and from the 8-edge hold
+after its synchronizer in every case, which covers an aux clock that is stopped or starts
+late. ready stays low until the aux clock has run, so a wake waits for it. The top writes
+nothing to the branch before ready.
+
+A stop asserts the hold and closes the root gate once the branch has drained, so the
+branch rests in reset with its clock stopped. Its aux clock may then stop too.
+
+
+Test mode
+---------
+
+With ``test_mode`` at 1, every ``reset_sync`` and the aux domain's 8-edge hold pass their
+input straight through, so every asynchronous reset comes from the ``rst_n`` pin alone.
+The root gates open on their test enable. A branch's reset input is::
+
+    rst_n_branch = rst_n AND (hold_released OR test_mode)
+
+Without the OR term, a 0 shifted through a restart-hold flop on a scan chain would pull a
+branch's reset low in the middle of a shift, and the bypass would clear every flop of that
+branch (Plumet-TNC design review, DR-4). With it, the branch's reset in test mode follows
+the pin whatever the chains hold. No scan chain ends on the first stage of a synchronizer.
+
+
+Reset of one domain alone
+-------------------------
+
+The effect of each domain's reset at the ports is specified in the Plumet-TNC
+specification, section Resets by domain. The table gives what in the scheme produces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Domain in reset
+     - Held by
+     - What keeps the other domains consistent
+   * - Top clk_dsp
+     - Its synchronizer, while clk_dsp has not given two edges since rst_n rose
+     - The ring domain sees the dsp domain's reset through ``sync_2ff`` and passes frames
+       unchanged. The root-gate enables and restart holds are in reset, so every branch is
+       in reset with its gate closed.
+   * - Top clk_ring
+     - Its synchronizer, while clk_ring has not given two edges since rst_n rose
+     - The ring-to-dsp handshake toggles start at 0 on both sides, so the dsp side sees no
+       request until the ring domain sends one. The registers keep their values.
+   * - Branch clk_dsp
+     - The restart hold, or rst_n (the aux domain is then in reset too)
+     - The top writes nothing before ready, and ready is 0 in reset. Every branch output
+       holds its reset value, so the top's registers read a stopped, idle branch.
+   * - Branch clk_aux
+     - Its synchronizer and the 8-edge hold, for as long as clk_aux is stopped
+     - The FIFO's write pointer stays at 0, so the dsp side reads it as empty. ready stays
+       low, so run stays low and no sample is counted.
+
+Every port accepts a transfer from the first cycle after the release of the logic behind
+it. A ring frame whose byte 0 arrives in the first clk_ring cycle after the ring domain's
+release is forwarded, and performed if the dsp domain is seen released. A tap write in the
+first cycle after ready has risen is taken.
+
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Property
+     - Covered by
+   * - Each reset alone in mid-traffic, and an access in the first cycle after it ends
+     - Bench runs with an rst_n pulse under traffic, with clk_ring held across the pulse,
+       and with a restart of each branch, each followed by an immediate access
+   * - At least 8 edges of each clock under reset before ready
+     - Assertion in the branch, and a restart run with clk_aux started late
+   * - No control output unknown after reset
+     - Four-state simulation in Icarus, and gate-level runs from random starts
+   * - Scan shift cannot reset a branch (DR-4)
+     - Scan shift simulation through every chain, loading 0 and 1 into every
+       restart-hold flop
+   * - Recovery and removal in both modes
+     - Sign-off timing at the slow and fast corners after extraction
+   * - Reset crossings
+     - Sign-off clock-domain crossing check
