@@ -1,0 +1,31 @@
+module sram_256x64 (
+    input         clk,
+    input         enable,
+    input         write,
+    input  [7:0]  address,
+    input  [63:0] write_data,
+    output [63:0] read_data
+);
+
+    // a write leaves the output unchanged, so the capture register keeps the last read
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK      (clk),
+        .A_MEN      (enable),
+        .A_WEN      (write),
+        .A_REN      (~write),
+        .A_ADDR     (address),
+        .A_DIN      (write_data),
+        .A_DLY      (1'b1),
+        .A_DOUT     (read_data),
+        .A_BM       ({64{1'b1}}),
+        .A_BIST_CLK (1'b0),
+        .A_BIST_EN  (1'b0),
+        .A_BIST_MEN (1'b0),
+        .A_BIST_WEN (1'b0),
+        .A_BIST_REN (1'b0),
+        .A_BIST_ADDR(8'd0),
+        .A_BIST_DIN (64'd0),
+        .A_BIST_BM  (64'd0)
+    );
+
+endmodule

@@ -1,0 +1,517 @@
+`include "tnc_defines.vh"
+
+module dcd_solver #(
+    parameter TAPS = `TNC_TAPS
+) (
+    input              clk,
+    input              rst_n,
+    input              test_mode,
+
+    input      [3:0]   block_closed,
+    input      [3:0]   branch_active,
+    output     [1:0]   branch,
+    output     [3:0]   released,
+
+    output reg         read_enable,
+    output reg [7:0]   read_address,
+    input      [255:0] read_data_flat,
+
+    output reg         track_start,
+    output             track_cancel,
+    input      [3:0]   track_tap_index,
+    output     [31:0]  track_tap,
+    input              track_done,
+    input      [3:0]   align_index,
+    output reg [3:0]   shift_index,
+    input              source_valid,
+    input      [8:0]   tracked_delay,
+    input      [7:0]   tracked_mu,
+
+    output reg         write_tap,
+    output reg [3:0]   write_index,
+    output reg [31:0]  write_data,
+    output reg         write_delay,
+    output reg [8:0]   write_delay_int,
+    output reg [7:0]   write_delay_mu,
+    output reg         write_commit
+);
+
+    // request register, top port register, four cycles in the branch, top port register and read_word
+    localparam READ_LATENCY = 7;
+    localparam FLUSH_CYCLES = 8;
+    localparam ITERATIONS = 64;
+    localparam AMPLITUDE_TOP = 14;
+    localparam RW = 56;
+    localparam HW = 24;
+
+    localparam [3:0] IDLE = 4'd0;
+    localparam [3:0] LOAD = 4'd1;
+    localparam [3:0] CHECK = 4'd2;
+    localparam [3:0] PASS = 4'd3;
+    localparam [3:0] ROTATE = 4'd4;
+    localparam [3:0] TRACK = 4'd5;
+    localparam [3:0] ALIGN = 4'd6;
+    localparam [3:0] WRITE = 4'd7;
+    localparam [3:0] DELAY = 4'd8;
+    localparam [3:0] COMMIT = 4'd9;
+    localparam [3:0] FLUSH = 4'd10;
+
+    localparam [7:0] TAPS_WIDE = TAPS;
+    localparam [4:0] TAPS_COUNT = TAPS;
+    localparam [4:0] LOAD_COUNT = 2 * TAPS;
+    localparam [3:0] LAST_TAP = TAPS - 1;
+    localparam [3:0] NEXT_TO_LAST_TAP = TAPS - 2;
+    localparam [6:0] LAST_ITERATION = ITERATIONS - 1;
+
+    reg  [3:0]         state;
+    reg  [1:0]         current;
+
+    reg  [3:0]         waiting;
+    reg  [15:0]        older;
+    reg  [3:0]         eligible;
+    reg  [1:0]         pick;
+
+    reg  [4:0]         issue_count;
+    reg  [4:0]         receive_count;
+    reg  [READ_LATENCY-1:0] read_pipe;
+    reg  [63:0]        read_word;
+    reg  [3:0]         flush_count;
+    reg  [3:0]         ring_head;
+
+    reg  [RW*TAPS-1:0] residual_real;
+    reg  [RW*TAPS-1:0] residual_imag;
+    reg  [32*TAPS-1:0] diagonal;
+    reg  [HW*TAPS-1:0] solution_real;
+    reg  [HW*TAPS-1:0] solution_imag;
+
+    reg                fresh_valid;
+    reg  [3:0]         fresh_index;
+    reg                candidate_valid;
+    reg  [3:0]         candidate_index;
+    reg  [RW-1:0]      candidate_magnitude_real;
+    reg  [RW-1:0]      candidate_magnitude_imag;
+    reg                candidate_positive_real;
+    reg                candidate_positive_imag;
+    reg  [31:0]        candidate_diagonal;
+
+    reg  [RW-1:0]      best_magnitude;
+    reg  [3:0]         best_index;
+    reg                best_imag;
+    reg                best_positive;
+    reg  [31:0]        best_diagonal;
+
+    reg  [3:0]         amplitude;
+    reg  [6:0]         iteration_count;
+    reg  [3:0]         step_index;
+    reg                step_imag;
+    reg                step_positive;
+
+    integer            b;
+    integer            k;
+
+    // queue of closed blocks, served oldest first
+    wire [3:0] waiting_live = waiting & branch_active;
+    wire [3:0] joining = block_closed & branch_active & ~waiting;
+
+    always @* begin
+        for (b = 0; b < 4; b = b + 1) begin
+            eligible[b] = waiting_live[b];
+            for (k = 0; k < 4; k = k + 1) begin
+                if (k != b && waiting_live[k] && !older[4*b+k]) begin
+                    eligible[b] = 1'b0;
+                end
+            end
+        end
+    end
+
+    always @* begin
+        pick = 2'd0;
+        for (b = 3; b >= 0; b = b - 1) begin
+            if (eligible[b]) begin
+                pick = b[1:0];
+            end
+        end
+    end
+
+    wire start = (state == IDLE) && (|eligible);
+    wire abandon = (state != IDLE) && (state != FLUSH) && !branch_active[current];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting <= 4'd0;
+            older <= 16'd0;
+        end else begin
+            for (b = 0; b < 4; b = b + 1) begin
+                if (joining[b]) begin
+                    waiting[b] <= 1'b1;
+                    for (k = 0; k < 4; k = k + 1) begin
+                        if (k != b) begin
+                            older[4*b+k] <= joining[k] ? (b < k) : 1'b0;
+                            older[4*k+b] <= joining[k] ? (k < b) : 1'b1;
+                        end
+                    end
+                end else if (!branch_active[b] || (start && pick == b[1:0])) begin
+                    waiting[b] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // element i sits at position i after every whole turn of the rings
+    wire [RW-1:0] head_real = residual_real[RW-1:0];
+    wire [RW-1:0] head_imag = residual_imag[RW-1:0];
+    wire [31:0]   head_diagonal = diagonal[31:0];
+    wire [HW-1:0] head_solution_real = solution_real[HW-1:0];
+    wire [HW-1:0] head_solution_imag = solution_imag[HW-1:0];
+    wire [RW-1:0] tail_real = residual_real[RW*TAPS-1 -: RW];
+    wire [RW-1:0] tail_imag = residual_imag[RW*TAPS-1 -: RW];
+    wire [31:0]   tail_diagonal = diagonal[32*TAPS-1 -: 32];
+
+    function [15:0] saturate;
+        input [HW-1:0] value;
+        begin
+            if (value[HW-1] && !(&value[HW-2:15])) begin
+                saturate = 16'h8000;
+            end else if (!value[HW-1] && (|value[HW-2:15])) begin
+                saturate = 16'h7fff;
+            end else begin
+                saturate = value[15:0];
+            end
+        end
+    endfunction
+
+    // edge taps for the tracker, read with the rings at rest
+    reg [HW-1:0] edge_real;
+    reg [HW-1:0] edge_imag;
+
+    always @* begin
+        case (track_tap_index)
+            4'd0: begin
+                edge_real = solution_real[0 +: HW];
+                edge_imag = solution_imag[0 +: HW];
+            end
+            4'd1: begin
+                edge_real = solution_real[HW +: HW];
+                edge_imag = solution_imag[HW +: HW];
+            end
+            NEXT_TO_LAST_TAP: begin
+                edge_real = solution_real[HW*(TAPS-2) +: HW];
+                edge_imag = solution_imag[HW*(TAPS-2) +: HW];
+            end
+            default: begin
+                edge_real = solution_real[HW*(TAPS-1) +: HW];
+                edge_imag = solution_imag[HW*(TAPS-1) +: HW];
+            end
+        endcase
+    end
+
+    assign track_tap = {saturate(edge_real), saturate(edge_imag)};
+
+    // amplitude test
+    wire [45:0] threshold = {{14{best_diagonal[31]}}, best_diagonal} << amplitude;
+    wire [56:0] double_magnitude = {best_magnitude, 1'b0};
+    wire        shrink = !threshold[45] && ({11'd0, threshold} >= double_magnitude);
+
+    // read addresses
+    wire [7:0] load_address = (issue_count == 5'd0) ? TAPS_WIDE :
+                              (issue_count < TAPS_COUNT) ? read_address + TAPS_WIDE + 8'd1 - {3'd0, issue_count} :
+                              {3'd0, issue_count} - TAPS_WIDE;
+    wire [7:0] column_step = ({3'd0, issue_count} <= {4'd0, step_index}) ? TAPS_WIDE - {3'd0, issue_count} : 8'd1;
+    wire [7:0] column_address = read_address + column_step;
+
+    // residual update
+    wire        data_valid = read_pipe[READ_LATENCY-1];
+    wire [31:0] word_real = read_word[63:32];
+    wire [31:0] word_imag = read_word[31:0];
+    wire        conjugate = ring_head > step_index;
+
+    wire [RW-1:0] scaled_real = {{(RW-32){word_real[31]}}, word_real} << amplitude;
+    wire [RW-1:0] scaled_imag = {{(RW-32){word_imag[31]}}, word_imag} << amplitude;
+    wire [RW-1:0] operand_real = step_imag ? scaled_imag : scaled_real;
+    wire [RW-1:0] operand_imag = step_imag ? scaled_real : scaled_imag;
+    wire          subtract_real = step_imag ? (step_positive == conjugate) : step_positive;
+    wire          subtract_imag = step_imag ? step_positive : (step_positive != conjugate);
+    wire [RW-1:0] updated_real = subtract_real ? head_real - operand_real : head_real + operand_real;
+    wire [RW-1:0] updated_imag = subtract_imag ? head_imag - operand_imag : head_imag + operand_imag;
+
+    wire [RW-1:0] loaded_real = {{(RW-46){word_real[31]}}, word_real, 14'd0};
+    wire [RW-1:0] loaded_imag = {{(RW-46){word_imag[31]}}, word_imag, 14'd0};
+
+    // solution step, applied as element step_index passes the head
+    wire [HW-1:0] amplitude_bit = {{(HW-1){1'b0}}, 1'b1} << amplitude;
+    wire [HW-1:0] amplitude_step = step_positive ? amplitude_bit : ~(amplitude_bit - 1'b1);
+    wire          step_here = ((state == PASS) || (state == ROTATE)) && (ring_head == step_index);
+    wire [HW-1:0] stepped_real = (step_here && !step_imag) ? head_solution_real + amplitude_step : head_solution_real;
+    wire [HW-1:0] stepped_imag = (step_here && step_imag) ? head_solution_imag + amplitude_step : head_solution_imag;
+
+    wire loading = (state == LOAD);
+    wire load_diagonal = loading && (receive_count < TAPS_COUNT);
+    wire load_residual = loading && (receive_count >= TAPS_COUNT);
+    wire ring_shift = (data_valid && (loading || (state == PASS))) ||
+                      (state == ROTATE) ||
+                      (state == WRITE) ||
+                      ((state == ALIGN) && (ring_head != align_index));
+    wire ring_clock;
+
+    // largest residual
+    wire [RW-1:0] magnitude_real = tail_real[RW-1] ? {RW{1'b0}} - tail_real : tail_real;
+    wire [RW-1:0] magnitude_imag = tail_imag[RW-1] ? {RW{1'b0}} - tail_imag : tail_imag;
+
+    wire imag_larger = candidate_magnitude_imag > candidate_magnitude_real;
+    wire real_beats = candidate_magnitude_real > best_magnitude;
+    wire imag_beats = candidate_magnitude_imag > best_magnitude;
+    wire take = (candidate_index == 4'd0) || (imag_larger ? imag_beats : real_beats);
+
+    wire read_drained = !read_enable && (read_pipe == {READ_LATENCY{1'b0}}) && !fresh_valid;
+    wire load_done = (issue_count == LOAD_COUNT) && read_drained;
+    wire pass_done = (issue_count == TAPS_COUNT) && read_drained;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= 64'd0;
+        end else begin
+            read_word <= read_data_flat[64*current +: 64];
+        end
+    end
+
+    // control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            current <= 2'd0;
+            issue_count <= 5'd0;
+            receive_count <= 5'd0;
+            ring_head <= 4'd0;
+            read_enable <= 1'b0;
+            read_address <= 8'd0;
+            read_pipe <= {READ_LATENCY{1'b0}};
+            flush_count <= 4'd0;
+            amplitude <= 4'd0;
+            iteration_count <= 7'd0;
+            step_index <= 4'd0;
+            step_imag <= 1'b0;
+            step_positive <= 1'b0;
+            track_start <= 1'b0;
+            shift_index <= 4'd0;
+            write_tap <= 1'b0;
+            write_index <= 4'd0;
+            write_data <= 32'd0;
+            write_delay <= 1'b0;
+            write_delay_int <= 9'd0;
+            write_delay_mu <= 8'd0;
+            write_commit <= 1'b0;
+        end else begin
+            read_enable <= 1'b0;
+            read_pipe <= {read_pipe[READ_LATENCY-2:0], read_enable};
+            track_start <= 1'b0;
+            write_tap <= 1'b0;
+            write_delay <= 1'b0;
+            write_commit <= 1'b0;
+
+            if (data_valid) begin
+                receive_count <= receive_count + 5'd1;
+            end
+            if (ring_shift) begin
+                ring_head <= (ring_head == LAST_TAP) ? 4'd0 : ring_head + 4'd1;
+            end
+
+            if (abandon) begin
+                state <= FLUSH;
+                flush_count <= 4'd0;
+                read_pipe <= {READ_LATENCY{1'b0}};
+            end else begin
+                case (state)
+                    IDLE: begin
+                        if (start) begin
+                            state <= LOAD;
+                            current <= pick;
+                            issue_count <= 5'd0;
+                            receive_count <= 5'd0;
+                            ring_head <= 4'd0;
+                            amplitude <= AMPLITUDE_TOP;
+                            iteration_count <= 7'd0;
+                        end
+                    end
+
+                    LOAD: begin
+                        if (issue_count < LOAD_COUNT) begin
+                            read_enable <= 1'b1;
+                            read_address <= load_address;
+                            issue_count <= issue_count + 5'd1;
+                        end
+                        if (load_done) begin
+                            state <= CHECK;
+                        end
+                    end
+
+                    CHECK: begin
+                        if (shrink) begin
+                            if (amplitude == 4'd0) begin
+                                state <= TRACK;
+                                track_start <= 1'b1;
+                            end else begin
+                                amplitude <= amplitude - 4'd1;
+                            end
+                        end else begin
+                            iteration_count <= iteration_count + 7'd1;
+                            step_index <= best_index;
+                            step_imag <= best_imag;
+                            step_positive <= best_positive;
+                            issue_count <= 5'd0;
+                            if (iteration_count == LAST_ITERATION) begin
+                                state <= ROTATE;
+                            end else begin
+                                state <= PASS;
+                                read_enable <= 1'b1;
+                                read_address <= TAPS_WIDE + {4'd0, best_index};
+                                issue_count <= 5'd1;
+                                receive_count <= 5'd0;
+                            end
+                        end
+                    end
+
+                    PASS: begin
+                        if (issue_count < TAPS_COUNT) begin
+                            read_enable <= 1'b1;
+                            read_address <= column_address;
+                            issue_count <= issue_count + 5'd1;
+                        end
+                        if (pass_done) begin
+                            state <= CHECK;
+                        end
+                    end
+
+                    ROTATE: begin
+                        issue_count <= issue_count + 5'd1;
+                        if (issue_count == {1'b0, LAST_TAP}) begin
+                            state <= TRACK;
+                            track_start <= 1'b1;
+                        end
+                    end
+
+                    TRACK: begin
+                        if (track_done) begin
+                            state <= ALIGN;
+                        end
+                    end
+
+                    ALIGN: begin
+                        if (ring_head == align_index) begin
+                            state <= WRITE;
+                            shift_index <= 4'd0;
+                        end
+                    end
+
+                    WRITE: begin
+                        write_tap <= 1'b1;
+                        write_index <= shift_index;
+                        write_data <= source_valid ? {saturate(head_solution_real), saturate(head_solution_imag)} : 32'd0;
+                        shift_index <= shift_index + 4'd1;
+                        if (shift_index == LAST_TAP) begin
+                            state <= DELAY;
+                        end
+                    end
+
+                    DELAY: begin
+                        write_delay <= 1'b1;
+                        write_delay_int <= tracked_delay;
+                        write_delay_mu <= tracked_mu;
+                        state <= COMMIT;
+                    end
+
+                    COMMIT: begin
+                        write_commit <= 1'b1;
+                        state <= IDLE;
+                    end
+
+                    FLUSH: begin
+                        flush_count <= flush_count + 4'd1;
+                        if (flush_count == FLUSH_CYCLES - 1) begin
+                            state <= IDLE;
+                        end
+                    end
+
+                    default: begin
+                        state <= IDLE;
+                    end
+                endcase
+            end
+        end
+    end
+
+    // the rings move only on ring_clock, so their flops need no hold path
+    clock_gate u_ring_gate (
+        .clk        (clk),
+        .enable     (ring_shift),
+        .test_enable(test_mode),
+        .gated_clk  (ring_clock)
+    );
+
+    always @(posedge ring_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            residual_real <= {RW*TAPS{1'b0}};
+            residual_imag <= {RW*TAPS{1'b0}};
+            diagonal <= {32*TAPS{1'b0}};
+            solution_real <= {HW*TAPS{1'b0}};
+            solution_imag <= {HW*TAPS{1'b0}};
+        end else begin
+            residual_real <= {load_residual ? loaded_real : updated_real, residual_real[RW*TAPS-1:RW]};
+            residual_imag <= {load_residual ? loaded_imag : updated_imag, residual_imag[RW*TAPS-1:RW]};
+            diagonal <= {load_diagonal ? word_real : head_diagonal, diagonal[32*TAPS-1:32]};
+            solution_real <= {loading ? {HW{1'b0}} : stepped_real, solution_real[HW*TAPS-1:HW]};
+            solution_imag <= {loading ? {HW{1'b0}} : stepped_imag, solution_imag[HW*TAPS-1:HW]};
+        end
+    end
+
+    // candidate and best stages
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fresh_valid <= 1'b0;
+            fresh_index <= 4'd0;
+            candidate_valid <= 1'b0;
+            candidate_index <= 4'd0;
+            candidate_magnitude_real <= {RW{1'b0}};
+            candidate_magnitude_imag <= {RW{1'b0}};
+            candidate_positive_real <= 1'b0;
+            candidate_positive_imag <= 1'b0;
+            candidate_diagonal <= 32'd0;
+        end else begin
+            fresh_valid <= data_valid && (load_residual || (state == PASS)) && !abandon;
+            fresh_index <= ring_head;
+            candidate_valid <= fresh_valid && !abandon;
+            candidate_index <= fresh_index;
+            candidate_magnitude_real <= magnitude_real;
+            candidate_magnitude_imag <= magnitude_imag;
+            candidate_positive_real <= !tail_real[RW-1] && (|tail_real);
+            candidate_positive_imag <= !tail_imag[RW-1] && (|tail_imag);
+            candidate_diagonal <= tail_diagonal;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_magnitude <= {RW{1'b0}};
+            best_index <= 4'd0;
+            best_imag <= 1'b0;
+            best_positive <= 1'b0;
+            best_diagonal <= 32'd0;
+        end else if (candidate_valid && take) begin
+            best_magnitude <= imag_larger ? candidate_magnitude_imag : candidate_magnitude_real;
+            best_index <= candidate_index;
+            best_imag <= imag_larger;
+            best_positive <= imag_larger ? candidate_positive_imag : candidate_positive_real;
+            best_diagonal <= candidate_diagonal;
+        end
+    end
+
+    assign branch = current;
+    assign track_cancel = abandon;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_release
+            assign released[g] = !((state != IDLE) && (current == g));
+        end
+    endgenerate
+
+endmodule
