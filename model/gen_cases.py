@@ -303,14 +303,15 @@ def default_channel(b, seed, integer, fraction, gains=None, **options):
 
 def case_workload():
     case = Case("workload", "sustained traffic on all four branches: throughput, latency and activity for power")
-    setups = [(12, 0, 15, 5), (40, 64, 0, 4), (5, 200, -15, 3), (100, 128, 7, 4)]
+    setups = [(12, 0, 15, 5), (40, 64, 0, 4), (5, 200, -15, 3), (100, 128, 7, 8)]
     case.cfg(0, 0, 32)
     for b, (integer, mu, lead, offset) in enumerate(setups):
         case.channel(b, default_channel(b, 100 + b, integer + offset, mu if b != 2 else 90))
         case.delay(b, integer, mu)
         case.lead(b, lead)
     case.wake(0xF)
-    case.note("blocks 0 and 1 run on the power-up taps, taps solved from block k are live from block k + 2")
+    case.note("blocks 0 and 1 run on the power-up taps, taps solved from block k are live from block k + 2;")
+    case.note("the leak of branch 3 sits at the last taps, where a tracker left on would step")
     case.stream([2568] * 4)
     case.command("figure cps")
     case.command("figure latency")
@@ -355,11 +356,14 @@ def case_restart():
     case.start([0, 700, 0, 0])
     case.join(0xF)
 
-    case.note("branch 2: stopped in mid-block, aux clock phase changed across the stop")
+    case.note("branch 2: stopped in mid-block, aux clock phase changed across the stop; it restarts with")
+    case.note("1024 samples per block, while the running branches keep the 512 latched at their start")
     case.start([600, 600, 0, 600])
     case.stop(0x4, idle=30)
     case.command("auxclk 2 32552 20000")
+    case.cfg(1, 0, 32)
     case.wake(0x4)
+    case.cfg(0, 0, 32)
     case.taps(2)
     case.blocks(2)
     case.command("restart 2")
@@ -375,6 +379,24 @@ def case_restart():
     case.blocks(3)
     case.command("restart 3")
     case.start([0, 0, 0, 700])
+    case.join(0xF)
+
+    case.note("branch 0: a wake with clk_aux halted waits for ready, and a stop aborts it; the branch is")
+    case.note("stopped again with nothing restored and takes a delay write, then wakes with clk_aux running")
+    case.note("and is exact from its first sample")
+    case.start([0, 500, 500, 500])
+    case.stop(0x1, idle=20)
+    case.command("auxhalt 0")
+    case.wake(0x1)
+    case.stop(0x1)
+    case.read(tnc.ADDRESS_STATE)
+    case.read(tnc.ADDRESS_DELAY + 0)
+    case.taps(0)
+    case.blocks(0)
+    case.delay(0, 22, 128)
+    case.command("auxrun 0")
+    case.wake(0x1)
+    case.start([432, 0, 0, 0])
     case.join(0xF)
 
     case.stream([608] * 4)
@@ -465,35 +487,49 @@ def case_fullscale():
     for j, tap in enumerate(case.channels[3].matching_taps((12, 0))):
         if tap != tnc.ZERO:
             case.tapw(3, j, (-tap[0], -tap[1]))
-    case.wake(0xF)
+    case.wake(0xB)
+    case.note("branch 2 starts with 128 updates per block, so its solved taps go live at samples 4096, 6144 and 8192")
+    case.cfg(2, 0, 32)
+    case.wake(0x4)
     case.stream([8200] * 4)
     case.finish()
     return case
 
 
 def case_tracking():
-    case = Case("tracking", "leak delay moves by several samples with tracking on: tap shift and shadow line")
+    case = Case("tracking", "leak delay moves by several samples with tracking on: tap shift, shadow line and clamp")
     case.cfg(0, 1, 255)
     gains = [(4000, 2000), (12000, -5000), (-4000, 3000)]
-    setups = [(20, 128, 5, 15, +4, 1536), (60, 128, 6, -15, -4, 1536), (35, 100, 5, 0, +3, 1800), (80, 128, 5, 8, 0, 0)]
+    setups = [(499, 0, 5, 15, +4, 1536), (5, 255, 6, -15, -6, 1536), (35, 240, 5, 0, +4, 3072), (80, 16, 6, 8, -5, 3072)]
     for b, (integer, mu, offset, lead, move, at) in enumerate(setups):
         channel = LeakChannel(600 + b, gains, (integer + offset) * tnc.MU_STEPS + mu)
-        if move:
-            channel.move_at(at, (integer + offset + move) * tnc.MU_STEPS + mu)
+        channel.move_at(at, (integer + offset + move) * tnc.MU_STEPS + mu)
         case.channel(b, channel)
         case.delay(b, integer, mu)
         case.lead(b, lead)
     case.wake(0xF)
-    case.note("leak of branches 0 and 1 moves at the start of block 3, of branch 2 in mid-block 3;")
-    case.note("the residual is below the leak again from block 5 (branches 0 and 1) and block 6 (branch 2)")
+    case.note("step 255: the leak of branches 0 and 1 moves by 4 and -6 samples at the start of block 3; the steps")
+    case.note("up from mu 0 and down from mu 255 keep the integer delay but shift the taps by one")
     case.stream([1800] * 4)
     for b in range(tnc.BRANCHES):
         case.read(tnc.ADDRESS_DELAY + b)
-    case.stream([1300] * 4)
+    case.stream([1260] * 4)
     for b in range(tnc.BRANCHES):
         case.read(tnc.ADDRESS_DELAY + b)
         case.taps(b)
-    case.stream([1516] * 4)
+    case.note("step 32, written while no solve runs: the leak of branches 2 and 3 moves at the start of block 6;")
+    case.note("the steps up from mu 240 and down from mu 16 cross an integer but do not shift the taps;")
+    case.note("branch 0 is clamped at the largest delay and branch 1 at the least")
+    case.note("the residual is below the leak again from block 5 (branches 0 and 1) and block 8 (branches 2 and 3)")
+
+    # the last block closed 500 samples (7,500 cycles) before this write, longer than four solves take,
+    # so the tracker of no branch sees the step change in the middle of its decision
+    case.cfg(0, 1, 32)
+    case.stream([1060] * 4)
+    for b in range(tnc.BRANCHES):
+        case.read(tnc.ADDRESS_DELAY + b)
+        case.taps(b)
+    case.stream([500] * 4)
     for b in range(tnc.BRANCHES):
         case.read(tnc.ADDRESS_DELAY + b)
     for b in range(tnc.BRANCHES):
@@ -501,7 +537,7 @@ def case_tracking():
             if solve.delay != solve.collected:
                 case.note("branch %d: block %d collected at %d/%d, its taps live at block %d at %d/%d, shifted by %d"
                           % (b, solve.block, solve.collected[0], solve.collected[1], solve.block + 2,
-                             solve.delay[0], solve.delay[1], solve.delay[0] - solve.collected[0]))
+                             solve.delay[0], solve.delay[1], tnc.tap_shift(solve.collected, solve.delay)))
     case.finish()
     return case
 
@@ -604,6 +640,10 @@ def case_ring():
     case.write(tnc.ADDRESS_TAP + tnc.TAPS, 0x12345678)
     case.read(tnc.ADDRESS_TAP + tnc.TAPS)
     case.read(tnc.ADDRESS_TAP + 15)
+    case.tapw(3, 13, (-1, 1))
+    case.read(tnc.ADDRESS_TAP + 16 * 1 + tnc.TAPS)
+    case.read(tnc.ADDRESS_TAP + 16 * 2 + 14)
+    case.read(tnc.ADDRESS_TAP + 16 * 3 + 15)
 
     case.note("unmapped addresses read 0 and ignore writes")
     for address in (0x05, 0x0F, 0x18, 0x3F, 0x80, 0xFF):
