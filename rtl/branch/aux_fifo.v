@@ -43,13 +43,20 @@ module aux_fifo (
         end
     end
 
-    always @(posedge clk_aux or negedge rst_aux_n) begin
-        if (!rst_aux_n) begin
-            storage <= 256'd0;
-        end else if (push) begin
-            storage[32*write_binary[2:0] +: 32] <= write_data;
+    // one register per entry: a part-select at a variable base on the left-hand side reaches
+    // Yosys's Verilog as a negative-base select, which Verilator reads at base 0
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : storage_entry
+            always @(posedge clk_aux or negedge rst_aux_n) begin
+                if (!rst_aux_n) begin
+                    storage[32*entry +: 32] <= 32'd0;
+                end else if (push && write_binary[2:0] == entry) begin
+                    storage[32*entry +: 32] <= write_data;
+                end
+            end
         end
-    end
+    endgenerate
 
     sync_2ff #(
         .WIDTH(4)

@@ -52,7 +52,11 @@ module branch_ctrl #(
         .rst_n_sync(rst_dsp_n)
     );
 
-    reset_sync u_aux_reset_sync (
+    // eight stages, so at least eight clk_aux edges pass under reset before the aux release
+    // even when clk_aux starts only after the hold has ended
+    reset_sync #(
+        .STAGES(8)
+    ) u_aux_reset_sync (
         .clk       (clk_aux),
         .rst_n     (rst_n),
         .test_mode (test_mode),
@@ -216,16 +220,16 @@ module branch_ctrl #(
         end
     end
 
-    // reset hold check at the rise of ready; each count runs on its own clock while rst_n is low
-    // and holds after the release, so the aux count is stable when the dsp domain reads it
+    // reset hold check at the rise of ready; each domain counts its own clock edges under its own
+    // reset and holds the count after the release, so the aux count is stable when the dsp domain reads it
     reg       dsp_reset_seen;
     reg [3:0] dsp_reset_edges;
     reg       aux_reset_seen;
     reg [3:0] aux_reset_edges;
 
     always @(posedge clk_dsp) begin
-        dsp_reset_seen <= ~rst_n;
-        if (!rst_n) begin
+        dsp_reset_seen <= ~rst_dsp_n;
+        if (!rst_dsp_n) begin
             if (dsp_reset_seen) begin
                 dsp_reset_edges <= dsp_reset_edges + {3'd0, dsp_reset_edges != 4'd15};
             end else begin
@@ -238,8 +242,8 @@ module branch_ctrl #(
     end
 
     always @(posedge clk_aux) begin
-        aux_reset_seen <= ~rst_n;
-        if (!rst_n) begin
+        aux_reset_seen <= ~rst_aux_n;
+        if (!rst_aux_n) begin
             if (aux_reset_seen) begin
                 aux_reset_edges <= aux_reset_edges + {3'd0, aux_reset_edges != 4'd15};
             end else begin

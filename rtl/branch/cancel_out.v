@@ -10,8 +10,8 @@ module cancel_out (
     output            busy
 );
 
-    // the estimate for a sample is final 19 cycles after the previous sample was accepted,
-    // so the subtraction waits six cycles to give the same latency at the shortest spacing
+    // the subtraction waits six cycles so the port latency is eight; the estimate it uses is
+    // ready 18 cycles after the previous sample, three cycles early at the shortest spacing
     localparam WAIT = 6;
 
     reg [WAIT-1:0] wait_line;

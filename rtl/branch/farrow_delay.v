@@ -138,12 +138,13 @@ module farrow_delay (
             wire signed [21:0] multiplicand = step[0] ? k3_wide : w;
             wire signed [36:0] product_next = multiplicand * factor;
 
-            // add with rounding: K2 after the first product, K1 after the second, nothing after the third
-            wire signed [36:0] product_sum = product + 37'sd128;
-            wire signed [21:0] product_round = product_sum[29:8];
-            wire signed [21:0] k2_wide = {{2{k2[19]}}, k2};
-            wire signed [21:0] k1_wide = {{2{k1[19]}}, k1};
-            wire signed [21:0] addend = step[1] ? k2_wide : (step[3] ? k1_wide : 22'sd0);
+            // add with rounding: K2 after the first product, K1 after the second, nothing after the third;
+            // the addend enters above the rounding point, so one carry chain gives K + ((P + 128) >>> 8)
+            wire signed [30:0] product_low = product[30:0];
+            wire signed [30:0] k2_shifted = {{3{k2[19]}}, k2, 8'd0};
+            wire signed [30:0] k1_shifted = {{3{k1[19]}}, k1, 8'd0};
+            wire signed [30:0] addend = step[1] ? k2_shifted : (step[3] ? k1_shifted : 31'sd0);
+            wire signed [30:0] w_sum = addend + product_low + 31'sd128;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -151,19 +152,17 @@ module farrow_delay (
                     w <= 22'sd0;
                 end else begin
                     product <= product_next;
-                    w <= addend + product_round;
+                    w <= w_sum[29:8];
                 end
             end
 
-            // last rounding and saturation to 16 bits
-            wire signed [36:0] final_sum = product + 37'sd32768;
-            wire signed [20:0] final_round = final_sum[36:16];
-            wire signed [21:0] round_wide = {final_round[20], final_round};
-            wire signed [21:0] centre_wide = {{6{centre_late[15]}}, centre_late};
-            wire signed [21:0] x_sum = centre_wide + round_wide;
-            wire               x_high = x_sum > 22'sd32767;
-            wire               x_low = x_sum < -22'sd32768;
-            wire        [15:0] x_next = x_high ? 16'h7fff : (x_low ? 16'h8000 : x_sum[15:0]);
+            // last rounding with p0 added above the rounding point, then saturation to 16 bits
+            wire signed [36:0] centre_shifted = {{5{centre_late[15]}}, centre_late, 16'd0};
+            wire signed [36:0] x_sum = centre_shifted + product + 37'sd32768;
+            wire signed [20:0] x_rounded = x_sum[36:16];
+            wire               x_high = x_rounded > 21'sd32767;
+            wire               x_low = x_rounded < -21'sd32768;
+            wire        [15:0] x_next = x_high ? 16'h7fff : (x_low ? 16'h8000 : x_rounded[15:0]);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin

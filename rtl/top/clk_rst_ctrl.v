@@ -85,6 +85,7 @@ module clk_rst_ctrl #(
     wire [3:0] restore_finished;
 
     integer b;
+    integer pick;
 
     always @* begin
         restore_pick = 2'd0;
@@ -124,7 +125,13 @@ module clk_rst_ctrl #(
                         restore_branch <= restore_pick;
                         issue_index <= 4'd0;
                         receive_index <= 4'd0;
-                        branch_updates[2*restore_pick +: 2] <= updates_code;
+                        // a constant part-select per branch: Yosys writes a variable base on the
+                        // left-hand side as a select that Verilator reads at base 0
+                        for (pick = 0; pick < 4; pick = pick + 1) begin
+                            if (restore_pick == pick[1:0]) begin
+                                branch_updates[2*pick +: 2] <= updates_code;
+                            end
+                        end
                     end
                 end
 
@@ -199,16 +206,24 @@ module clk_rst_ctrl #(
                             end
                         end
 
+                        // a stop before ready aborts the wake with nothing restored
                         HOLD: begin
                             hold_count <= hold_count + 5'd1;
-                            if (hold_count == HOLD_LAST) begin
+                            if (!run_request[g]) begin
+                                gate_enable <= 1'b0;
+                                state <= STOPPED;
+                            end else if (hold_count == HOLD_LAST) begin
                                 hold_released <= 1'b1;
                                 state <= WAIT_READY;
                             end
                         end
 
                         WAIT_READY: begin
-                            if (branch_ready[g]) begin
+                            if (!run_request[g]) begin
+                                gate_enable <= 1'b0;
+                                hold_released <= 1'b0;
+                                state <= STOPPED;
+                            end else if (branch_ready[g]) begin
                                 state <= RESTORE;
                             end
                         end

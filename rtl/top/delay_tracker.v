@@ -50,6 +50,7 @@ module delay_tracker #(
     reg  [32:0] accumulator;
     reg  [32:0] energy_first;
     reg  [8:0]  delay_collected;
+    reg  [7:0]  mu_collected;
     reg  [8:0]  delay_next;
     reg  [7:0]  mu_next;
     reg         enabled;
@@ -83,6 +84,7 @@ module delay_tracker #(
             accumulator <= 33'd0;
             energy_first <= 33'd0;
             delay_collected <= 9'd0;
+            mu_collected <= 8'd0;
             delay_next <= 9'd0;
             mu_next <= 8'd0;
             enabled <= 1'b0;
@@ -104,6 +106,7 @@ module delay_tracker #(
                             value_count <= 3'd0;
                             accumulator <= 33'd0;
                             delay_collected <= collected_delay_flat[9*branch +: 9];
+                            mu_collected <= collected_mu_flat[8*branch +: 8];
                             delay_next <= committed_delay_flat[9*branch +: 9];
                             mu_next <= committed_mu_flat[8*branch +: 8];
                             step <= track_step;
@@ -164,8 +167,11 @@ module delay_tracker #(
         end
     end
 
-    // tap shift: written tap i takes solved tap i + (new delay - collected delay), in 11-bit two's complement
-    wire [10:0] shift = {2'd0, delay_new} - {2'd0, delay_collected};
+    // tap shift: written tap i takes solved tap i + s, where s is the change of the total delay in
+    // 1/256 sample, rounded to whole samples (half up), in 11-bit two's complement
+    wire [18:0] delta = {2'd0, delay_new, mu_new} - {2'd0, delay_collected, mu_collected};
+    wire [18:0] delta_sum = delta + 19'd128;
+    wire [10:0] shift = delta_sum[18:8];
     wire [10:0] source = {7'd0, shift_index} + shift;
     wire [10:0] shift_magnitude = shift[10] ? 11'd0 - shift : shift;
     wire        shift_inside = shift_magnitude < TAPS_WIDE;
