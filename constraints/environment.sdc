@@ -1,0 +1,12 @@
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port environment
+# Timing views are written without the driving cell, because the model would count it into every arc.
+set_load 0.010 [all_outputs]
+if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}

@@ -1,0 +1,20 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_dsp -period 40.0 [get_ports clk_dsp]
+create_clock -name clk_aux -period 40.0 [get_ports clk_aux]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift mode: reset synchronizers are bypassed, so every asynchronous reset follows rst_n.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/environment.sdc
+set hop_outside 5.2
+set scan_share 0.5
+source constraints/tnc_branch.ports.sdc

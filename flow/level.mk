@@ -1,0 +1,99 @@
+include $(LEVEL)/config.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export STDCELL_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STDCELL_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export STDCELL_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export LEVEL
+export OUT := $(FLOW_BUILD)/$(LEVEL)
+
+# A synthesis at another TAPS reads a defines file of its own ahead of the RTL's, for the cell count alone.
+ifneq ($(TAPS_PROBE),)
+OUT := $(FLOW_BUILD)/taps$(TAPS_PROBE)/$(LEVEL)
+export TAPS_INCLUDE = $(OUT)/include
+endif
+SCRIPTS = $(CURDIR)/scripts
+ORFS_RESULTS = $(OUT)/orfs/results/ihp-sg13g2/$(DESIGN_NICKNAME)/base
+
+# A stage runs again only when the content of its inputs changes: each stage keeps a hash of its
+# inputs, rewritten only when it differs, and the stage's database depends on that file.
+define inputs_hash
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@{ echo "$(TAPS_PROBE) $(2)"; cat $(1) /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): inputs of $(notdir $(@:.inputs=)) changed"; fi
+endef
+
+openroad = cd $(FLOW_ROOT) && /usr/bin/time -f "$(LEVEL) $(1): %e s, %M kB" -a -o $(OUT)/logs/times.txt \
+	openroad -no_init -threads $(NUM_CORES) -exit $(SCRIPTS)/$(1).tcl > $(OUT)/logs/$(1).log 2>&1 \
+	|| { tail -n 30 $(OUT)/logs/$(1).log; exit 1; }
+
+.PHONY: FORCE synth floorplan pins scan pdn place timing abstract checks
+FORCE:
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pins: $(OUT)/3_pins.odb
+scan: $(OUT)/4_scan.odb
+pdn: $(OUT)/5_pdn.odb
+place: $(OUT)/6_place.odb
+timing: $(OUT)/reports/timing.txt
+abstract: $(OUT)/abstract/$(DESIGN_NAME).lef
+
+# synthesis (ORFS)
+$(OUT)/synth.inputs: FORCE
+	$(call inputs_hash,$(VERILOG_FILES) $(FLOW_ROOT)/rtl/tnc_defines.vh $(SDC_FILE),$(VERILOG_FILES) $(LIB_FILES) $(SYNTH_BLACKBOXES) $(SYNTH_HIERARCHICAL) $(SYNTH_MINIMUM_KEEP_SIZE) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS))
+$(OUT)/1_synth.v: $(OUT)/synth.inputs
+	rm -rf $(ORFS_RESULTS)
+	$(if $(TAPS_PROBE),mkdir -p $(TAPS_INCLUDE) && sed 's/define TNC_TAPS .*/define TNC_TAPS $(TAPS_PROBE)/' $(FLOW_ROOT)/rtl/tnc_defines.vh > $(TAPS_INCLUDE)/tnc_defines.vh)
+	cd $(OUT) && /usr/bin/time -f "$(LEVEL) synth: %e s, %M kB" -a -o $(OUT)/logs/times.txt \
+	env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+	    PYTHON_EXE="$(PYTHON_EXE)" FLOW_ROOT="$(FLOW_ROOT)" FLOW_BUILD="$(FLOW_BUILD)" TAPS_INCLUDE="$(TAPS_INCLUDE)" \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LEVEL)/config.mk \
+	    WORK_HOME=$(OUT)/orfs NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys > $(OUT)/logs/synth.log 2>&1 \
+	    || { tail -n 30 $(OUT)/logs/synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(OUT)/orfs/reports/ihp-sg13g2/$(DESIGN_NICKNAME)/base/synth_stat.txt $(OUT)/reports/synth_stat.txt
+
+# floorplan, pins, scan, power grid, global placement (own stages)
+$(OUT)/floorplan.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(LEVEL)/floorplan.tcl $(LEVEL)/macros.tcl $(FLOW_ROOT)/constraints/$(LEVEL).func.sdc $(FLOW_ROOT)/constraints/environment.sdc $(FLOW_ROOT)/constraints/$(LEVEL).ports.sdc $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS),$(REMOVE_ABC_BUFFERS) $(CORE_UTILIZATION) $(CORE_MARGIN) $(DIE_ASPECT) $(STRIP_HEIGHT) $(BRANCH_CHANNEL) $(BANK_CHANNEL) $(WEST_GAP) $(MACRO_HALO) $(CHANNEL_DENSITY) $(MOUTH_WIDTH))
+$(OUT)/2_floorplan.odb: $(OUT)/floorplan.inputs $(OUT)/1_synth.v
+	$(call openroad,floorplan)
+
+$(OUT)/pins.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/pins.tcl $(LEVEL)/pins.tcl,$(STRIP_PIN_SPAN))
+$(OUT)/3_pins.odb: $(OUT)/pins.inputs $(OUT)/2_floorplan.odb
+	$(call openroad,pins)
+
+$(OUT)/scan.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/scan.tcl)
+$(OUT)/4_scan.odb: $(OUT)/scan.inputs $(OUT)/3_pins.odb
+	$(call openroad,scan)
+
+$(OUT)/pdn.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/pdn.tcl $(LEVEL)/pdn.tcl)
+$(OUT)/5_pdn.odb: $(OUT)/pdn.inputs $(OUT)/4_scan.odb
+	$(call openroad,pdn)
+
+$(OUT)/place.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/place.tcl,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS))
+$(OUT)/6_place.odb: $(OUT)/place.inputs $(OUT)/5_pdn.odb
+	$(call openroad,place)
+
+$(OUT)/reports/timing.txt: $(OUT)/6_place.odb $(SCRIPTS)/timing.tcl
+	$(call openroad,timing)
+
+# early abstract of the placed block, one session for each corner
+$(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/6_place.odb $(SCRIPTS)/abstract.tcl
+	mkdir -p $(OUT)/abstract
+	for corner in slow fast typ; do \
+	    cd $(FLOW_ROOT) && VIEW_CORNER=$$corner openroad -no_init -threads $(NUM_CORES) -exit $(SCRIPTS)/abstract.tcl \
+	        > $(OUT)/logs/abstract_$$corner.log 2>&1 || { tail -n 30 $(OUT)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# checks held in CI
+checks: $(OUT)/6_place.odb
+	$(call openroad,checks)
+	cd $(FLOW_ROOT) && openroad -python -exit flow/check_floorplan.py $(LEVEL) $(OUT)/6_place.odb

@@ -1,0 +1,59 @@
+export DESIGN_NAME = plumet_tnc
+export DESIGN_NICKNAME = plumet_tnc
+export PLATFORM = ihp-sg13g2
+
+BRANCH_VIEWS = $(FLOW_BUILD)/tnc_branch/abstract
+
+# sources
+# The branch is a hardened partition here: its RTL is read for its ports and kept as a black box.
+export VERILOG_FILES = $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.v) $(wildcard $(FLOW_ROOT)/rtl/branch/*.v) \
+                       $(wildcard $(FLOW_ROOT)/rtl/common/*.v))
+export VERILOG_INCLUDE_DIRS = $(TAPS_INCLUDE) $(FLOW_ROOT)/rtl
+export SYNTH_BLACKBOXES = tnc_branch
+export SDC_FILE = $(FLOW_ROOT)/constraints/plumet_tnc.func.sdc
+
+# macros: the placed branch's early abstract
+export ADDITIONAL_LEFS = $(BRANCH_VIEWS)/tnc_branch.lef
+export ADDITIONAL_SLOW_LIBS = $(BRANCH_VIEWS)/tnc_branch_slow.lib
+export ADDITIONAL_FAST_LIBS = $(BRANCH_VIEWS)/tnc_branch_fast.lib
+export ADDITIONAL_TYP_LIBS = $(BRANCH_VIEWS)/tnc_branch_typ.lib
+
+# synthesis
+# ABC maps against the slow standard cells; the SRAMs' Liberty only lets the black box's RTL
+# elaborate, so the top synthesizes before the branch has views.
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export CORE_UTILIZATION = 0.56
+export CORE_MARGIN = 4.8
+export DIE_ASPECT = 2.5
+export BRANCH_CHANNEL = 40
+export BRANCH_CHANNEL_MAX = 50
+export MACRO_HALO = 10
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# pins
+export WEST_PORTS = clk_dsp clk_ring rst_n ring_* test_mode scan_*
+export NORTH_PORTS = clk_aux* aux*
+export SOUTH_PORTS = rx* cor*
+export STRIP_PIN_SPAN = 120
+
+# scan
+export SCAN_CHAINS = clk_dsp:8 clk_ring:9 clk_aux0:10 clk_aux1:11 clk_aux2:12 clk_aux3:13
+
+# power grid
+export PDN_TOP_LAYER = TopMetal2
+
+# placement
+export PLACE_DENSITY = 0.62
+# timing-driven placement crashes here (GPL runTimingDriven, signal 11) after its virtual repair
+export GPL_TIMING_DRIVEN = 0

@@ -1,0 +1,157 @@
+source flow/scripts/load.tcl
+load_stage 5_pdn.odb
+set density $::env(PLACE_DENSITY)
+set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+
+# first placement
+# The initial placement alone orders the chains by location; the full placement follows with them stitched.
+global_placement -density $density -skip_nesterov_place
+
+# scan chains
+# One chain for each clock domain, stitched in the order the flops now stand. The tool names its
+# own chain ports, so each chain is moved onto the RTL's scan_in[i] and scan_out[i] of its domain
+# (SCAN_CHAINS) and the tool's ports are removed.
+set_dft_config -clock_mixing no_mix -max_length 100000 \
+    -scan_enable_name_pattern scan_en \
+    -scan_in_name_pattern "chain_scan_in_{}" \
+    -scan_out_name_pattern "chain_scan_out_{}"
+report_dft_plan -verbose
+execute_dft_plan
+
+proc clock_port_of {iterm} {
+    for {set step 0} {$step < 20} {incr step} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm [expr {[string match *gcp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc move_port {from to} {
+    set net [$from getNet]
+    set old [$to getNet]
+    $from disconnect
+    odb::dbBTerm_destroy $from
+    if {$old ne "NULL"} {
+        $to disconnect
+        # the RTL ties unstitched scan outputs low
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {[llength [$old getITerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $to connect $net
+}
+
+set block [ord::get_db_block]
+set chain_bits [dict create]
+foreach item $::env(SCAN_CHAINS) {
+    lassign [split $item :] clock bit
+    dict set chain_bits $clock $bit
+}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^chain_scan_in_(\d+)$} [$bterm getName] -> index]} {
+        continue
+    }
+    set first ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set first [$iterm getInst]
+        }
+    }
+    set clock [clock_port_of [$first findITerm CLK]]
+    if {![dict exists $chain_bits $clock]} {
+        error "chain $index runs on $clock, which has no scan port"
+    }
+    set bit [dict get $chain_bits $clock]
+    set scan_in [$block findBTerm "scan_in\[$bit\]"]
+    set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    foreach chain [[$block getDft] getScanChains] {
+        if {[$chain getName] eq "chain_$index"} {
+            $chain setScanIn $scan_in
+            $chain setScanOut $scan_out
+        }
+    }
+    move_port $bterm $scan_in
+    move_port [$block findBTerm chain_scan_out_$index] $scan_out
+    puts "chain $index on $clock: scan_in\[$bit\] to scan_out\[$bit\]"
+}
+
+# chain ends
+# A chain must not end on a synchronizer's first stage (the wrappers' meta registers): the flop
+# nearest the end that is not one moves to the end of the chain.
+proc scan_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set end_net [$bterm getNet]
+    set walked {}
+    set flop [scan_driver $end_net]
+    while {$flop ne "" && [[$flop getMaster] getName] ne "sg13g2_tielo" && [string match */meta* [$flop getName]]} {
+        lappend walked $flop
+        set flop [scan_driver [[$flop findITerm SCD] getNet]]
+    }
+    if {![llength $walked] || $flop eq ""} {
+        continue
+    }
+    set successor [lindex $walked end]
+    set flop_in [[$flop findITerm SCD] getNet]
+    set flop_out [[$flop findITerm Q] getNet]
+    [$successor findITerm SCD] disconnect
+    [$successor findITerm SCD] connect $flop_in
+    [$flop findITerm SCD] disconnect
+    [$flop findITerm SCD] connect $end_net
+    $bterm connect $flop_out
+    puts "[$bterm getName]: [$flop getName] moved to the end of the chain, after [[lindex $walked 0] getName]"
+}
+
+# placement with the chains
+global_placement -density $density -routability_driven -skip_initial_place {*}$timing_driven
+
+save_stage 6_place_global.odb
+
+# electrical repair and legal rows
+# The detailed placer takes a part-density blockage for a full one, so these become soft here;
+# global placement has already kept their areas to the density.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        $blockage setSoft
+    }
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+report_design_area
+save_stage 6_place.odb
