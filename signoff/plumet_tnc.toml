@@ -17,3 +17,38 @@ sdc = ["constraints/plumet_tnc.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/plumet_tnc.shift.sdc"]
+
+# the hardened partition, from the abstract of the placed branch until it is routed
+[[macro]]
+name = "tnc_branch"
+lef = "build/flow/tnc_branch/abstract/tnc_branch.lef"
+lib = { slow = "build/flow/tnc_branch/abstract/tnc_branch_slow.lib", typical = "build/flow/tnc_branch/abstract/tnc_branch_typ.lib", fast = "build/flow/tnc_branch/abstract/tnc_branch_fast.lib" }
+model = ["rtl/branch/tnc_branch.v"]
+
+# ports
+# Scan ports are timed at half their clock's period in either mode.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# In shift mode the aux and ring ports keep their functional budgets.
+[[timing.port]]
+name = "aux*"
+modes = ["shift"]
+input_ns = [0.0, 13.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+output_ns = [0.0, 14.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10

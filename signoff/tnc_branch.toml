@@ -17,3 +17,92 @@ sdc = ["constraints/tnc_branch.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tnc_branch.shift.sdc"]
+
+# ports
+# Scan ports are timed at half their clock's period in either mode.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "aux_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "run"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "sol_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "tap_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "dly_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "stopped"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "ready"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# registered on both sides of the partition edge: 5.2 ns of the hop lies outside the partition
+[[timing.port]]
+name = "sts_*"
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# rx and cor go straight to the die's south pins and keep the chip's budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
