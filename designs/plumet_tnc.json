@@ -91,7 +91,8 @@
   "model": "model/plumet_tnc.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "tnc_branch"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

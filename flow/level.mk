@@ -29,7 +29,7 @@ openroad = cd $(FLOW_ROOT) && /usr/bin/time -f "$(LEVEL) $(1): %e s, %M kB" -a -
 	openroad -no_init -threads $(NUM_CORES) -exit $(SCRIPTS)/$(1).tcl > $(OUT)/logs/$(1).log 2>&1 \
 	|| { tail -n 30 $(OUT)/logs/$(1).log; exit 1; }
 
-.PHONY: FORCE synth floorplan pins scan pdn place timing abstract checks
+.PHONY: FORCE synth floorplan pins scan pdn place timing abstract checks picture
 FORCE:
 
 synth: $(OUT)/1_synth.v
@@ -97,3 +97,10 @@ $(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/6_place.odb $(SCRIPTS)/abstract.tcl
 checks: $(OUT)/6_place.odb
 	$(call openroad,checks)
 	cd $(FLOW_ROOT) && openroad -python -exit flow/check_floorplan.py $(LEVEL) $(OUT)/6_place.odb
+
+# layout picture of the placed block
+picture: $(OUT)/pictures/$(DESIGN_NAME).png
+$(OUT)/pictures/$(DESIGN_NAME).png: $(OUT)/6_place.odb $(SCRIPTS)/picture.tcl $(SCRIPTS)/picture.py
+	mkdir -p $(OUT)/pictures
+	$(call openroad,picture)
+	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/pictures/$(DESIGN_NAME).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)

@@ -57,3 +57,5 @@ export PDN_TOP_LAYER = TopMetal2
 export PLACE_DENSITY = 0.62
 # timing-driven placement crashes here (GPL runTimingDriven, signal 11) after its virtual repair
 export GPL_TIMING_DRIVEN = 0
+export PICTURE_SIZE = 1000 400
+export PICTURE_LEFS = $(FLOW_BUILD)/tnc_branch/abstract/tnc_branch.lef

@@ -53,3 +53,4 @@ export PDN_TOP_LAYER = TopMetal1
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+export PICTURE_SIZE = 560 770
