@@ -218,6 +218,24 @@ class Case:
             if count:
                 self.busy[b] = self.now + count * tnc.SLOT + STREAM_TAIL_CYCLES
 
+    def watch(self, b, count):
+        """Stream on branch b alone while the bench reads its TAP registers back to back."""
+        counts = [0] * tnc.BRANCHES
+        counts[b] = count
+        sets = [list(self.top.stores[b].taps)]
+        single = [0] * tnc.BRANCHES
+        single[b] = 1
+        for _ in range(count):
+            self.feed(single)
+            if self.top.stores[b].taps != sets[-1]:
+                sets.append(list(self.top.stores[b].taps))
+        self.command("start %d %d %d %d" % tuple(counts))
+        self.busy[b] = self.now + count * tnc.SLOT + STREAM_TAIL_CYCLES
+        for taps in sets:
+            self.words["taps"][b].extend(tnc.pack(tap) for tap in taps)
+        self.command("tapwatch %d %d" % (b, len(sets)))
+        self.join(1 << b)
+
     def join(self, mask):
         self.command("join %x" % mask)
         self.now = max([self.now] + [self.busy[b] for b in range(tnc.BRANCHES) if mask >> b & 1])
@@ -357,7 +375,8 @@ def case_restart():
     case.join(0xF)
 
     case.note("branch 2: stopped in mid-block, aux clock phase changed across the stop; it restarts with")
-    case.note("1024 samples per block, while the running branches keep the 512 latched at their start")
+    case.note("1024 samples per block, while the running branches keep the 512 latched at their start,")
+    case.note("and is exact from its first sample")
     case.start([600, 600, 0, 600])
     case.stop(0x4, idle=30)
     case.command("auxclk 2 32552 20000")
@@ -366,18 +385,17 @@ def case_restart():
     case.cfg(0, 0, 32)
     case.taps(2)
     case.blocks(2)
-    case.command("restart 2")
     case.start([0, 0, 964, 0])
     case.join(0xF)
 
-    case.note("branches 0, 2 and 3 close a block together; branch 3 is stopped while its solve waits behind 0 and 2")
+    case.note("branches 0, 2 and 3 close a block together; branch 3 is stopped while its solve waits behind 0 and 2,")
+    case.note("and is exact from its first sample after the wake")
     case.stream([60] * 4)
     case.start([600, 600, 600, 0])
     case.stop(0x8, idle=50)
     case.wake(0x8)
     case.taps(3)
     case.blocks(3)
-    case.command("restart 3")
     case.start([0, 0, 0, 700])
     case.join(0xF)
 
@@ -399,6 +417,16 @@ def case_restart():
     case.start([432, 0, 0, 0])
     case.join(0xF)
 
+    case.note("every branch: a wake with clk_aux halted, then seven clk_aux edges, fewer than the eight that")
+    case.note("the aux reset synchronizer needs after the hold, so ready stays low until clk_aux runs")
+    case.stop(0xF, idle=20)
+    for b in range(tnc.BRANCHES):
+        case.command("auxhalt %d" % b)
+    case.wake(0xF)
+    for b in range(tnc.BRANCHES):
+        case.command("auxedges %d 7" % b, 3 * RING_ACCESS_CYCLES)
+    for b in range(tnc.BRANCHES):
+        case.command("auxrun %d" % b, RING_ACCESS_CYCLES)
     case.stream([608] * 4)
     case.finish()
     return case
@@ -696,6 +724,10 @@ def case_ring():
     case.lead(3, 0)
     case.wake(0x8)
     case.stream([0, 0, 0, 200])
+    case.note("TAP reads of each branch back to back while it streams alone: a read returns tap j of the")
+    case.note("committed set before or after a block close, never a word of a set being replaced")
+    for b in range(tnc.BRANCHES):
+        case.watch(b, 2100)
     case.finish()
     return case
 

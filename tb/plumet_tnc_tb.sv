@@ -139,6 +139,7 @@ module plumet_tnc_tb;
   longint aux_period_ps [BRANCHES] = '{32550, 32550, 32550, 32550};
   longint aux_phase_ps [BRANCHES] = '{1250, 9870, 17330, 26010};
   bit aux_halted [BRANCHES] = '{default: 1'b0};
+  int aux_edges_left [BRANCHES] = '{default: 0};
   longint ring_period_ps = 40000;
   longint ring_phase_ps = 3300;
   bit ring_halted = 1'b0;
@@ -178,6 +179,11 @@ module plumet_tnc_tb;
           clk_aux[b] = 1'b1;
           #((aux_period_ps[b] / 2) * 1ps);
           clk_aux[b] = 1'b0;
+          if (aux_edges_left[b] > 0) begin
+            aux_edges_left[b]--;
+            if (aux_edges_left[b] == 0)
+              aux_halted[b] = 1'b1;
+          end
         end
       end
     end
@@ -881,6 +887,28 @@ module plumet_tnc_tb;
     end
   endtask
 
+  // a few clk_aux edges during a pending wake; the aux reset synchronizer needs eight after the hold ends
+  task automatic aux_edges(input int b, input int edges);
+    logic [31:0] state;
+    if (!wake_pending[b] || !aux_halted[b]) begin
+      fail($sformatf("auxedges needs a pending wake of branch %0d with clk_aux%0d halted", b, b));
+      return;
+    end
+    if (edges < 1 || edges > 7) begin
+      fail($sformatf("auxedges %0d: from 1 to 7 edges", edges));
+      return;
+    end
+    aux_edges_left[b] = edges;
+    aux_halted[b] = 1'b0;
+    wait (aux_halted[b]);
+    repeat (3) begin
+      register_read(ADDRESS_STATE, state);
+      if (state[b] || state[8 + b])
+        fail($sformatf("branch %0d after %0d clk_aux%0d edges shows STATE %08h (running and ready must stay 0)",
+                       b, edges, b, state));
+    end
+  endtask
+
   task automatic stop(input bit [BRANCHES-1:0] mask);
     logic [31:0] state;
     bit done;
@@ -1094,9 +1122,10 @@ module plumet_tnc_tb;
       "cfg": return "ddd";
       "delay": return "bdd";
       "tapw": return "bddd";
-      "lead", "lag", "auxlate", "blocks": return "bd";
+      "lead", "lag", "auxlate", "auxedges", "blocks": return "bd";
       "auxclk": return "bdd";
       "auxhalt", "auxrun", "nocheck", "taps", "restart": return "b";
+      "tapwatch": return "bd";
       "wake", "stop", "sticky", "join": return "h";
       "stream", "start": return "dddd";
       "read", "write": return "hh";
@@ -1167,6 +1196,94 @@ module plumet_tnc_tb;
     end
   endtask
 
+  // TAP reads of one branch, one frame every 8 clk_ring cycles, while its started stream runs; each read
+  // returns tap j of a committed set, and the sets of the list are passed in order
+  task automatic tap_watch(input int b, input int sets);
+    logic [31:0] table_words [$];
+    longint starts [$];
+    int indices [$];
+    int current;
+    int sent;
+    int checked;
+    bit sending;
+    if (!stream_active[b]) begin
+      fail($sformatf("tapwatch %0d with no started stream on branch %0d", b, b));
+      return;
+    end
+    if (sets < 1) begin
+      fail("tapwatch needs one set or more");
+      return;
+    end
+    for (int k = 0; k < sets * TAPS; k++)
+      table_words.push_back(next_word(TAP_FILE, b));
+    first_armed = 1'b0;
+    current = 0;
+    sent = 0;
+    checked = 0;
+    sending = 1'b1;
+    fork
+      begin
+        logic [47:0] frame_out;
+        while (stream_active[b]) begin
+          ring_step();
+          while (ring_cycle + 1 < ring_free_from)
+            ring_step();
+          starts.push_back(ring_cycle + 1);
+          indices.push_back(sent % TAPS);
+          frame_out = {1'b0, 1'b0, NODE_ID, ADDRESS_TAP + 8'(16 * b + sent % TAPS), READ_FILLER};
+          for (int k = 0; k < 6; k++) begin
+            ring_in_frame = k == 0;
+            ring_in = frame_out[47 - 8 * k -: 8];
+            ring_step();
+          end
+          ring_in_frame = 1'b0;
+          ring_in = 8'h00;
+          ring_free_from = starts[$] + 8;
+          ring_frames++;
+          sent++;
+        end
+        sending = 1'b0;
+      end
+      begin
+        logic [47:0] frame_back;
+        int position;
+        int j;
+        int found;
+        frame_back = '0;
+        while (sending || starts.size() > 0) begin
+          @(negedge clk_ring);
+          if (starts.size() == 0)
+            continue;
+          position = int'(ring_cycle + 1 - starts[0] - RING_LATENCY);
+          if (position >= 0 && position < 6)
+            frame_back[47 - 8 * position -: 8] = ring_out;
+          if (position == 5) begin
+            j = indices[0];
+            void'(starts.pop_front());
+            void'(indices.pop_front());
+            checked++;
+            if (frame_back[47:32] !== {1'b0, 1'b1, NODE_ID, ADDRESS_TAP + 8'(16 * b + j)}) begin
+              fail($sformatf("tapwatch: read of TAP_%0d_%0d returned %012h (done not set)", b, j, frame_back));
+            end else begin
+              found = -1;
+              for (int s = current; s < sets && found < 0; s++)
+                if (table_words[s * TAPS + j] === frame_back[31:0])
+                  found = s;
+              if (found < 0)
+                fail($sformatf("tapwatch: TAP_%0d_%0d reads %s, committed set %0d of %0d has %s", b, j,
+                               part_text(frame_back[31:0]), current, sets, part_text(table_words[current * TAPS + j])));
+              else
+                current = found;
+            end
+          end
+        end
+      end
+    join
+    if (current != sets - 1)
+      fail($sformatf("tapwatch: the reads of branch %0d ended at committed set %0d of %0d", b, current, sets));
+    $display("NOTE tapwatch branch %0d: %0d TAP reads, %0d committed sets", b, checked, sets);
+  endtask
+
   task automatic run_command(input token_list_t tokens);
     string name;
     int b;
@@ -1226,6 +1343,7 @@ module plumet_tnc_tb;
           wait_running(4'(1 << b), 64, '{default: -1});
       end
       "auxlate": aux_late_cycles[b] = argument(tokens, 2);
+      "auxedges": aux_edges(b, argument(tokens, 2));
       "wake": wake(4'(hex_value(tokens[1])));
       "stop": stop(4'(hex_value(tokens[1])));
       "stream", "start": begin
@@ -1240,6 +1358,7 @@ module plumet_tnc_tb;
       "nocheck": skip_compare[b] = 1'b1;
       "restart": restart_marked[b] = 1'b1;
       "taps": read_taps(b);
+      "tapwatch": tap_watch(b, argument(tokens, 2));
       "blocks": expect_register(ADDRESS_BLOCKS + 8'(b), 32'h0000_FFFF, argument(tokens, 2), $sformatf("BLOCKS_%0d", b));
       "sticky": begin
         word = 32'(hex_value(tokens[1]));
@@ -1302,6 +1421,7 @@ module plumet_tnc_tb;
       end
       "wait": return tokens[1].atoi() * dsp_period_ps / 1000 + 100;
       "auxlate": return tokens[2].atoi() * dsp_period_ps / 1000;
+      "auxedges": return tokens[2].atoi() * aux_period_ps[tokens[1].atoi()] / 1000 + 6 * frame_ns;
       "wake", "stop", "auxrun": return 80 * frame_ns;
       "taps": return 20 * frame_ns;
       "reset", "ringreset": return 100 * dsp_period_ps / 1000 + 4 * frame_ns;
