@@ -102,10 +102,10 @@ class LeakChannel:
     def matching_taps(self, delay):
         """Taps that cancel the leak for a branch at delay (D, m) with m equal to the leak's fraction."""
         offset = self.integer - delay[0]
+        assert 0 <= offset and offset + len(self.gains) <= tnc.TAPS, "leak outside the taps"
         taps = [tnc.ZERO] * tnc.TAPS
         for k, gain in enumerate(self.gains):
-            if 0 <= offset + k < tnc.TAPS:
-                taps[offset + k] = gain
+            taps[offset + k] = gain
         return taps
 
 
@@ -310,6 +310,21 @@ def residual_report(case, branches=range(tnc.BRANCHES)):
             print("  %-6d %-7d %-5d %8.1f %9.1f %8.1f" % (b, segment, block, leak_db, residual_db, leak_db - residual_db))
 
 
+def cancellation_summary(cases):
+    print("cancellation per case: dB below the leak for each block of 64 samples or more, by segment")
+    for case in cases:
+        for b in range(tnc.BRANCHES):
+            groups = {}
+            for segment, block, leak, residual in case.residuals[b]:
+                groups.setdefault(segment, {}).setdefault(block, ([], []))
+                groups[segment][block][0].append(leak)
+                groups[segment][block][1].append(residual)
+            for segment, blocks in sorted(groups.items()):
+                below = ["%5.1f" % (power_db(leaks) - power_db(residuals))
+                         for _, (leaks, residuals) in sorted(blocks.items()) if len(leaks) >= 64]
+                print("  %-10s branch %d segment %d: %s" % (case.name, b, segment, " ".join(below)))
+
+
 def default_channel(b, seed, integer, fraction, gains=None, **options):
     if gains is None:
         gains = [[(2500, 1500), (9000, -4000), (-3000, 2000)],
@@ -321,7 +336,7 @@ def default_channel(b, seed, integer, fraction, gains=None, **options):
 
 def case_workload():
     case = Case("workload", "sustained traffic on all four branches: throughput, latency and activity for power")
-    setups = [(12, 0, 15, 5), (40, 64, 0, 4), (5, 200, -15, 3), (100, 128, 7, 8)]
+    setups = [(12, 0, 15, 3), (40, 64, 0, 4), (5, 200, -15, 3), (100, 128, 7, tnc.TAPS - 3)]
     case.cfg(0, 0, 32)
     for b, (integer, mu, lead, offset) in enumerate(setups):
         case.channel(b, default_channel(b, 100 + b, integer + offset, mu if b != 2 else 90))
@@ -436,7 +451,7 @@ def window_case(name, integer, first_samples, second_samples, purpose):
     case = Case(name, purpose)
     leads = [15, -15, 15, -15]
     mus = [0, 0, 200, 77]
-    offsets = [3, 5, 4, 6]
+    offsets = [3, 5, 4, tnc.TAPS - 3]
     case.cfg(0, 0, 32)
     for b in range(tnc.BRANCHES):
         channel = default_channel(b, 300 + 10 * integer + b, integer + offsets[b], mus[b])
@@ -500,7 +515,7 @@ def case_late():
 
 def case_fullscale():
     case = Case("fullscale", "full-scale aux at 256 updates per block: covariance range and the solved taps")
-    setups = [(30, 0, 0, 4), (8, 128, 15, 3), (200, 50, -15, 5), (12, 0, -7, 4)]
+    setups = [(30, 0, 0, 4), (8, 128, 15, 3), (200, 50, -15, tnc.TAPS - 4), (12, 0, -7, 4)]
     case.cfg(3, 0, 32)
     for b, (integer, mu, lead, offset) in enumerate(setups):
         gains = [[(2000, 1000), (5000, -2000), (-1500, 1000)],
@@ -528,7 +543,12 @@ def case_tracking():
     case = Case("tracking", "leak delay moves by several samples with tracking on: tap shift, shadow line and clamp")
     case.cfg(0, 1, 255)
     gains = [(4000, 2000), (12000, -5000), (-4000, 3000)]
-    setups = [(499, 0, 5, 15, +4, 1536), (5, 255, 6, -15, -6, 1536), (35, 240, 5, 0, +4, 3072), (80, 16, 6, 8, -5, 3072)]
+
+    # the leak starts clear of both edge pairs, so the tracker is quiet until it moves; branches 0 and 2
+    # move onto the last three taps, branch 1 onto the first three and branch 3 onto taps 1 to 3
+    last = tnc.TAPS - len(gains)
+    setups = [(499, 0, 2, 15, last - 2, 1536), (5, 255, 3, -15, -3, 1536),
+              (35, 240, 2, 0, last - 2, 3072), (80, 16, 3, 8, -2, 3072)]
     for b, (integer, mu, offset, lead, move, at) in enumerate(setups):
         channel = LeakChannel(600 + b, gains, (integer + offset) * tnc.MU_STEPS + mu)
         channel.move_at(at, (integer + offset + move) * tnc.MU_STEPS + mu)
@@ -536,7 +556,8 @@ def case_tracking():
         case.delay(b, integer, mu)
         case.lead(b, lead)
     case.wake(0xF)
-    case.note("step 255: the leak of branches 0 and 1 moves by 4 and -6 samples at the start of block 3; the steps")
+    case.note("step 255: the leak of branches 0 and 1 moves by %+d and %+d samples at the start of block 3; the steps"
+              % (setups[0][4], setups[1][4]))
     case.note("up from mu 0 and down from mu 255 keep the integer delay but shift the taps by one")
     case.stream([1800] * 4)
     for b in range(tnc.BRANCHES):
@@ -660,10 +681,10 @@ def case_ring():
 
     case.note("taps written while stopped; indices from TAPS to 15 read 0 and ignore writes")
     case.tapw(0, 0, (1000, -2000))
-    case.tapw(0, 11, (-32768, 32767))
+    case.tapw(0, tnc.TAPS - 1, (-32768, 32767))
     case.write(tnc.ADDRESS_TAP + 16 * 1 + 3, 0x12345678)
     case.read(tnc.ADDRESS_TAP + 0)
-    case.read(tnc.ADDRESS_TAP + 11)
+    case.read(tnc.ADDRESS_TAP + tnc.TAPS - 1)
     case.read(tnc.ADDRESS_TAP + 16 + 3)
     case.write(tnc.ADDRESS_TAP + tnc.TAPS, 0x12345678)
     case.read(tnc.ADDRESS_TAP + tnc.TAPS)
@@ -761,6 +782,7 @@ def main():
     for case in built:
         if case.name in ("workload", "tracking"):
             residual_report(case)
+    cancellation_summary(built)
     print("gen_cases took %.1f s" % (time.time() - began))
 
 

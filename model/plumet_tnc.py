@@ -1,4 +1,25 @@
-TAPS = 12
+import os
+import re
+
+
+def read_taps(path=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "tnc_defines.vh")):
+    """TAPS as the RTL sets it, so that the model, the cases and the RTL cannot disagree."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise RuntimeError("cannot read TAPS: %s" % error) from error
+    found = re.findall(r"^\s*`define\s+TNC_TAPS\s+(\d+)\s*(?://.*)?$", text, re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError("cannot read TAPS: %s needs exactly one `define TNC_TAPS <number>, found %d"
+                           % (path, len(found)))
+    taps = int(found[0])
+    if not 8 <= taps <= 13:
+        raise RuntimeError("cannot read TAPS: %s sets %d, outside the legal 8 .. 13" % (path, taps))
+    return taps
+
+
+TAPS = read_taps()
 BRANCHES = 4
 SLOT = 15
 MAIN_LATENCY = 8

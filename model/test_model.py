@@ -101,7 +101,7 @@ def test_bank_layout_is_dense():
     addresses += [tnc.r_address(j, k) for j in range(tnc.TAPS) for k in range(j, tnc.TAPS)]
     words = tnc.TAPS * (tnc.TAPS + 1) // 2 + tnc.TAPS
     assert sorted(addresses) == list(range(words))
-    assert words == 90
+    assert words <= tnc.BANK_WORDS
 
 
 def test_covariance_bound_at_full_scale():
@@ -281,10 +281,13 @@ def test_registers():
     assert top.read(tnc.ADDRESS_DELAY + 1) == 5
     top.write(tnc.ADDRESS_DELAY + 2, 0xFFFFFFFF)
     assert top.read(tnc.ADDRESS_DELAY + 2) == 500 | 255 << 16
-    top.write(tnc.ADDRESS_TAP + 16 + 11, 0x8000_7FFF)
-    assert top.stores[1].taps[11] == (-32768, 32767)
-    top.write(tnc.ADDRESS_TAP + 16 + 12, 0x1234_5678)
-    assert top.read(tnc.ADDRESS_TAP + 16 + 12) == 0
+    top.write(tnc.ADDRESS_TAP + 16 + tnc.TAPS - 1, 0x8000_7FFF)
+    assert top.stores[1].taps[tnc.TAPS - 1] == (-32768, 32767)
+    assert top.read(tnc.ADDRESS_TAP + 16 + tnc.TAPS - 1) == 0x8000_7FFF
+    for beyond in range(tnc.TAPS, 16):
+        top.write(tnc.ADDRESS_TAP + 16 + beyond, 0x1234_5678)
+        assert top.read(tnc.ADDRESS_TAP + 16 + beyond) == 0
+    assert len(top.stores[1].taps) == tnc.TAPS
     top.write(tnc.ADDRESS_RUN, 2)
     assert top.read(tnc.ADDRESS_STATE) == 0x2D2
     top.write(tnc.ADDRESS_TAP + 16, 0x0001_0001)
@@ -296,6 +299,28 @@ def test_registers():
     assert top.read(tnc.ADDRESS_STICKY) == 0x11
     for address in (0x05, 0x0F, 0x18, 0x3F, 0x80, 0xFF):
         assert top.read(address) == 0
+
+
+def test_taps_come_from_the_rtl_define(tmp_path):
+    defines = tmp_path / "tnc_defines.vh"
+    defines.write_text("`ifndef TNC_DEFINES_VH\n`define TNC_DEFINES_VH\n\n`define TNC_TAPS 11\n\n`endif\n")
+    assert tnc.read_taps(str(defines)) == 11
+    assert tnc.read_taps() == tnc.TAPS
+
+
+@pytest.mark.parametrize("text", ["", "`define TNC_TAPS\n", "`define TNC_TAPS twelve\n",
+                                  "`define TNC_TAPS 7\n", "`define TNC_TAPS 14\n",
+                                  "`define TNC_TAPS 8\n`define TNC_TAPS 9\n"])
+def test_taps_define_that_cannot_be_read_fails(tmp_path, text):
+    defines = tmp_path / "tnc_defines.vh"
+    defines.write_text(text)
+    with pytest.raises(RuntimeError, match="cannot read TAPS"):
+        tnc.read_taps(str(defines))
+
+
+def test_taps_define_missing_fails(tmp_path):
+    with pytest.raises(RuntimeError, match="cannot read TAPS"):
+        tnc.read_taps(str(tmp_path / "missing.vh"))
 
 
 def test_tap_shift_rounds_total_delay_change():

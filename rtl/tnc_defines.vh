@@ -1,6 +1,6 @@
 `ifndef TNC_DEFINES_VH
 `define TNC_DEFINES_VH
 
-`define TNC_TAPS 12
+`define TNC_TAPS 8
 
 `endif
