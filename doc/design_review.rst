@@ -5,8 +5,9 @@ Before design work began, the Plumet-TNC architecture plan was reviewed against 
 Plumet-TNC requirements by reviewers who had no part in it. They worked concrete cases
 through the plan and reported only faults they could show, each with its failing case.
 Findings DR-1 to DR-9 come from that review and R-10 to R-12 from a later review of the
-plan. Every fix is in the Plumet-TNC specification or the Plumet-TNC interface. Later work
-that changes the architecture is reviewed in the same way.
+plan. R-13 and R-14 were found after the plan was fixed. Every fix is in the Plumet-TNC
+specification or the Plumet-TNC interface. Later work that changes the architecture is
+reviewed in the same way. The runs named below are the runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ that changes the architecture is reviewed in the same way.
      - An arrival window of one slot either way is fixed at the ports. The least integer
        delay derived from it is 5, and the largest, from the 512 words, is 500. A read of
        an index that has not arrived returns 0 and sets LATE.
-     - Bench runs at D = 5 and D = 500 with the aux lead at both ends of the window, and
-       a run outside the window that expects LATE
+     - Bench runs delay_min and delay_max (D = 5 and D = 500 with the aux lead at both
+       ends of the window), and late (outside the window, expecting LATE)
    * - DR-2
      - high
      - With 7,680-cycle blocks, a stop lands 200 cycles after the solver starts reading
@@ -37,8 +38,8 @@ that changes the architecture is reviewed in the same way.
      - On a stop request the solver and the tracker drop the branch and write nothing more
        for it. The gate closes only when the branch is stopped and the solver has released
        it. A restarted branch is solved again from its first full block.
-     - Bench run with a stop during a solver read and a wake before the solve would have
-       ended, checked against the model
+     - Bench run restart (a stop during a solver read and a wake before the solve would
+       have ended, checked against the model)
    * - DR-3
      - high
      - A full-scale diagonal product is 2^31, outside a signed 32-bit part, and 32 updates
@@ -48,8 +49,8 @@ that changes the architecture is reviewed in the same way.
      - BLOCK_UPDATES is a power of two from 32 to 256. Each product is shifted right by 9
        with rounding, so 256 full-scale updates sum to at most 2^30. The first update of a
        block writes without reading.
-     - Bench run with full-scale aux at BLOCK_UPDATES = 256, and gate-level runs from
-       random starts with no unknown output
+     - Bench run fullscale (full-scale aux at BLOCK_UPDATES = 256), and gate-level runs
+       from random starts with no unknown output
    * - DR-4
      - high
      - In scan shift with test_mode, scan_en and rst_n at 1, a 0 passing through a
@@ -62,13 +63,13 @@ that changes the architecture is reviewed in the same way.
    * - DR-5
      - medium
      - A delay step of +1 goes live at block k + 2 with taps solved at the old delay. A
-       leak at tap 11 is then estimated one sample late, and the residual stays 3 dB above
+       leak at tap 7 is then estimated one sample late, and the residual stays 3 dB above
        the uncancelled leak for at least one block. The tracker may step again on block
        k + 1.
      - Taps that go live with a step of s samples are shifted by s with zero fill. The
        tracker decides only from blocks collected at the delay in force.
-     - Tracking run in which the leak moves by more than one sample, checked against the
-       model, with the residual falling back below the leak after each move
+     - Bench run tracking (the leak moves by more than one sample, checked against the
+       model, with the residual falling back below the leak after each move)
    * - DR-6
      - medium
      - After an aux power-down the decimator restarts at its own phase, so aux index 0 can
@@ -77,32 +78,38 @@ that changes the architecture is reviewed in the same way.
        a comparison with the model alone cannot see it.
      - The radio starts both streams of a restarted branch on the same sample instant.
        The tracker corrects remaining drift from the next full block.
-     - Restart run with the aux clock phase changed across the stop, checked against the
-       model and for the residual to return below the leak
+     - Bench run restart (the aux clock phase changed across the stop, checked against the
+       model and for the residual to return below the leak)
    * - DR-7
      - medium
      - A hold of 8 clk_dsp cycles (69.4 ns) is 2.1 clk_aux periods, so the aux domain saw
        two or three edges under reset, and none with clk_aux started late.
      - The hold is 31 clk_dsp cycles, at least 8 clk_aux cycles at any phase. The aux
-       domain adds an 8-edge hold after its synchronizer, and ready rises only when both
-       releases are seen in the dsp domain.
-     - Assertion in the branch that each domain sees at least 8 edges of its clock under
-       reset, and a restart run with clk_aux started late in which ready waits
+       domain's reset synchronizer has 8 stages, and ready rises only when both releases
+       are seen in the dsp domain.
+     - Assertion in the branch that each domain sees at least 8 edges of its own clock
+       under its own reset. Bench run restart (clk_aux started late, in which ready waits,
+       and 1 to 7 clk_aux edges, which must not make the branch ready)
    * - DR-8
      - high
      - The partition's cells take 4,000 x 63.5 + 13,000 x 12 = 410,000 um2, not 380,000.
        With 266,000 um2 of SRAM the planned 890 x 1,300 um outline is at 58.4%, above the
        56% starting utilization.
-     - The estimate is corrected to 1.21 mm2 (about 910 x 1,330 um) and a die of about
-       3,830 x 1,530 um, to be replaced by the first synthesis.
-     - First synthesis and placement, and the utilization script in CI
+     - The estimate was corrected to 1.21 mm2 and is now replaced by the measured sizes
+       (Plumet-TNC specification, section Sizes and margins).
+     - Run record "First cell count and the choice of TAPS", the floorplan and global
+       placement of both levels at TAPS = 12 (partition placed at 57.6%), and the
+       floorplan check in CI
    * - DR-9
      - medium
      - A bank channel of 90 um (70,600 um2) cannot hold ``cov_engine`` with its four
        multipliers, regressor copy and read registers (about 74,500 um2 of cells). Metal1
        to Metal4 are blocked over both banks, so the overflow lands in the west gap.
      - The channel holds only the bank multiplexers and registers and shrinks to about
-       40 um. ``cov_engine`` stands beside ``fir_mac``.
+       40 um. ``cov_engine`` stands beside ``fir_mac``. It forms each complex product with
+       two multipliers over the two cycles that a word takes, not four, and its cells take
+       103,474 um2 at TAPS = 12 before scan (first synthesis), which the 90 um channel could
+       not have held either.
      - Placed branch, with the congestion map and the utilization of the channel and the
        gap
    * - R-10
@@ -112,7 +119,7 @@ that changes the architecture is reviewed in the same way.
      - Each closed block carries the delay it was collected at (sol_delay, sol_mu). Taps
        are shifted by the difference between that delay and the one in force when they
        go live.
-     - Tracking run
+     - Bench run tracking
    * - R-11
      - high
      - The south port budgets assume that the chip's registers are clocked with a latency
@@ -121,15 +128,36 @@ that changes the architecture is reviewed in the same way.
      - Budgets count from the mean clock arrival at the port registers (at_mean_arrival in
        both levels' SDC). The integration notes state the latency the chip must give, the
        measured mean insertion, estimated at 5.1 ns until the clock-tree run.
-     - Sign-off's port-skew and port-budget checks
+     - Sign-off's port-skew and port-budget checks. The latency stays an estimate until
+       the clock tree is built.
    * - R-12
      - medium
      - After a delay step the regressor still held values interpolated at the old delay
-       for 11 samples, so each of those estimates mixed two delays.
+       for TAPS - 1 samples (7 at 8 taps), so each of those estimates mixed two delays.
      - Every estimate uses regressor values all interpolated at the delay in force. The
-       branch computes a shadow regressor at the next block's delay in the last 12 slots
-       of a block and switches line, delay and taps together.
-     - Tracking run
+       branch computes a shadow regressor at the next block's delay in the last TAPS - 1
+       slots of a block and switches line, delay and taps together.
+     - Bench run tracking
+   * - R-13
+     - medium
+     - With the tap shift taken from the integer delays alone (s = D2 - Dc), a tracker step
+       of nearly a whole sample within one integer (mu 0 to 255) did not shift the taps,
+       and a step crossing an integer by a fraction (mu 240 to 16) shifted them by a whole
+       tap. On the reference model the residual after such a step was 3.5 dB above the
+       leak, against 28 dB below it with the fix.
+     - The shift is the change of the total delay between collection and going live,
+       rounded to the nearest sample, s = (delta + 128) >>> 8 with delta in 1/256 sample.
+     - Bench run tracking, which goes live with tracker steps where the rounded shift
+       differs from the integer rule
+   * - R-14
+     - medium
+     - A wake waiting for ready on a branch whose clk_aux had halted could not be stopped.
+       A RUN bit cleared meanwhile waited for the wake to end, and the wake waited for the
+       aux clock.
+     - A stop request during the restart hold or while the wake waits for ready aborts the
+       wake. The root gate closes, the branch reset stays held and the branch returns to
+       STOPPED with nothing restored and the committed set unchanged.
+     - Bench run restart (a stop during a wake waiting for a halted clk_aux)
 
 The review also recomputed the port budgets after the 260 ps uncertainty, the SRAM read
 margins, the root-gate enable, the solver's share of a block, the bank port at 13 taps,

@@ -192,22 +192,22 @@ tester holds rst_n high while it shifts.
      - Flops
    * - 2b
      - clk_dsp
-     - Branch b, clk_dsp domain (about 4,000 flops, estimate)
+     - Branch b, clk_dsp domain, 3,454 flops
    * - 2b + 1
      - clk_aux<b>
-     - Branch b, clk_aux domain
+     - Branch b, clk_aux domain, 314 flops
    * - 8
      - clk_dsp
-     - Top, clk_dsp domain
+     - Top, clk_dsp domain, 7,472 flops
    * - 9
      - clk_ring
-     - Top, clk_ring domain
+     - Top, clk_ring domain, 195 flops
    * - 10 to 13
      - clk_aux0 to clk_aux3
-     - Top, aux port registers of branch 0 to 3
+     - Top, aux port registers of branch 0 to 3, 33 flops each
 
-The chain lengths other than the branch's dsp chain are set by scan insertion and are not
-yet measured.
+The chain lengths were measured by scan insertion at TAPS = 12 and will be measured again
+at 8.
 
 
 Power
@@ -215,8 +215,9 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, with no power domains. Its supply
 pins are its TopMetal2 straps, which the chip's grid joins. Inside, the top's TopMetal2
-straps join the partitions' TopMetal1 pins, and each partition's Metal5 straps cross its
-SRAMs' Metal4 supply pins (the array supply is joined to VDD).
+straps join the partitions' TopMetal1 pins. Each partition's core grid is on TopMetal1, and
+its Metal5 straps run only over its SRAMs, where they cross the macros' Metal4 supply pins
+(the array supply is joined to VDD).
 
 The static IR-drop limit of 3% per rail is counted from the block's supply pins. It is
 shared as 1.0% for the top and 2.0% for the partition, because their drops add. The

@@ -304,8 +304,10 @@ closes and pulses sol_block during this drain. ``stopped`` falls in the cycle af
 seen high.
 
 ``ready`` rises once both domain resets are released, each domain's logic has seen at least
-8 edges of its own clock under reset, and the aux release has been seen in the dsp domain.
-It stays high until the next reset. A branch whose clk_aux is stopped never becomes ready.
+8 edges of its own clock under its own reset, and the aux release has been seen in the dsp
+domain. The aux domain releases no earlier than the eighth clk_aux edge after rst_n rises
+at the port, so 1 to 7 clk_aux edges never make the branch ready. ready stays high until
+the next reset. A branch whose clk_aux is stopped never becomes ready.
 
 
 Solver port
@@ -335,7 +337,7 @@ effect in the next cycle. While run is high it takes effect at the first sample 
 block, and the shadow set is copied at that boundary, so it includes any write made before
 the boundary. Every write, load and commit for a boundary must reach the port before the
 last 16 samples of the block begin, because the shadow line is computed at the pending
-delay in the last 12 slots. An assertion in the branch checks this.
+delay in the last TAPS - 1 slots. An assertion in the branch checks this.
 
 
 Status ports
@@ -467,7 +469,9 @@ done still set. Writes to read-only registers and fields are ignored.
      - 0x00000000
 
 **RUN.** Bit b requests branch b to run. Setting it starts a wake from STOPPED and clearing
-it starts a stop from RUNNING. A change during a wake or a stop takes effect when that
+it starts a stop from RUNNING. Clearing it during the restart hold or while the wake waits
+for ready aborts the wake, and the branch returns to STOPPED with nothing restored.
+Clearing it during the restore, or setting it during a stop, takes effect when that
 sequence ends.
 
 **STATE.** Running bit b is 1 in RUNNING, stopped bit b is 1 in STOPPED (root gate closed,
@@ -505,6 +509,11 @@ Where requests meet
    * - A stop request (RUN bit cleared) and the solver's write-back for that branch
      - Stop wins. Nothing is written to the branch's tap or delay port or to the pending
        set after the request, and a commit due in the same cycle is not issued.
+   * - A stop request and a wake in its restart hold or waiting for ready
+     - Stop wins. The root gate closes, the branch reset stays held and the branch is
+       STOPPED. Nothing was restored and the committed set is unchanged.
+   * - A stop request and a wake in its restore
+     - The restore completes, the branch reaches RUNNING and the stop then runs.
    * - A restore and a ring write to TAP_b_j or DELAY_b
      - They never meet. Ring tap and delay writes are taken only in STOPPED, and the
        restore runs only in a wake.
@@ -555,6 +564,6 @@ following rules.
 * Successive rx samples are at least 15 clk_dsp cycles apart, and aux samples come at the
   main sample rate on average.
 * clk_aux of a branch runs from the wake until STATE shows it running, and stops only
-  after STATE shows it stopped. A wake waits for the aux clock, and a stop requested
-  meanwhile waits for the wake.
+  after STATE shows it stopped. A wake waits for the aux clock, and a stop requested while
+  it waits aborts it.
 * Frames on the ring follow the frame format, with at least 2 idle cycles between them.

@@ -2,12 +2,12 @@ Plumet-TNC reset scheme
 =======================
 
 Plumet-TNC has one reset pin, ``rst_n``, active low. It asserts every clock domain
-asynchronously, and each domain releases through its own ``reset_sync``, two edges of its
-own clock after the reset at its input rises. A branch's reset input is the pin ANDed with
-that branch's restart hold, so the top can hold one branch in reset while the rest of the
-design runs. Every flop that needs a reset has an asynchronous active-low reset from its
-domain's synchronizer. The scheme meets the Plumet-TNC requirements, section 5 (Reset and
-clock stop) and section 6 (Known risks).
+asynchronously, and each domain releases through its own ``reset_sync``, as many edges of
+its own clock after the reset at its input rises as the synchronizer has stages. A branch's
+reset input is the pin ANDed with that branch's restart hold, so the top can hold one
+branch in reset while the rest of the design runs. Every flop that needs a reset has an
+asynchronous active-low reset from its domain's synchronizer. The scheme meets the
+Plumet-TNC requirements, section 5 (Reset and clock stop) and section 6 (Known risks).
 
 
 Domains
@@ -34,9 +34,9 @@ Domains
      - Centre of the partition, clocked as a normal leaf of the branch's tree
      - 2 clk_dsp edges after the branch's rst_n rises
    * - Branch clk_aux
-     - ``reset_sync`` in ``branch_ctrl``, then an 8-edge hold in the aux domain
+     - ``reset_sync`` of 8 stages in ``branch_ctrl``
      - Beside ``aux_fifo``, leaf of clk_aux
-     - 2 + 8 clk_aux edges after the branch's rst_n rises
+     - 8 clk_aux edges after the branch's rst_n rises
 
 The top's four clk_aux port registers (one sample of aux<b>_data and aux<b>_valid each)
 have no reset. They hold nothing beyond one sample, and the branch's aux domain takes
@@ -44,7 +44,7 @@ their output only after its own release, by which time at least two clk_aux edge
 refreshed them.
 
 The branch's domains share one reset input, and the dsp domain always releases first,
-because two clk_dsp edges (17.4 ns) come sooner than ten clk_aux edges. Every crossing
+because two clk_dsp edges (17.4 ns) come sooner than eight clk_aux edges. Every crossing
 between the domains starts from its reset value on both sides, so no transfer is seen
 across a crossing until both sides are released.
 
@@ -52,9 +52,11 @@ across a crossing until both sides are released.
 Branch reset tree
 -----------------
 
-The branch's dsp reset reaches about 4,000 flops (an estimate from the plan) in a partition
-of about 910 x 1,330 um. With the kit's fanout limit of 8 the buffer tree has at least four
-levels (8^4 = 4,096), and its longest run from the centre to a corner is about 1.1 mm.
+The branch's dsp reset reaches at most 3,454 flops, the length of the branch's clk_dsp
+scan chain at TAPS = 12, in a partition of 1,028 x 1,402 um (Plumet-TNC specification,
+section Sizes and margins). With the kit's fanout limit of 8 the buffer tree has at least
+four levels (8^4 = 4,096), and its longest run from the centre to a corner is about
+1.2 mm.
 
 The synchronizer stands at the centre of the partition and is clocked as a normal leaf of
 the branch's clock tree. Its release is therefore launched by a clock edge that reaches it
@@ -62,7 +64,7 @@ at the same time as it reaches the flops it releases, within the clock skew. Wer
 clocked near the root, the release would be launched up to the 5.1 ns insertion before the
 capturing edge, and removal at the fast corner would need a reset tree slower than that
 difference. The top's dsp synchronizer follows the same rule, and it stands in the middle
-of the strip so that its tree spans at most half the die width, about 1.9 mm.
+of the strip so that its tree spans at most half the die width, about 2.1 mm.
 
 The restart hold is a flop in ``clk_rst_ctrl`` beside the branch's root gate, in the top's
 clk_dsp domain. Its output and the pin meet in one AND gate, the only logic on the
@@ -79,7 +81,7 @@ in both modes, at the 56% starting utilization, for every flop released by a syn
 The recovery path is the synchronizer's clock-to-output and the reset tree. It has
 8.68 - 0.26 - 0.7 = 7.72 ns after the setup uncertainty and the clk_dsp skew. With about
 0.5 ns of clock-to-output and 0.3 ns of recovery time (estimates), the tree has about
-6.9 ns, against the 2 to 3 ns that four buffer levels over 1.1 mm are expected to take at
+6.9 ns, against the 2 to 3 ns that four buffer levels over 1.2 mm are expected to take at
 the slow corner (an estimate until the clock tree is built).
 
 Removal holds when the synchronizer's clock-to-output plus the shortest path through the
@@ -121,22 +123,27 @@ of a running clk_aux (8 x 32.55 = 260 ns). The hold then releases.
 
 ``ready`` rises when the dsp domain is released, the aux domain is released, and the aux
 release has been seen in the dsp domain through ``sync_2ff``. Each domain's logic must have
-seen at least 8 edges of its own clock while its reset was asserted, which an assertion in
-the branch counts in each domain. The 31-cycle hold gives the dsp domain its edges. The
-aux domain gets them from the hold when clk_aux runs through it, and from the 8-edge hold
-after its synchronizer in every case, which covers an aux clock that is stopped or starts
-late. ready stays low until the aux clock has run, so a wake waits for it. The top writes
-nothing to the branch before ready.
+seen at least 8 edges of its own clock while its own reset was asserted, which an assertion
+in the branch counts in each domain. The 31-cycle hold and the synchronizer give the dsp
+domain at least 31 + 2 edges. The aux domain's synchronizer has 8 stages, so at least 8
+clk_aux edges pass under the aux reset after the hold ends, whatever the aux clock did
+during the hold. This covers an aux clock that is stopped or starts late. 1 to 7 edges
+leave the aux domain in reset and ready low, so a wake waits for the aux clock. The top
+writes nothing to the branch before ready.
 
 A stop asserts the hold and closes the root gate once the branch has drained, so the
-branch rests in reset with its clock stopped. Its aux clock may then stop too.
+branch rests in reset with its clock stopped. Its aux clock may then stop too. A stop
+requested during the hold, or while the wake waits for ready, closes the root gate and
+keeps the hold asserted at once, so a branch whose aux clock has halted returns to STOPPED
+without running.
 
 
 Test mode
 ---------
 
-With ``test_mode`` at 1, every ``reset_sync`` and the aux domain's 8-edge hold pass their
-input straight through, so every asynchronous reset comes from the ``rst_n`` pin alone.
+With ``test_mode`` at 1, every ``reset_sync``, the aux domain's eight-stage one included,
+passes its input straight through, so every asynchronous reset comes from the ``rst_n`` pin
+alone.
 The root gates open on their test enable. A branch's reset input is::
 
     rst_n_branch = rst_n AND (hold_released OR test_mode)
@@ -174,7 +181,7 @@ specification, section Resets by domain. The table gives what in the scheme prod
      - The top writes nothing before ready, and ready is 0 in reset. Every branch output
        holds its reset value, so the top's registers read a stopped, idle branch.
    * - Branch clk_aux
-     - Its synchronizer and the 8-edge hold, for as long as clk_aux is stopped
+     - Its eight-stage synchronizer, for as long as clk_aux is stopped
      - The FIFO's write pointer stays at 0, so the dsp side reads it as empty. ready stays
        low, so run stays low and no sample is counted.
 
@@ -194,10 +201,13 @@ Verification
    * - Property
      - Covered by
    * - Each reset alone in mid-traffic, and an access in the first cycle after it ends
-     - Bench runs with an rst_n pulse under traffic, with clk_ring held across the pulse,
-       and with a restart of each branch, each followed by an immediate access
-   * - At least 8 edges of each clock under reset before ready
-     - Assertion in the branch, and a restart run with clk_aux started late
+     - Bench run resets (an rst_n pulse under traffic, one with clk_ring held across the
+       pulse, and a restart of one branch alone, each followed by an immediate access)
+   * - At least 8 edges of each clock under its own reset before ready
+     - Assertion in the branch, and bench run restart (clk_aux started late, and 1 to 7
+       clk_aux edges that must not make the branch ready)
+   * - A stop during a wake that waits for a halted clk_aux
+     - Bench run restart
    * - No control output unknown after reset
      - Four-state simulation in Icarus, and gate-level runs from random starts
    * - Scan shift cannot reset a branch (DR-4)

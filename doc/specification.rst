@@ -53,7 +53,8 @@ Two levels are hardened. The partition ``tnc_branch`` is placed four times, all 
    * -
      - ``cov_engine``
      - Covariance R (upper triangle) and cross-correlation p on one sample in sixteen,
-       one complex MAC, read-modify-write, with its own copy of the regressor
+       read-modify-write, with its own copy of the regressor. Each complex product is
+       formed by two multipliers over the two cycles that its word takes.
      - clk_dsp
    * -
      - ``cov_banks``
@@ -97,12 +98,16 @@ A_BM all ones. Read data is valid after the clock edge that follows the access a
 captured by a register placed at the macro with no logic in between, because the
 slow-corner access time is 6.4 ns (512 x 32) and 5.2 ns (256 x 64) of the 8.68 ns period.
 ``clock_gate`` is one sg13g2_slgcp_1 with a test enable. ``sync_2ff`` is a two-flop
-synchronizer. ``reset_sync`` asserts asynchronously, releases after two edges of its clock
-and passes its input straight through when ``test_mode`` is 1.
+synchronizer. ``reset_sync`` asserts asynchronously, releases after as many edges of its
+clock as it has stages (two, and eight in the branch's aux domain) and passes its input
+straight through when ``test_mode`` is 1.
 
 The sizing parameter is ``TAPS``, set once as ``TNC_TAPS`` in ``rtl/tnc_defines.vh``.
-It is planned at 12 and accepted from 8 to 13. Every figure below is given at 12 taps, and
-at 13 where 13 binds.
+It was planned at 12 and is accepted from 8 to 13. It is set to 8 after the first
+synthesis, which counted 4 x 33,753 + 20,677 = 155,689 cells at 12 taps and about 141,000
+at 8, against the 83,000 of the Plumet-TNC requirements (run record "First cell count and
+the choice of TAPS"). Every figure below is given at 8 taps, and at 13 where 13 binds.
+Formulas are written in TAPS.
 
 .. list-table:: Constants
    :header-rows: 1
@@ -112,7 +117,7 @@ at 13 where 13 binds.
      - Value
      - Meaning
    * - TAPS
-     - 12 (8 to 13)
+     - 8 (8 to 13)
      - Taps per branch
    * - SLOT
      - 15 clk_dsp cycles
@@ -179,9 +184,10 @@ the branch pulses ``sol_block`` and offers the closed bank to the solver togethe
 delay that the block was collected at. The solver solves the taps, the tracker decides the
 delay two blocks ahead, and the solver writes the taps, shifted for any delay step, and the
 delay into the branch's shadow set. Taps solved from block k take effect at the first
-sample of block k + 2, together with their delay. In the last 12 slots of every block the
-Farrow also computes the regressor at the next block's delay (the shadow line), so the
-line, the delay and the taps change together at the boundary.
+sample of block k + 2, together with their delay. In the last TAPS - 1 slots of every
+block the Farrow also computes the regressor at the next block's delay (the shadow line),
+and in the last slot its normal value is already at that delay, so the line, the delay and
+the taps change together at the boundary.
 
 .. list-table:: Slot schedule
    :header-rows: 1
@@ -189,33 +195,34 @@ line, the delay and the taps change together at the boundary.
 
    * - Resource
      - Work
-     - TAPS = 12
+     - TAPS = 8
      - TAPS = 13
    * - ``fir_mac`` complex MAC
      - One tap per cycle for y[n] in the slot of n - 1
-     - 12 of 15
+     - 8 of 15
      - 13 of 15
    * - Alignment buffer port
-     - 4 reads per interpolation (8 in the last 12 slots of a block). Writes take the
+     - 4 reads per interpolation (8 in the shadow slots of a block). Writes take the
        other cycles, so a write waits at most 8 cycles for its turn.
      - 4 or 8 of 15
      - 4 or 8 of 15
    * - ``farrow_delay``
-     - x[n] in the slot of n - 1, and the shadow value in the last 12 slots
+     - x[n] in the slot of n - 1, and the shadow value in the last TAPS - 1 slots
      - 1 or 2
      - 1 or 2
-   * - ``cov_engine`` complex MAC
-     - Products of one update, before the next update sample (16 slots)
-     - 90 of 240
-     - 104 of 240
+   * - ``cov_engine`` multipliers
+     - Products of one update, two cycles per word, before the next update sample
+       (16 slots)
+     - 88 of 240
+     - 208 of 240
    * - Active bank port
-     - One read and one write per word of one update (writes only for the first update of
-       a block)
-     - 180 of 240
+     - One read and one write per word of one update (the first update of a block only
+       writes)
+     - 88 of 240
      - 208 of 240
    * - Closed bank port
      - Solver reads, at most one per cycle
-     - 90 per block
+     - 44 per block
      - 104 per block
 
 
@@ -332,8 +339,8 @@ part::
     cor[n] = sat16(d[n] - y)
 
 The regressor value x[n - j] is taken at the delay of sample n, not of sample n - j. At a
-delay change the shadow line, computed in the last 12 slots of the old block at the new
-delay, replaces the line at the boundary.
+delay change the shadow line, computed in the last TAPS - 1 slots of the old block at the
+new delay, replaces the line at the boundary.
 
 
 Covariance and blocks
@@ -375,7 +382,7 @@ rounding.
    * - TAPS (TAPS + 3) / 2 and above
      - Unused, never read
 
-A block uses TAPS (TAPS + 1) / 2 + TAPS words, 90 at 12 taps and 104 at 13, so one bank
+A block uses TAPS (TAPS + 1) / 2 + TAPS words, 44 at 8 taps and 104 at 13, so one bank
 holds a block at every accepted size. The closed bank stays unchanged until the next
 ``sol_block`` of the branch.
 
@@ -409,16 +416,16 @@ has at most 15 amplitude steps. The solution h needs at most 64 x 2^14 = 2^20 an
 
 The cycle budget follows from the commit deadline. Taps for block k + 2 must reach the
 branch before the last 16 samples of block k + 1 begin, so that the shadow line can be
-computed in the last 12 slots. The shortest block is 32 updates of 16 slots, 7,680 cycles,
-and the deadline leaves 7,680 - 16 x 15 = 7,440 cycles after the close of block k. In the
-worst case all four branches close together, and the last one served finishes after
+computed in the last TAPS - 1 slots. The shortest block is 32 updates of 16 slots, 7,680
+cycles, and the deadline leaves 7,680 - 16 x 15 = 7,440 cycles after the close of block k.
+In the worst case all four branches close together, and the last one served finishes after
 4 x 1,800 = 7,200 cycles. The remaining 240 cycles cover the close of the block after its
-last sample, the registers on both sides of the partition boundary and the write-back.
-A branch can never be queued twice, because its next block closes no earlier than 7,680
+last sample, the registers on both sides of the partition boundary and the write-back. A
+branch can never be queued twice, because its next block closes no earlier than 7,680
 cycles after the last one. The plan's 1,900 cycles per branch (7,600 in all) would miss
 this deadline.
 
-.. list-table:: Allocation of SOLVER_BUDGET (not yet measured)
+.. list-table:: Allocation of SOLVER_BUDGET (to be confirmed after the solver's pipelining)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -443,7 +450,8 @@ this deadline.
      - 1,766
 
 The budget runs from the solver taking the branch to the commit leaving the top's port
-register.
+register. The allocation is kept at 12 and 13 taps until the pipelined solver is
+measured, and the 13-tap column binds.
 
 
 Delay tracking and tap shift
@@ -463,15 +471,23 @@ one loaded into the branch. With t the solved taps::
         total = clamp(total, 5 * 256, 500 * 256)
     (D2, m2) = (total >> 8, total & 255)                    delay for block k + 2
 
-The step is CONFIG.track_step in units of 1/256 sample, and a step of 0 disables tracking.
+The edge taps are taps 0 and 1 and taps 6 and 7 at 8 taps. The step is CONFIG.track_step
+in units of 1/256 sample, and a step of 0 disables tracking.
 The tracker takes no decision from a block collected at another delay than the one in
 force, so it never acts twice on one leak position.
 
 The taps that go live with (D2, m2) describe the leakage at that delay. A leak at lag
-D + j moves to tap j - s when the integer delay grows by s, so with s = D2 - Dc (integer
-part only)::
+D + j moves to tap j - s when the delay grows by s samples. The shift s is the change of
+the total delay between collection and going live, in 1/256 sample, rounded to the nearest
+whole sample::
 
-    h'_i = t_(i+s)  if 0 <= i + s < TAPS,  else 0
+    delta = (D2 * 256 + m2) - (Dc * 256 + mc)
+    s     = (delta + 128) >>> 8
+    h'_i  = t_(i+s)  if 0 <= i + s < TAPS,  else 0
+
+A step that crosses an integer by a fraction (mu 240 to 16, for example) therefore does not
+shift the taps, and a step of nearly one sample within one integer (mu 0 to 255) shifts
+them by one tap.
 
 The shift is taken against the delay the block was collected at, not the delay in force
 when the taps were solved. Taps solved from a block collected just before a step are
@@ -482,9 +498,11 @@ after a start use the restored taps and delay.
 ``tap_store`` keeps, per branch, a committed set (taps and delay in force, restored on a
 wake and read through the ring) and a pending set (written by the solver). The pending set
 is written as a whole in the cycle the solver issues ``tap_commit``. It becomes the
-committed set when the branch's next block closes, which is the boundary at which it goes
-live, and ``BLOCKS_b`` then counts one. A pending set is discarded when the branch reaches
-STOPPED without closing that block.
+committed set at the branch's next block close, which is the boundary at which it goes
+live, and ``BLOCKS_b`` then counts one. A close during the drain after a stop request
+commits it too. A pending set that has not been committed when the branch reaches STOPPED
+is discarded. After a stop request the solver writes nothing more for the branch, neither
+to its ports nor to the pending set.
 
 
 Clocks and modes
@@ -570,7 +588,8 @@ below for each branch, driven by the level of that bit.
      - open
      - held 31 cycles, then released
      - low
-     - ready has risen and the restore is done
+     - the restore is done (to RUNNING), or RUN bit b is 0 before ready has risen (to
+       STOPPED)
    * - RUNNING
      - open
      - released
@@ -603,9 +622,10 @@ A wake runs as follows.
    running clk_aux (8 x 32.55 = 260 ns).
 2. It releases the reset and waits for ``ready``. The branch raises ready once both
    domains are released and the aux release has been seen in the dsp domain, and each
-   domain's logic has seen at least 8 edges of its own clock under reset. With clk_aux
-   stopped or started late, the branch holds the aux domain in reset until 8 clk_aux edges
-   have passed after its synchronizer releases, so ready waits for the aux clock
+   domain's logic has seen at least 8 edges of its own clock under its own reset. The aux
+   domain's synchronizer has 8 stages, so its release comes no earlier than the eighth
+   clk_aux edge after the hold ends. With clk_aux stopped or started late, ready therefore
+   waits for the aux clock, and fewer than 8 edges never make the branch ready
    (Plumet-TNC design review, DR-7).
 3. It writes the committed taps (TAPS writes on the tap port), loads the committed delay,
    sets ``cfg_updates`` from CONFIG and issues ``tap_commit``. With run low the commit
@@ -614,10 +634,14 @@ A wake runs as follows.
    and the radio starts both streams of the branch on the same sample instant, so the
    restored delay stays valid (Plumet-TNC design review, DR-6).
 
-A wake is taken only from STOPPED, and a stop only from RUNNING. A RUN bit that changes
-during a sequence takes effect when the sequence ends, so a stop requested during a wake
-waits until ready has risen. The solver never writes a tap port of a branch during its
-restore, because that branch has no closed block before it runs.
+A wake is taken only from STOPPED. A stop request (RUN bit b cleared) during the 31-cycle
+hold, or while the wake waits for ready, aborts the wake. The root gate closes, the branch
+reset stays held and the state returns to STOPPED. Nothing has been restored and
+``tap_store`` is unchanged, so a branch whose clk_aux has halted can still be stopped
+(Plumet-TNC design review, R-14). A stop request during the restore takes effect when the
+wake ends, and a RUN bit set during a stop takes effect in STOPPED. The solver never
+writes a tap port of a branch during its restore, because that branch has no closed block
+before it runs.
 
 The restored state is the taps and delay that the branch would have used for the sample
 after its last accepted one. The pending set becomes committed only at a close, including
@@ -676,8 +700,8 @@ Floorplan
 ---------
 
 The die is a 2.5:1 rectangle with the north edge up. A top strip runs along the north edge
-and the four partitions stand below it in a row, branch 0 at the west, with plain channels
-of at most 50 um between them. The strip holds ``ring_node``, ``tnc_regs`` and
+and the four partitions stand below it in a row, all in R0, branch 0 at the west, with
+plain channels of 40 um between them. The strip holds ``ring_node``, ``tnc_regs`` and
 ``clk_rst_ctrl`` at the west end, near clk_dsp and the ring pins. The solver, the tap
 store and the tracker sit in the middle. Above each branch the strip holds that branch's
 root gate with its enable flop and restart-hold flop beside it, the top's port registers
@@ -689,9 +713,10 @@ Inside the partition, the two 256 x 64 banks (784 x 119 um each) form a stack fl
 the north-east corner, the upper bank in R0 and the lower one in MX. Both pin rows then
 face one channel of about 40 um, which holds only the bank multiplexers and the read and
 write registers. Metal5 runs horizontally and Metal1 to Metal4 are blocked over the SRAMs,
-so nothing crosses a bank from north to south. The west gap of about 110 um beside the
-stack carries the aux, solver, tap and control wires from the north edge down to the logic
-and into the channel. The 512 x 32 alignment buffer (417 x 191 um, R0) stands below the
+so nothing crosses a bank from north to south. The west gap beside the stack carries the
+aux, solver, tap and control wires from the north edge down to the logic and into the
+channel. It is about 234 um wide, not the plan's 110 um, because the partition is wider at
+its measured area. The 512 x 32 alignment buffer (417 x 191 um, R0) stands below the
 stack at the east edge, with its pins facing the logic. Below these lie, from north to
 south, ``aux_fifo`` and ``farrow_delay`` at the exit of the gap, ``fir_mac`` and
 ``cov_engine`` side by side in the centre, and ``cancel_out`` with the main registers on
@@ -721,58 +746,71 @@ the south edge. The dsp reset synchronizer stands at the centre of the partition
      - South, under ``cancel_out``
      - rx_data, rx_valid, cor_data, cor_valid (66 pins)
 
-Partitions route signals on Metal1 to Metal5 and have their power grid on Metal5 and
-TopMetal1, with supply pins on TopMetal1 and Metal5 straps crossing each SRAM's Metal4
-supply pins. The top routes signals up to Metal5 and adds TopMetal2 straps for its grid,
-joined to the partitions' TopMetal1 pins.
+Partitions route signals on Metal1 to Metal5. Their core grid joins the Metal1 rails to
+TopMetal1 straps, which carry the supply pins. Metal5 straps run only over the SRAMs,
+where they cross the macros' Metal4 supply pins, because Metal5 straps over the core
+block the via stacks from the Metal1 rails (PDN-0179). The top routes signals
+up to Metal5 and adds TopMetal2 straps for its grid, joined to the partitions' TopMetal1
+pins.
 
 
 Sizes and margins
 -----------------
 
-The sizes below are estimates from the plan's cell counts, to be replaced by the first
-synthesis and placement. Utilization is cell area after scan insertion plus SRAM area over
-the core area.
+The sizes below were measured at TAPS = 12 by the first synthesis, the floorplan and the
+global placement of both levels, and will be measured again at TAPS = 8. Utilization is
+cell area after scan insertion plus SRAM area over the core area. The floorplan is sized
+before scan insertion, so the scan area in it is an estimate.
 
-.. list-table:: Area and die size (estimate)
+.. list-table:: Area and die size (measured at TAPS = 12)
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 36 44 20
 
    * - Item
-     - Derivation
+     - Source or derivation
      - Value
    * - Partition SRAM
-     - 2 x 784 x 119 + 417 x 191 um2
-     - 266,000 um2
-   * - Partition cells (about 17,000)
-     - 4,000 scan flops x 63.5 + 13,000 cells x 12 um2
-     - 410,000 um2
+     - Two 256 x 64 and one 512 x 32 macro, LEF outlines
+     - 266,081 um2
+   * - Partition cells before scan
+     - ORFS synthesis
+     - 466,356 um2
+   * - Partition scan
+     - Estimate for 3,768 flops
+     - 54,693 um2
+   * - Partition cells at the floorplan
+     - Synthesized netlist with the scan estimate
+     - 524,832 um2
    * - Partition core at 56%
-     - (266,000 + 410,000) / 0.56
-     - 1.21 mm2
+     - (524,832 + 266,081) / 0.56
+     - 1,018.56 x 1,387.26 um
    * - Partition outline
-     - 784 um stack plus the west gap and its halo, height from the area
-     - 910 x 1,330 um
-   * - Top cells (about 15,000)
-     - plan estimate
-     - 300,000 um2
+     - Core and its margin
+     - 1,028.16 x 1,402.38 um
+   * - Partition utilization
+     - Global placement
+     - 57.6%
    * - Top strip
-     - 300,000 / 0.56 over a core width of 3,790 um
-     - 140 um
+     - The core height above the partitions, where the top's cells at 56% over the core
+       width need 257.5 um
+     - 268.4 um
+   * - Top utilization in the strip
+     - Global placement
+     - 55.5%
    * - Die width
-     - 4 x 910 + 3 x 50 + 2 x 20 um of edge
-     - 3,830 um
+     - 4 x 1,028.16 + 3 x 40 um and the edge margins
+     - 4,243.68 um
    * - Die height
-     - 3,830 / 2.5, holding 1,330 + 140 um and 60 um of edge and channel
-     - 1,530 um
+     - 1,402.38 + 268.4 um and the edge margins, 2.50:1
+     - 1,697.22 um
    * - Die area
-     - 3,830 x 1,530 um
-     - 5.9 mm2
+     - 4,243.68 x 1,697.22 um
+     - 7.20 mm2
 
 The bank channel holds about 15,000 um2 of multiplexers and registers in 784 x 40 um,
-about 48% of its area. The branch's 196 north pins lie in the west gap, where 110 um at
-the 0.48 um pitch gives 229 tracks on each vertical layer. The pins alternate between
-Metal2 and Metal4, so they take 43% of those tracks.
+about 48% of its area (an estimate). The branch's 196 north pins lie in the west gap,
+where 234 um at the 0.48 um pitch gives about 487 tracks on each vertical layer. The pins
+alternate between Metal2 and Metal4, so they take about 20% of those tracks.
 
 Port budgets at the top follow from the requirements' external delays and the 260 ps
 setup uncertainty. They count from the mean clock arrival at the port registers, which
@@ -807,10 +845,10 @@ Every branch port that crosses to the top is registered on both sides, and the p
 bounds the hop between the two registers at about 1.5 mm (Plumet-TNC architecture plan,
 section Ports). The branch's register stands at its pin in the west gap, so the branch
 holds at most about 0.3 mm of the hop and the top up to about 1.2 mm. The hop has
-8.68 - 0.26 = 8.42 ns, which the partition's budget splits as 5.0 ns outside and 3.42 ns
-inside. The top's 5.0 ns holds its register's clock-to-output, its wire and the 0.7 ns of
+8.68 - 0.26 = 8.42 ns, which the partition's budget splits as 5.2 ns outside and 3.22 ns
+inside. The top's 5.2 ns holds its register's clock-to-output, its wire and the 0.7 ns of
 clk_dsp skew between the levels, which come to about 2.3 ns at about 1 ns per mm at the
-slow corner (an estimate until the top is placed). The branch's 3.42 ns holds at most
+slow corner (an estimate until the top is placed). The branch's 3.22 ns holds at most
 0.3 mm of wire and its register's setup or clock-to-output. The south ports keep the
 chip's budgets, because rx and cor pass the top without a register.
 
@@ -833,26 +871,31 @@ chip's budgets, because rx and cor pass the top without a register.
    * - run, cfg_updates, sol_rd_en, sol_rd_addr, tap_we, tap_index, tap_data,
        tap_commit, dly_int, dly_mu, dly_load
      - clk_dsp
-     - input 5.0 ns
-     - 3.42 ns
+     - input 5.2 ns
+     - 3.22 ns
    * - stopped, ready, sol_block, sol_delay, sol_mu, sol_rd_data, sts_late,
        sts_overflow
      - clk_dsp
-     - output 5.0 ns
-     - 3.42 ns
+     - output 5.2 ns
+     - 3.22 ns
    * - aux_data, aux_valid
      - clk_aux
-     - input 5.0 ns
-     - 27.29 ns
-   * - scan_in, scan_out
-     - shift clocks, 40 ns
-     - input and output 20 ns
-     - 19.74 ns
+     - input 5.2 ns
+     - 27.09 ns
+   * - scan_in[0], scan_out[0]
+     - clk_dsp
+     - input and output, half the period
+     - 4.08 ns in func, 19.74 ns in shift
+   * - scan_in[1], scan_out[1]
+     - clk_aux
+     - input and output, half the period
+     - 16.0 ns in func, 19.74 ns in shift
 
-Minimum external delays are 0 at both levels. The scan ports are not registered at the
-top, so their partition budget holds the top's 14 ns at the west pins and up to about 3 mm
-of wire to branch 3 (an estimate). ``rst_n`` is asynchronous at both levels and is
-bounded as the Plumet-TNC reset scheme states. ``test_mode`` and ``scan_en`` are held by
+Minimum external delays are 0 at both levels. Each scan port is given half the period of
+its chain's clock outside the partition, because it is not registered at the top. In shift
+that is 20 ns of the 40 ns period, which holds the top's 14 ns at the west pins and up to
+about 3 mm of wire to branch 3 (an estimate). ``rst_n`` is asynchronous at both levels and
+is bounded as the Plumet-TNC reset scheme states. ``test_mode`` and ``scan_en`` are held by
 case analysis in each mode.
 
 The SRAM reads are registered at the macro, so each read path is the macro's access time
@@ -903,4 +946,4 @@ Targets
      - 1.0% top, 2.0% partition
    * - Utilization at placement
      - 56% starting
-     - estimate above
+     - 57.6% partition, 55.5% top strip (global placement at TAPS = 12)
