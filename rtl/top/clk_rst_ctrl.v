@@ -40,7 +40,7 @@ module clk_rst_ctrl #(
     output reg [8:0]  restore_delay_int,
     output reg [7:0]  restore_delay_mu,
     output reg        restore_commit,
-    output            restore_active
+    output reg [3:0]  restore_select
 );
 
     localparam [4:0] HOLD_LAST = 5'd30;
@@ -96,7 +96,6 @@ module clk_rst_ctrl #(
         end
     end
 
-    assign restore_active = (engine_state != ENGINE_IDLE);
     assign restore_read = (engine_state == ENGINE_TAPS) && (issue_index < TAPS_COUNT);
     assign restore_index = issue_index;
 
@@ -104,6 +103,7 @@ module clk_rst_ctrl #(
         if (!rst_dsp_n) begin
             engine_state <= ENGINE_IDLE;
             restore_branch <= 2'd0;
+            restore_select <= 4'd0;
             issue_index <= 4'd0;
             receive_index <= 4'd0;
             branch_updates <= 8'd0;
@@ -123,6 +123,7 @@ module clk_rst_ctrl #(
                     if (|restore_waiting) begin
                         engine_state <= ENGINE_TAPS;
                         restore_branch <= restore_pick;
+                        restore_select <= 4'd1 << restore_pick;
                         issue_index <= 4'd0;
                         receive_index <= 4'd0;
                         // a constant part-select per branch: Yosys writes a variable base on the
@@ -164,6 +165,7 @@ module clk_rst_ctrl #(
 
                 ENGINE_FINISH: begin
                     engine_state <= ENGINE_IDLE;
+                    restore_select <= 4'd0;
                 end
 
                 default: begin

@@ -36,13 +36,14 @@ module dcd_solver #(
     output reg         write_commit
 );
 
-    // request register, top port register, four cycles in the branch, top port register and read_word
+    // request register, top port register, four cycles in the branch, top port register and the scaled word
     localparam READ_LATENCY = 7;
     localparam FLUSH_CYCLES = 8;
     localparam ITERATIONS = 64;
     localparam AMPLITUDE_TOP = 14;
     localparam RW = 56;
     localparam HW = 24;
+    localparam SW = 32 + AMPLITUDE_TOP;
 
     localparam [3:0] IDLE = 4'd0;
     localparam [3:0] LOAD = 4'd1;
@@ -72,9 +73,14 @@ module dcd_solver #(
     reg  [1:0]         pick;
 
     reg  [4:0]         issue_count;
-    reg  [4:0]         receive_count;
     reg  [READ_LATENCY-1:0] read_pipe;
-    reg  [63:0]        read_word;
+    reg  [4:0]         arrival_count;
+    reg                load_diagonal;
+    reg                load_residual;
+    reg  [SW-1:0]      operand_real;
+    reg  [SW-1:0]      operand_imag;
+    reg                subtract_real;
+    reg                subtract_imag;
     reg  [3:0]         flush_count;
     reg  [3:0]         ring_head;
 
@@ -92,25 +98,45 @@ module dcd_solver #(
     reg  [RW-1:0]      candidate_magnitude_imag;
     reg                candidate_positive_real;
     reg                candidate_positive_imag;
-    reg  [31:0]        candidate_diagonal;
+    reg  [SW-1:0]      candidate_threshold;
+
+    reg                choice_valid;
+    reg  [3:0]         choice_index;
+    reg  [RW-1:0]      choice_magnitude;
+    reg                choice_imag;
+    reg                choice_positive;
+    reg  [SW-1:0]      choice_threshold;
 
     reg  [RW-1:0]      best_magnitude;
     reg  [3:0]         best_index;
     reg                best_imag;
     reg                best_positive;
-    reg  [31:0]        best_diagonal;
+    reg  [SW-1:0]      best_threshold;
+
+    reg                take_pending;
+    reg  [3:0]         taken_index;
+    reg                taken_imag;
+    reg                taken_positive;
+    reg  [SW-1:0]      taken_threshold;
+    reg                taken_shrink;
 
     reg  [3:0]         amplitude;
+    reg  [3:0]         descent;
     reg  [6:0]         iteration_count;
     reg  [3:0]         step_index;
     reg                step_imag;
     reg                step_positive;
+    reg  [HW-1:0]      solution_step;
+    reg                abandon_pending;
+    reg  [3:0]         active_seen;
+    reg                load_phase;
+    reg                checking;
 
     integer            b;
     integer            k;
 
     // queue of closed blocks, served oldest first
-    wire [3:0] waiting_live = waiting & branch_active;
+    wire [3:0] waiting_live = waiting & active_seen;
     wire [3:0] joining = block_closed & branch_active & ~waiting;
 
     always @* begin
@@ -133,8 +159,11 @@ module dcd_solver #(
         end
     end
 
-    wire start = (state == IDLE) && (|eligible);
-    wire abandon = (state != IDLE) && (state != FLUSH) && !branch_active[current];
+    wire start = (state == IDLE) && (|eligible) && !abandon_pending;
+    // a stop is acted on a cycle later, and the write-back is held off in the cycle between; a solve
+    // that ends in that cycle still flushes, and no new one starts until it has
+    wire stop_seen = (state != IDLE) && (state != FLUSH) && !branch_active[current];
+    wire abandon = abandon_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -165,7 +194,7 @@ module dcd_solver #(
     wire [HW-1:0] head_solution_imag = solution_imag[HW-1:0];
     wire [RW-1:0] tail_real = residual_real[RW*TAPS-1 -: RW];
     wire [RW-1:0] tail_imag = residual_imag[RW*TAPS-1 -: RW];
-    wire [31:0]   tail_diagonal = diagonal[32*TAPS-1 -: 32];
+    wire signed [SW-1:0] placed_diagonal = {diagonal[32*TAPS-1 -: 32], {AMPLITUDE_TOP{1'b0}}};
 
     function [15:0] saturate;
         input [HW-1:0] value;
@@ -207,10 +236,17 @@ module dcd_solver #(
 
     assign track_tap = {saturate(edge_real), saturate(edge_imag)};
 
-    // amplitude test
-    wire [45:0] threshold = {{14{best_diagonal[31]}}, best_diagonal} << amplitude;
-    wire [56:0] double_magnitude = {best_magnitude, 1'b0};
-    wire        shrink = !threshold[45] && ({11'd0, threshold} >= double_magnitude);
+    // the winner's index, part, sign and threshold settle a cycle after its magnitude
+    wire [3:0]    winner_index = take_pending ? taken_index : best_index;
+    wire          winner_imag = take_pending ? taken_imag : best_imag;
+    wire          winner_positive = take_pending ? taken_positive : best_positive;
+    wire [SW-1:0] winner_threshold = take_pending ? taken_threshold : best_threshold;
+
+    // amplitude test, the threshold R[j][j].re << a kept shifted as a falls; a winner taken in the
+    // last cycle of the pass brings its first test along
+    wire        settled_shrink = !best_threshold[SW-1] && ({{(RW+1-SW){1'b0}}, best_threshold} >= {best_magnitude, 1'b0});
+    wire        choice_shrink = !choice_threshold[SW-1] && ({{(RW+1-SW){1'b0}}, choice_threshold} >= {choice_magnitude, 1'b0});
+    wire        shrink = take_pending ? taken_shrink : settled_shrink;
 
     // read addresses
     wire [7:0] load_address = (issue_count == 5'd0) ? TAPS_WIDE :
@@ -219,34 +255,24 @@ module dcd_solver #(
     wire [7:0] column_step = ({3'd0, issue_count} <= {4'd0, step_index}) ? TAPS_WIDE - {3'd0, issue_count} : 8'd1;
     wire [7:0] column_address = read_address + column_step;
 
-    // residual update
+    // residual update: the operands arrive swapped and inverted, and a subtraction adds its carry here
     wire        data_valid = read_pipe[READ_LATENCY-1];
-    wire [31:0] word_real = read_word[63:32];
-    wire [31:0] word_imag = read_word[31:0];
-    wire        conjugate = ring_head > step_index;
+    wire        arriving = read_pipe[READ_LATENCY-2];
 
-    wire [RW-1:0] scaled_real = {{(RW-32){word_real[31]}}, word_real} << amplitude;
-    wire [RW-1:0] scaled_imag = {{(RW-32){word_imag[31]}}, word_imag} << amplitude;
-    wire [RW-1:0] operand_real = step_imag ? scaled_imag : scaled_real;
-    wire [RW-1:0] operand_imag = step_imag ? scaled_real : scaled_imag;
-    wire          subtract_real = step_imag ? (step_positive == conjugate) : step_positive;
-    wire          subtract_imag = step_imag ? step_positive : (step_positive != conjugate);
-    wire [RW-1:0] updated_real = subtract_real ? head_real - operand_real : head_real + operand_real;
-    wire [RW-1:0] updated_imag = subtract_imag ? head_imag - operand_imag : head_imag + operand_imag;
+    wire [RW-1:0] wide_real = {{(RW-SW){operand_real[SW-1]}}, operand_real};
+    wire [RW-1:0] wide_imag = {{(RW-SW){operand_imag[SW-1]}}, operand_imag};
+    wire [RW-1:0] updated_real = head_real + wide_real + {{(RW-1){1'b0}}, subtract_real};
+    wire [RW-1:0] updated_imag = head_imag + wide_imag + {{(RW-1){1'b0}}, subtract_imag};
 
-    wire [RW-1:0] loaded_real = {{(RW-46){word_real[31]}}, word_real, 14'd0};
-    wire [RW-1:0] loaded_imag = {{(RW-46){word_imag[31]}}, word_imag, 14'd0};
+    // the load runs at a = 14 with plain operands, so they are p << 14 and the diagonal is their upper 32 bits
+    wire [31:0] loaded_diagonal = operand_real[SW-1 -: 32];
 
     // solution step, applied as element step_index passes the head
-    wire [HW-1:0] amplitude_bit = {{(HW-1){1'b0}}, 1'b1} << amplitude;
-    wire [HW-1:0] amplitude_step = step_positive ? amplitude_bit : ~(amplitude_bit - 1'b1);
     wire          step_here = ((state == PASS) || (state == ROTATE)) && (ring_head == step_index);
-    wire [HW-1:0] stepped_real = (step_here && !step_imag) ? head_solution_real + amplitude_step : head_solution_real;
-    wire [HW-1:0] stepped_imag = (step_here && step_imag) ? head_solution_imag + amplitude_step : head_solution_imag;
+    wire [HW-1:0] stepped_real = (step_here && !step_imag) ? head_solution_real + solution_step : head_solution_real;
+    wire [HW-1:0] stepped_imag = (step_here && step_imag) ? head_solution_imag + solution_step : head_solution_imag;
 
     wire loading = (state == LOAD);
-    wire load_diagonal = loading && (receive_count < TAPS_COUNT);
-    wire load_residual = loading && (receive_count >= TAPS_COUNT);
     wire ring_shift = (data_valid && (loading || (state == PASS))) ||
                       (state == ROTATE) ||
                       (state == WRITE) ||
@@ -258,19 +284,41 @@ module dcd_solver #(
     wire [RW-1:0] magnitude_imag = tail_imag[RW-1] ? {RW{1'b0}} - tail_imag : tail_imag;
 
     wire imag_larger = candidate_magnitude_imag > candidate_magnitude_real;
-    wire real_beats = candidate_magnitude_real > best_magnitude;
-    wire imag_beats = candidate_magnitude_imag > best_magnitude;
-    wire take = (candidate_index == 4'd0) || (imag_larger ? imag_beats : real_beats);
+    wire take = (choice_index == 4'd0) || (choice_magnitude > best_magnitude);
 
-    wire read_drained = !read_enable && (read_pipe == {READ_LATENCY{1'b0}}) && !fresh_valid;
+    wire read_drained = !read_enable && (read_pipe == {READ_LATENCY{1'b0}}) && !fresh_valid && !candidate_valid;
     wire load_done = (issue_count == LOAD_COUNT) && read_drained;
     wire pass_done = (issue_count == TAPS_COUNT) && read_drained;
 
+    // the bank word is scaled, swapped and inverted as it arrives: a and the step hold while reads are in flight
+    // the top clears the port words of the other branches
+    wire [63:0] bank_word = read_data_flat[63:0] | read_data_flat[127:64] | read_data_flat[191:128] | read_data_flat[255:192];
+
+    // the operand shifter counts the amplitude down from the top, so it has a register of its own
+    wire signed [SW-1:0] placed_real = {bank_word[63:32], {AMPLITUDE_TOP{1'b0}}};
+    wire signed [SW-1:0] placed_imag = {bank_word[31:0], {AMPLITUDE_TOP{1'b0}}};
+    wire [SW-1:0] shifted_real = placed_real >>> descent;
+    wire [SW-1:0] shifted_imag = placed_imag >>> descent;
+    wire          swap = step_imag && !load_phase;
+    wire          conjugate = arrival_count > {1'b0, step_index};
+    wire          invert_real = !load_phase && (step_imag ? (step_positive == conjugate) : step_positive);
+    wire          invert_imag = !load_phase && (step_imag ? step_positive : (step_positive != conjugate));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_word <= 64'd0;
+            operand_real <= {SW{1'b0}};
+            operand_imag <= {SW{1'b0}};
+            subtract_real <= 1'b0;
+            subtract_imag <= 1'b0;
+            load_diagonal <= 1'b0;
+            load_residual <= 1'b0;
         end else begin
-            read_word <= read_data_flat[64*current +: 64];
+            load_diagonal <= load_phase && (arrival_count < TAPS_COUNT);
+            load_residual <= load_phase && (arrival_count >= TAPS_COUNT);
+            operand_real <= (swap ? shifted_imag : shifted_real) ^ {SW{invert_real}};
+            operand_imag <= (swap ? shifted_real : shifted_imag) ^ {SW{invert_imag}};
+            subtract_real <= invert_real;
+            subtract_imag <= invert_imag;
         end
     end
 
@@ -280,17 +328,17 @@ module dcd_solver #(
             state <= IDLE;
             current <= 2'd0;
             issue_count <= 5'd0;
-            receive_count <= 5'd0;
             ring_head <= 4'd0;
             read_enable <= 1'b0;
             read_address <= 8'd0;
             read_pipe <= {READ_LATENCY{1'b0}};
             flush_count <= 4'd0;
-            amplitude <= 4'd0;
+            checking <= 1'b0;
             iteration_count <= 7'd0;
-            step_index <= 4'd0;
-            step_imag <= 1'b0;
-            step_positive <= 1'b0;
+            abandon_pending <= 1'b0;
+            active_seen <= 4'd0;
+            load_phase <= 1'b0;
+            arrival_count <= 5'd0;
             track_start <= 1'b0;
             shift_index <= 4'd0;
             write_tap <= 1'b0;
@@ -307,9 +355,11 @@ module dcd_solver #(
             write_tap <= 1'b0;
             write_delay <= 1'b0;
             write_commit <= 1'b0;
+            abandon_pending <= stop_seen;
+            active_seen <= branch_active;
 
-            if (data_valid) begin
-                receive_count <= receive_count + 5'd1;
+            if (arriving) begin
+                arrival_count <= arrival_count + 5'd1;
             end
             if (ring_shift) begin
                 ring_head <= (ring_head == LAST_TAP) ? 4'd0 : ring_head + 4'd1;
@@ -317,6 +367,8 @@ module dcd_solver #(
 
             if (abandon) begin
                 state <= FLUSH;
+                checking <= 1'b0;
+                load_phase <= 1'b0;
                 flush_count <= 4'd0;
                 read_pipe <= {READ_LATENCY{1'b0}};
             end else begin
@@ -325,10 +377,10 @@ module dcd_solver #(
                         if (start) begin
                             state <= LOAD;
                             current <= pick;
+                            load_phase <= 1'b1;
+                            arrival_count <= 5'd0;
                             issue_count <= 5'd0;
-                            receive_count <= 5'd0;
                             ring_head <= 4'd0;
-                            amplitude <= AMPLITUDE_TOP;
                             iteration_count <= 7'd0;
                         end
                     end
@@ -341,31 +393,30 @@ module dcd_solver #(
                         end
                         if (load_done) begin
                             state <= CHECK;
+                            checking <= 1'b1;
+                            load_phase <= 1'b0;
                         end
                     end
 
+                    // the counts and the first read are set in every check cycle and used once it passes
                     CHECK: begin
+                        read_address <= TAPS_WIDE + {4'd0, winner_index};
+                        issue_count <= (iteration_count == LAST_ITERATION) ? 5'd0 : 5'd1;
+                        arrival_count <= 5'd0;
                         if (shrink) begin
                             if (amplitude == 4'd0) begin
                                 state <= TRACK;
+                                checking <= 1'b0;
                                 track_start <= 1'b1;
-                            end else begin
-                                amplitude <= amplitude - 4'd1;
                             end
                         end else begin
                             iteration_count <= iteration_count + 7'd1;
-                            step_index <= best_index;
-                            step_imag <= best_imag;
-                            step_positive <= best_positive;
-                            issue_count <= 5'd0;
+                            checking <= 1'b0;
                             if (iteration_count == LAST_ITERATION) begin
                                 state <= ROTATE;
                             end else begin
                                 state <= PASS;
                                 read_enable <= 1'b1;
-                                read_address <= TAPS_WIDE + {4'd0, best_index};
-                                issue_count <= 5'd1;
-                                receive_count <= 5'd0;
                             end
                         end
                     end
@@ -378,6 +429,7 @@ module dcd_solver #(
                         end
                         if (pass_done) begin
                             state <= CHECK;
+                            checking <= 1'b1;
                         end
                     end
 
@@ -436,6 +488,26 @@ module dcd_solver #(
                     end
                 endcase
             end
+
+            if (stop_seen) begin
+                write_tap <= 1'b0;
+                write_delay <= 1'b0;
+                write_commit <= 1'b0;
+            end
+        end
+    end
+
+    // amplitude, and its distance from the top for the shifters
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            amplitude <= 4'd0;
+            descent <= 4'd0;
+        end else if (start) begin
+            amplitude <= AMPLITUDE_TOP;
+            descent <= 4'd0;
+        end else if (checking && shrink && (amplitude != 4'd0)) begin
+            amplitude <= amplitude - 4'd1;
+            descent <= descent + 4'd1;
         end
     end
 
@@ -455,9 +527,9 @@ module dcd_solver #(
             solution_real <= {HW*TAPS{1'b0}};
             solution_imag <= {HW*TAPS{1'b0}};
         end else begin
-            residual_real <= {load_residual ? loaded_real : updated_real, residual_real[RW*TAPS-1:RW]};
-            residual_imag <= {load_residual ? loaded_imag : updated_imag, residual_imag[RW*TAPS-1:RW]};
-            diagonal <= {load_diagonal ? word_real : head_diagonal, diagonal[32*TAPS-1:32]};
+            residual_real <= {load_residual ? wide_real : updated_real, residual_real[RW*TAPS-1:RW]};
+            residual_imag <= {load_residual ? wide_imag : updated_imag, residual_imag[RW*TAPS-1:RW]};
+            diagonal <= {load_diagonal ? loaded_diagonal : head_diagonal, diagonal[32*TAPS-1:32]};
             solution_real <= {loading ? {HW{1'b0}} : stepped_real, solution_real[HW*TAPS-1:HW]};
             solution_imag <= {loading ? {HW{1'b0}} : stepped_imag, solution_imag[HW*TAPS-1:HW]};
         end
@@ -474,7 +546,7 @@ module dcd_solver #(
             candidate_magnitude_imag <= {RW{1'b0}};
             candidate_positive_real <= 1'b0;
             candidate_positive_imag <= 1'b0;
-            candidate_diagonal <= 32'd0;
+            candidate_threshold <= {SW{1'b0}};
         end else begin
             fresh_valid <= data_valid && (load_residual || (state == PASS)) && !abandon;
             fresh_index <= ring_head;
@@ -484,28 +556,76 @@ module dcd_solver #(
             candidate_magnitude_imag <= magnitude_imag;
             candidate_positive_real <= !tail_real[RW-1] && (|tail_real);
             candidate_positive_imag <= !tail_imag[RW-1] && (|tail_imag);
-            candidate_diagonal <= tail_diagonal;
+            candidate_threshold <= placed_diagonal >>> descent;
         end
     end
 
+    // the larger part of each element, the real part on a tie
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            choice_valid <= 1'b0;
+            choice_index <= 4'd0;
+            choice_magnitude <= {RW{1'b0}};
+            choice_imag <= 1'b0;
+            choice_positive <= 1'b0;
+            choice_threshold <= {SW{1'b0}};
+        end else begin
+            choice_valid <= candidate_valid && !abandon;
+            choice_index <= candidate_index;
+            choice_magnitude <= imag_larger ? candidate_magnitude_imag : candidate_magnitude_real;
+            choice_imag <= imag_larger;
+            choice_positive <= imag_larger ? candidate_positive_imag : candidate_positive_real;
+            choice_threshold <= candidate_threshold;
+        end
+    end
+
+    // best so far, and the step taken from it in the cycle that leaves the check
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_magnitude <= {RW{1'b0}};
+            take_pending <= 1'b0;
+            taken_index <= 4'd0;
+            taken_imag <= 1'b0;
+            taken_positive <= 1'b0;
+            taken_threshold <= {SW{1'b0}};
+            taken_shrink <= 1'b0;
             best_index <= 4'd0;
             best_imag <= 1'b0;
             best_positive <= 1'b0;
-            best_diagonal <= 32'd0;
-        end else if (candidate_valid && take) begin
-            best_magnitude <= imag_larger ? candidate_magnitude_imag : candidate_magnitude_real;
-            best_index <= candidate_index;
-            best_imag <= imag_larger;
-            best_positive <= imag_larger ? candidate_positive_imag : candidate_positive_real;
-            best_diagonal <= candidate_diagonal;
+            best_threshold <= {SW{1'b0}};
+            step_index <= 4'd0;
+            step_imag <= 1'b0;
+            step_positive <= 1'b0;
+            solution_step <= {HW{1'b0}};
+        end else begin
+            if (choice_valid && take) begin
+                best_magnitude <= choice_magnitude;
+            end
+            take_pending <= choice_valid && take;
+            taken_index <= choice_index;
+            taken_imag <= choice_imag;
+            taken_positive <= choice_positive;
+            taken_threshold <= choice_threshold;
+            taken_shrink <= choice_shrink;
+            if (take_pending) begin
+                best_index <= taken_index;
+                best_imag <= taken_imag;
+                best_positive <= taken_positive;
+            end
+            if (checking) begin
+                best_threshold <= {winner_threshold[SW-1], winner_threshold[SW-1:1]};
+                step_index <= winner_index;
+                step_imag <= winner_imag;
+                step_positive <= winner_positive;
+                solution_step <= winner_positive ? {{(HW-1){1'b0}}, 1'b1} << amplitude : {HW{1'b1}} << amplitude;
+            end else if (take_pending) begin
+                best_threshold <= taken_threshold;
+            end
         end
     end
 
     assign branch = current;
-    assign track_cancel = abandon;
+    assign track_cancel = abandon_pending;
 
     genvar g;
     generate

@@ -102,7 +102,7 @@ module plumet_tnc (
     wire [8:0]   restore_delay_int;
     wire [7:0]   restore_delay_mu;
     wire         restore_commit;
-    wire         restore_active;
+    wire [3:0]   restore_select;
 
     wire [1:0]   solve_branch;
     wire [3:0]   solver_released;
@@ -160,7 +160,7 @@ module plumet_tnc (
         .restore_delay_int   (restore_delay_int),
         .restore_delay_mu    (restore_delay_mu),
         .restore_commit      (restore_commit),
-        .restore_active      (restore_active)
+        .restore_select      (restore_select)
     );
 
     ring_node u_ring_node (
@@ -348,12 +348,12 @@ module plumet_tnc (
             read_address_port <= {4{solve_read_address}};
             for (b = 0; b < 4; b = b + 1) begin
                 read_enable_port[b] <= solve_read_enable && (solve_branch == b[1:0]);
-                tap_write_port[b] <= (restore_tap_write && (restore_branch == b[1:0])) || (solve_tap_write && (solve_branch == b[1:0]));
-                tap_commit_port[b] <= (restore_commit && (restore_branch == b[1:0])) || (solve_commit && (solve_branch == b[1:0]));
-                delay_load_port[b] <= (restore_delay_write && (restore_branch == b[1:0])) || (solve_delay_write && (solve_branch == b[1:0]));
+                tap_write_port[b] <= (restore_tap_write && restore_select[b]) || (solve_tap_write && (solve_branch == b[1:0]));
+                tap_commit_port[b] <= (restore_commit && restore_select[b]) || (solve_commit && (solve_branch == b[1:0]));
+                delay_load_port[b] <= (restore_delay_write && restore_select[b]) || (solve_delay_write && (solve_branch == b[1:0]));
 
                 // data ports follow their source, qualified by the strobes above
-                if (restore_branch == b[1:0] && restore_active) begin
+                if (restore_select[b]) begin
                     tap_index_port[4*b +: 4] <= restore_tap_index;
                     tap_data_port[32*b +: 32] <= restore_tap_data;
                     delay_int_port[9*b +: 9] <= restore_delay_int;
@@ -384,7 +384,10 @@ module plumet_tnc (
             block_port <= block_out;
             block_delay_port <= block_delay_out;
             block_mu_port <= block_mu_out;
-            read_data_port <= read_data_out;
+            // only the solver's branch answers, so the solver merges the four words without a select
+            for (b = 0; b < 4; b = b + 1) begin
+                read_data_port[64*b +: 64] <= read_data_out[64*b +: 64] & {64{solve_branch == b[1:0]}};
+            end
             late_port <= late_out;
             overflow_port <= overflow_out;
         end

@@ -114,7 +114,7 @@ module ring_node (
         end
     end
 
-    // the reply must be captured before byte 1 of the frame leaves, which holds for clk_dsp above about 50 MHz
+    // the reply must be captured before byte 1 of the frame leaves, which holds for clk_dsp above about 70 MHz
     always @(posedge clk_ring or negedge rst_ring_n) begin
         if (!rst_ring_n) begin
             acknowledge_seen <= 1'b0;

@@ -176,20 +176,59 @@ module tap_store #(
         end
     endgenerate
 
-    // ring accesses take the read port first, and word j of a turning ring sits count places lower
-    wire [1:0] read_branch = ring_read ? ring_branch : restore_branch;
-    wire [3:0] read_index = ring_read ? ring_index : restore_index;
-    wire [3:0] read_count = turning[read_branch] ? turn_count[4*read_branch +: 4] : 4'd0;
-    wire [3:0] read_position = (read_index >= read_count) ? read_index - read_count : read_index + TAPS_COUNT - read_count;
+    // ring accesses take the read port first
+    wire [1:0] request_branch = ring_read ? ring_branch : restore_branch;
+    wire [3:0] request_index = ring_read ? ring_index : restore_index;
+
+    // the read selects its word one cycle ahead, so it takes the turn count each ring will hold then
+    reg  [15:0] next_count;
+
+    always @* begin
+        for (b = 0; b < 4; b = b + 1) begin
+            if (transfer[b] || (ring_tap_write && ring_branch == b[1:0])) begin
+                next_count[4*b +: 4] = 4'd0;
+            end else if (turning[b] && turn_count[4*b +: 4] != LAST_TAP) begin
+                next_count[4*b +: 4] = turn_count[4*b +: 4] + 4'd1;
+            end else begin
+                next_count[4*b +: 4] = 4'd0;
+            end
+        end
+    end
+
+    // word j of a turning ring sits count places lower
+    wire [3:0] request_count = next_count[4*request_branch +: 4];
+    wire [3:0] request_position = (request_index >= request_count) ? request_index - request_count :
+                                  request_index + TAPS_COUNT - request_count;
+
+    reg         read_pending;
+    reg         restore_pending;
+    reg  [3:0]  branch_select;
+    reg  [TAPS-1:0] position_select;
     reg  [31:0] read_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+            restore_pending <= 1'b0;
+            branch_select <= 4'd0;
+            position_select <= {TAPS{1'b0}};
+        end else begin
+            read_pending <= ring_read || restore_read;
+            restore_pending <= restore_read && !ring_read;
+            for (b = 0; b < 4; b = b + 1) begin
+                branch_select[b] <= request_branch == b[1:0];
+            end
+            for (j = 0; j < TAPS; j = j + 1) begin
+                position_select[j] <= request_position == j[3:0];
+            end
+        end
+    end
 
     always @* begin
         read_word = 32'd0;
         for (b = 0; b < 4; b = b + 1) begin
             for (j = 0; j < TAPS; j = j + 1) begin
-                if (read_branch == b[1:0] && read_position == j[3:0]) begin
-                    read_word = committed_taps[32*(TAPS*b+j) +: 32];
-                end
+                read_word = read_word | (committed_taps[32*(TAPS*b+j) +: 32] & {32{branch_select[b] && position_select[j]}});
             end
         end
     end
@@ -201,8 +240,8 @@ module tap_store #(
             read_data <= 32'd0;
             restore_valid <= 1'b0;
         end else begin
-            restore_valid <= restore_read && !ring_read;
-            if (ring_read || restore_read) begin
+            restore_valid <= restore_pending;
+            if (read_pending) begin
                 read_data <= read_word;
             end
         end

@@ -24,14 +24,14 @@ module tnc_regs #(
     input      [3:0]  late_pulse,
     input      [3:0]  overflow_pulse,
 
-    output            tap_read,
-    output            tap_write,
-    output            delay_write,
-    output     [1:0]  tap_branch,
-    output     [3:0]  tap_index,
-    output     [31:0] tap_write_data,
-    output     [8:0]  delay_write_int,
-    output     [7:0]  delay_write_mu,
+    output reg        tap_read,
+    output reg        tap_write,
+    output reg        delay_write,
+    output reg [1:0]  tap_branch,
+    output reg [3:0]  tap_index,
+    output reg [31:0] tap_write_data,
+    output reg [8:0]  delay_write_int,
+    output reg [7:0]  delay_write_mu,
     input      [31:0] tap_read_data,
     input      [35:0] committed_delay_flat,
     input      [31:0] committed_mu_flat,
@@ -51,8 +51,8 @@ module tnc_regs #(
 
     reg  [7:0]  sticky;
     reg  [31:0] read_value;
-    reg         access_staged;
-    reg         tap_pending;
+    reg  [2:0]  access_staged;
+    reg  [1:0]  tap_pending;
     reg  [31:0] staged_value;
 
     // decode
@@ -67,15 +67,33 @@ module tnc_regs #(
     wire write_sticky = access && access_write && (access_address == ADDRESS_STICKY);
     wire write_config = access && access_write && (access_address == ADDRESS_CONFIG);
 
-    assign tap_read = access && !access_write && is_tap && tap_exists;
-    assign tap_write = access && access_write && is_tap && tap_exists && branch_stopped;
-    assign delay_write = access && access_write && is_delay && branch_stopped;
-    assign tap_branch = register_branch;
-    assign tap_index = access_address[3:0];
-    assign tap_write_data = access_write_data;
-    assign delay_write_int = (access_write_data[8:0] < DELAY_MIN) ? DELAY_MIN :
-                             (access_write_data[8:0] > DELAY_MAX) ? DELAY_MAX : access_write_data[8:0];
-    assign delay_write_mu = access_write_data[23:16];
+    wire [8:0]  clamped_delay = (access_write_data[8:0] < DELAY_MIN) ? DELAY_MIN :
+                                (access_write_data[8:0] > DELAY_MAX) ? DELAY_MAX : access_write_data[8:0];
+
+    // tap store requests, registered
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_read <= 1'b0;
+            tap_write <= 1'b0;
+            delay_write <= 1'b0;
+            tap_branch <= 2'd0;
+            tap_index <= 4'd0;
+            tap_write_data <= 32'd0;
+            delay_write_int <= DELAY_MIN;
+            delay_write_mu <= 8'd0;
+        end else begin
+            tap_read <= access && !access_write && is_tap && tap_exists;
+            tap_write <= access && access_write && is_tap && tap_exists && branch_stopped;
+            delay_write <= access && access_write && is_delay && branch_stopped;
+            if (access) begin
+                tap_branch <= register_branch;
+                tap_index <= access_address[3:0];
+                tap_write_data <= access_write_data;
+                delay_write_int <= clamped_delay;
+                delay_write_mu <= access_write_data[23:16];
+            end
+        end
+    end
 
     always @* begin
         if (is_delay) begin
@@ -124,23 +142,22 @@ module tnc_regs #(
         end
     end
 
-    // read data two cycles after the access
+    // read data four cycles after the access: the request register and two cycles in the tap store;
+    // the other registers are sampled two cycles after the access, which the ring cannot tell apart
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            access_staged <= 1'b0;
-            tap_pending <= 1'b0;
+            access_staged <= 3'd0;
+            tap_pending <= 2'd0;
             staged_value <= 32'd0;
             access_done <= 1'b0;
             access_read_data <= 32'd0;
         end else begin
-            access_staged <= access;
-            tap_pending <= tap_read;
-            if (access) begin
-                staged_value <= read_value;
-            end
-            access_done <= access_staged;
-            if (access_staged) begin
-                access_read_data <= tap_pending ? tap_read_data : staged_value;
+            access_staged <= {access_staged[1:0], access};
+            tap_pending <= {tap_pending[0], tap_read};
+            staged_value <= read_value;
+            access_done <= access_staged[2];
+            if (access_staged[2]) begin
+                access_read_data <= tap_pending[1] ? tap_read_data : staged_value;
             end
         end
     end
