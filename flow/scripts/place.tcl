@@ -46,9 +46,13 @@ proc clock_port_of {iterm} {
 
 proc move_port {from to} {
     set net [$from getNet]
-    set old [$to getNet]
     $from disconnect
     odb::dbBTerm_destroy $from
+    join_port $net $to
+}
+
+proc join_port {net to} {
+    set old [$to getNet]
     if {$old ne "NULL"} {
         $to disconnect
         # the RTL ties unstitched scan outputs low
@@ -63,6 +67,24 @@ proc move_port {from to} {
         }
     }
     $to connect $net
+}
+
+proc chain_end_net {first} {
+    set flop $first
+    for {set step 0} {$step < 100000} {incr step} {
+        set net [[$flop findITerm Q] getNet]
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $net
+        }
+        set flop $next
+    }
+    error "chain from [$first getName] does not end"
 }
 
 set block [ord::get_db_block]
@@ -95,7 +117,14 @@ foreach bterm [$block getBTerms] {
         }
     }
     move_port $bterm $scan_in
-    move_port [$block findBTerm chain_scan_out_$index] $scan_out
+    # When the chain's last flop drives an output port, the tool makes that port the chain's end
+    # and adds no port of its own; scan_out then joins the last flop's output net.
+    set chain_out [$block findBTerm chain_scan_out_$index]
+    if {$chain_out ne "NULL"} {
+        move_port $chain_out $scan_out
+    } else {
+        join_port [chain_end_net $first] $scan_out
+    }
     puts "chain $index on $clock: scan_in\[$bit\] to scan_out\[$bit\]"
 }
 
