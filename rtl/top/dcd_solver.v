@@ -36,8 +36,9 @@ module dcd_solver #(
     output reg         write_commit
 );
 
-    // request register, top port register, four cycles in the branch, top port register and the scaled word
-    localparam READ_LATENCY = 7;
+    // request register, top port register, four cycles in the branch, top port register, the shifted word
+    // and the swapped word
+    localparam READ_LATENCY = 8;
     localparam FLUSH_CYCLES = 8;
     localparam ITERATIONS = 64;
     localparam AMPLITUDE_TOP = 14;
@@ -45,17 +46,20 @@ module dcd_solver #(
     localparam HW = 24;
     localparam SW = 32 + AMPLITUDE_TOP;
 
-    localparam [3:0] IDLE = 4'd0;
-    localparam [3:0] LOAD = 4'd1;
-    localparam [3:0] CHECK = 4'd2;
-    localparam [3:0] PASS = 4'd3;
-    localparam [3:0] ROTATE = 4'd4;
-    localparam [3:0] TRACK = 4'd5;
-    localparam [3:0] ALIGN = 4'd6;
-    localparam [3:0] WRITE = 4'd7;
-    localparam [3:0] DELAY = 4'd8;
-    localparam [3:0] COMMIT = 4'd9;
-    localparam [3:0] FLUSH = 4'd10;
+    // one-hot state, so that each state's decode is a flop of its own
+    localparam STATES = 11;
+    localparam IDLE = 0;
+    localparam LOAD = 1;
+    localparam CHECK = 2;
+    localparam PASS = 3;
+    localparam ROTATE = 4;
+    localparam TRACK = 5;
+    localparam ALIGN = 6;
+    localparam WRITE = 7;
+    localparam DELAY = 8;
+    localparam COMMIT = 9;
+    localparam FLUSH = 10;
+    localparam [STATES-1:0] ONE = 1;
 
     localparam [7:0] TAPS_WIDE = TAPS;
     localparam [4:0] TAPS_COUNT = TAPS;
@@ -64,7 +68,7 @@ module dcd_solver #(
     localparam [3:0] NEXT_TO_LAST_TAP = TAPS - 2;
     localparam [6:0] LAST_ITERATION = ITERATIONS - 1;
 
-    reg  [3:0]         state;
+    reg  [STATES-1:0]  state;
     reg  [1:0]         current;
 
     reg  [3:0]         waiting;
@@ -77,6 +81,14 @@ module dcd_solver #(
     reg  [4:0]         arrival_count;
     reg                load_diagonal;
     reg                load_residual;
+    reg  [SW-1:0]      shifted_real;
+    reg  [SW-1:0]      shifted_imag;
+    reg                swap_real;
+    reg                straight_imag;
+    reg                invert_real;
+    reg                invert_imag;
+    reg                shifted_diagonal;
+    reg                shifted_residual;
     reg  [SW-1:0]      operand_real;
     reg  [SW-1:0]      operand_imag;
     reg                subtract_real;
@@ -114,6 +126,7 @@ module dcd_solver #(
     reg  [SW-1:0]      best_threshold;
 
     reg                take_pending;
+    reg                settled;
     reg  [3:0]         taken_index;
     reg                taken_imag;
     reg                taken_positive;
@@ -122,6 +135,7 @@ module dcd_solver #(
 
     reg  [3:0]         amplitude;
     reg  [3:0]         descent;
+    reg  [3:0]         shift_descent;
     reg  [6:0]         iteration_count;
     reg  [3:0]         step_index;
     reg                step_imag;
@@ -159,10 +173,10 @@ module dcd_solver #(
         end
     end
 
-    wire start = (state == IDLE) && (|eligible) && !abandon_pending;
+    wire start = state[IDLE] && (|eligible) && !abandon_pending;
     // a stop is acted on a cycle later, and the write-back is held off in the cycle between; a solve
     // that ends in that cycle still flushes, and no new one starts until it has
-    wire stop_seen = (state != IDLE) && (state != FLUSH) && !branch_active[current];
+    wire stop_seen = !state[IDLE] && !state[FLUSH] && !branch_active[current];
     wire abandon = abandon_pending;
 
     always @(posedge clk or negedge rst_n) begin
@@ -246,7 +260,8 @@ module dcd_solver #(
     // last cycle of the pass brings its first test along
     wire        settled_shrink = !best_threshold[SW-1] && ({{(RW+1-SW){1'b0}}, best_threshold} >= {best_magnitude, 1'b0});
     wire        choice_shrink = !choice_threshold[SW-1] && ({{(RW+1-SW){1'b0}}, choice_threshold} >= {choice_magnitude, 1'b0});
-    wire        shrink = take_pending ? taken_shrink : settled_shrink;
+    // settled is take_pending stored inverted, so that synthesis keeps it apart as the shrink select
+    wire        shrink = settled ? settled_shrink : taken_shrink;
 
     // read addresses
     wire [7:0] load_address = (issue_count == 5'd0) ? TAPS_WIDE :
@@ -257,7 +272,7 @@ module dcd_solver #(
 
     // residual update: the operands arrive swapped and inverted, and a subtraction adds its carry here
     wire        data_valid = read_pipe[READ_LATENCY-1];
-    wire        arriving = read_pipe[READ_LATENCY-2];
+    wire        arriving = read_pipe[READ_LATENCY-3];
 
     wire [RW-1:0] wide_real = {{(RW-SW){operand_real[SW-1]}}, operand_real};
     wire [RW-1:0] wide_imag = {{(RW-SW){operand_imag[SW-1]}}, operand_imag};
@@ -268,15 +283,15 @@ module dcd_solver #(
     wire [31:0] loaded_diagonal = operand_real[SW-1 -: 32];
 
     // solution step, applied as element step_index passes the head
-    wire          step_here = ((state == PASS) || (state == ROTATE)) && (ring_head == step_index);
+    wire          step_here = (state[PASS] || state[ROTATE]) && (ring_head == step_index);
     wire [HW-1:0] stepped_real = (step_here && !step_imag) ? head_solution_real + solution_step : head_solution_real;
     wire [HW-1:0] stepped_imag = (step_here && step_imag) ? head_solution_imag + solution_step : head_solution_imag;
 
-    wire loading = (state == LOAD);
-    wire ring_shift = (data_valid && (loading || (state == PASS))) ||
-                      (state == ROTATE) ||
-                      (state == WRITE) ||
-                      ((state == ALIGN) && (ring_head != align_index));
+    wire loading = state[LOAD];
+    wire ring_shift = (data_valid && (loading || state[PASS])) ||
+                      state[ROTATE] ||
+                      state[WRITE] ||
+                      (state[ALIGN] && (ring_head != align_index));
     wire ring_clock;
 
     // largest residual
@@ -294,16 +309,38 @@ module dcd_solver #(
     // the top clears the port words of the other branches
     wire [63:0] bank_word = read_data_flat[63:0] | read_data_flat[127:64] | read_data_flat[191:128] | read_data_flat[255:192];
 
-    // the operand shifter counts the amplitude down from the top, so it has a register of its own
+    // the operand shifter counts the amplitude down from the top; the word is shifted in one cycle and
+    // swapped and inverted in the next, with the swap and inversion decided alongside the shift
     wire signed [SW-1:0] placed_real = {bank_word[63:32], {AMPLITUDE_TOP{1'b0}}};
     wire signed [SW-1:0] placed_imag = {bank_word[31:0], {AMPLITUDE_TOP{1'b0}}};
-    wire [SW-1:0] shifted_real = placed_real >>> descent;
-    wire [SW-1:0] shifted_imag = placed_imag >>> descent;
     wire          swap = step_imag && !load_phase;
     wire          conjugate = arrival_count > {1'b0, step_index};
-    wire          invert_real = !load_phase && (step_imag ? (step_positive == conjugate) : step_positive);
-    wire          invert_imag = !load_phase && (step_imag ? step_positive : (step_positive != conjugate));
 
+    // shift stage
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifted_real <= {SW{1'b0}};
+            shifted_imag <= {SW{1'b0}};
+            swap_real <= 1'b0;
+            straight_imag <= 1'b1;
+            invert_real <= 1'b0;
+            invert_imag <= 1'b0;
+            shifted_diagonal <= 1'b0;
+            shifted_residual <= 1'b0;
+        end else begin
+            shifted_real <= placed_real >>> shift_descent;
+            shifted_imag <= placed_imag >>> shift_descent;
+            // one swap held in two flops of opposite sense, each driving the selects of one part
+            swap_real <= swap;
+            straight_imag <= !swap;
+            invert_real <= !load_phase && (step_imag ? (step_positive == conjugate) : step_positive);
+            invert_imag <= !load_phase && (step_imag ? step_positive : (step_positive != conjugate));
+            shifted_diagonal <= load_phase && (arrival_count < TAPS_COUNT);
+            shifted_residual <= load_phase && (arrival_count >= TAPS_COUNT);
+        end
+    end
+
+    // swap and invert stage
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_real <= {SW{1'b0}};
@@ -313,10 +350,10 @@ module dcd_solver #(
             load_diagonal <= 1'b0;
             load_residual <= 1'b0;
         end else begin
-            load_diagonal <= load_phase && (arrival_count < TAPS_COUNT);
-            load_residual <= load_phase && (arrival_count >= TAPS_COUNT);
-            operand_real <= (swap ? shifted_imag : shifted_real) ^ {SW{invert_real}};
-            operand_imag <= (swap ? shifted_real : shifted_imag) ^ {SW{invert_imag}};
+            load_diagonal <= shifted_diagonal;
+            load_residual <= shifted_residual;
+            operand_real <= (swap_real ? shifted_imag : shifted_real) ^ {SW{invert_real}};
+            operand_imag <= (straight_imag ? shifted_imag : shifted_real) ^ {SW{invert_imag}};
             subtract_real <= invert_real;
             subtract_imag <= invert_imag;
         end
@@ -325,7 +362,7 @@ module dcd_solver #(
     // control
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
+            state <= ONE << IDLE;
             current <= 2'd0;
             issue_count <= 5'd0;
             ring_head <= 4'd0;
@@ -366,127 +403,121 @@ module dcd_solver #(
             end
 
             if (abandon) begin
-                state <= FLUSH;
+                state <= ONE << FLUSH;
                 checking <= 1'b0;
                 load_phase <= 1'b0;
                 flush_count <= 4'd0;
                 read_pipe <= {READ_LATENCY{1'b0}};
             end else begin
-                case (state)
-                    IDLE: begin
-                        if (start) begin
-                            state <= LOAD;
-                            current <= pick;
-                            load_phase <= 1'b1;
-                            arrival_count <= 5'd0;
-                            issue_count <= 5'd0;
-                            ring_head <= 4'd0;
-                            iteration_count <= 7'd0;
-                        end
-                    end
-
-                    LOAD: begin
-                        if (issue_count < LOAD_COUNT) begin
-                            read_enable <= 1'b1;
-                            read_address <= load_address;
-                            issue_count <= issue_count + 5'd1;
-                        end
-                        if (load_done) begin
-                            state <= CHECK;
-                            checking <= 1'b1;
-                            load_phase <= 1'b0;
-                        end
-                    end
-
-                    // the counts and the first read are set in every check cycle and used once it passes
-                    CHECK: begin
-                        read_address <= TAPS_WIDE + {4'd0, winner_index};
-                        issue_count <= (iteration_count == LAST_ITERATION) ? 5'd0 : 5'd1;
+                if (state[IDLE]) begin
+                    if (start) begin
+                        state <= ONE << LOAD;
+                        current <= pick;
+                        load_phase <= 1'b1;
                         arrival_count <= 5'd0;
-                        if (shrink) begin
-                            if (amplitude == 4'd0) begin
-                                state <= TRACK;
-                                checking <= 1'b0;
-                                track_start <= 1'b1;
-                            end
-                        end else begin
-                            iteration_count <= iteration_count + 7'd1;
-                            checking <= 1'b0;
-                            if (iteration_count == LAST_ITERATION) begin
-                                state <= ROTATE;
-                            end else begin
-                                state <= PASS;
-                                read_enable <= 1'b1;
-                            end
-                        end
+                        issue_count <= 5'd0;
+                        ring_head <= 4'd0;
+                        iteration_count <= 7'd0;
                     end
+                end
 
-                    PASS: begin
-                        if (issue_count < TAPS_COUNT) begin
-                            read_enable <= 1'b1;
-                            read_address <= column_address;
-                            issue_count <= issue_count + 5'd1;
-                        end
-                        if (pass_done) begin
-                            state <= CHECK;
-                            checking <= 1'b1;
-                        end
-                    end
-
-                    ROTATE: begin
+                if (state[LOAD]) begin
+                    if (issue_count < LOAD_COUNT) begin
+                        read_enable <= 1'b1;
+                        read_address <= load_address;
                         issue_count <= issue_count + 5'd1;
-                        if (issue_count == {1'b0, LAST_TAP}) begin
-                            state <= TRACK;
+                    end
+                    if (load_done) begin
+                        state <= ONE << CHECK;
+                        checking <= 1'b1;
+                        load_phase <= 1'b0;
+                    end
+                end
+
+                // the counts and the first read are set in every check cycle and used once it passes
+                if (state[CHECK]) begin
+                    read_address <= TAPS_WIDE + {4'd0, winner_index};
+                    issue_count <= (iteration_count == LAST_ITERATION) ? 5'd0 : 5'd1;
+                    arrival_count <= 5'd0;
+                    if (shrink) begin
+                        if (amplitude == 4'd0) begin
+                            state <= ONE << TRACK;
+                            checking <= 1'b0;
                             track_start <= 1'b1;
                         end
-                    end
-
-                    TRACK: begin
-                        if (track_done) begin
-                            state <= ALIGN;
+                    end else begin
+                        iteration_count <= iteration_count + 7'd1;
+                        checking <= 1'b0;
+                        if (iteration_count == LAST_ITERATION) begin
+                            state <= ONE << ROTATE;
+                        end else begin
+                            state <= ONE << PASS;
+                            read_enable <= 1'b1;
                         end
                     end
+                end
 
-                    ALIGN: begin
-                        if (ring_head == align_index) begin
-                            state <= WRITE;
-                            shift_index <= 4'd0;
-                        end
+                if (state[PASS]) begin
+                    if (issue_count < TAPS_COUNT) begin
+                        read_enable <= 1'b1;
+                        read_address <= column_address;
+                        issue_count <= issue_count + 5'd1;
                     end
+                    if (pass_done) begin
+                        state <= ONE << CHECK;
+                        checking <= 1'b1;
+                    end
+                end
 
-                    WRITE: begin
-                        write_tap <= 1'b1;
-                        write_index <= shift_index;
-                        write_data <= source_valid ? {saturate(head_solution_real), saturate(head_solution_imag)} : 32'd0;
-                        shift_index <= shift_index + 4'd1;
-                        if (shift_index == LAST_TAP) begin
-                            state <= DELAY;
-                        end
+                if (state[ROTATE]) begin
+                    issue_count <= issue_count + 5'd1;
+                    if (issue_count == {1'b0, LAST_TAP}) begin
+                        state <= ONE << TRACK;
+                        track_start <= 1'b1;
                     end
+                end
 
-                    DELAY: begin
-                        write_delay <= 1'b1;
-                        write_delay_int <= tracked_delay;
-                        write_delay_mu <= tracked_mu;
-                        state <= COMMIT;
+                if (state[TRACK]) begin
+                    if (track_done) begin
+                        state <= ONE << ALIGN;
                     end
+                end
 
-                    COMMIT: begin
-                        write_commit <= 1'b1;
-                        state <= IDLE;
+                if (state[ALIGN]) begin
+                    if (ring_head == align_index) begin
+                        state <= ONE << WRITE;
+                        shift_index <= 4'd0;
                     end
+                end
 
-                    FLUSH: begin
-                        flush_count <= flush_count + 4'd1;
-                        if (flush_count == FLUSH_CYCLES - 1) begin
-                            state <= IDLE;
-                        end
+                if (state[WRITE]) begin
+                    write_tap <= 1'b1;
+                    write_index <= shift_index;
+                    write_data <= source_valid ? {saturate(head_solution_real), saturate(head_solution_imag)} : 32'd0;
+                    shift_index <= shift_index + 4'd1;
+                    if (shift_index == LAST_TAP) begin
+                        state <= ONE << DELAY;
                     end
+                end
 
-                    default: begin
-                        state <= IDLE;
+                if (state[DELAY]) begin
+                    write_delay <= 1'b1;
+                    write_delay_int <= tracked_delay;
+                    write_delay_mu <= tracked_mu;
+                    state <= ONE << COMMIT;
+                end
+
+                if (state[COMMIT]) begin
+                    write_commit <= 1'b1;
+                    state <= ONE << IDLE;
+                end
+
+                if (state[FLUSH]) begin
+                    flush_count <= flush_count + 4'd1;
+                    if (flush_count == FLUSH_CYCLES - 1) begin
+                        state <= ONE << IDLE;
                     end
-                endcase
+                end
             end
 
             if (stop_seen) begin
@@ -498,6 +529,16 @@ module dcd_solver #(
     end
 
     // amplitude, and its distance from the top for the shifters
+    // The operand shifters take a copy of descent a cycle late, so that the copy sits by them; a
+    // changes only in the check, five cycles or more before the next bank word reaches them.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_descent <= 4'd0;
+        end else begin
+            shift_descent <= descent;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             amplitude <= 4'd0;
@@ -548,7 +589,7 @@ module dcd_solver #(
             candidate_positive_imag <= 1'b0;
             candidate_threshold <= {SW{1'b0}};
         end else begin
-            fresh_valid <= data_valid && (load_residual || (state == PASS)) && !abandon;
+            fresh_valid <= data_valid && (load_residual || state[PASS]) && !abandon;
             fresh_index <= ring_head;
             candidate_valid <= fresh_valid && !abandon;
             candidate_index <= fresh_index;
@@ -584,6 +625,7 @@ module dcd_solver #(
         if (!rst_n) begin
             best_magnitude <= {RW{1'b0}};
             take_pending <= 1'b0;
+            settled <= 1'b1;
             taken_index <= 4'd0;
             taken_imag <= 1'b0;
             taken_positive <= 1'b0;
@@ -602,6 +644,7 @@ module dcd_solver #(
                 best_magnitude <= choice_magnitude;
             end
             take_pending <= choice_valid && take;
+            settled <= !(choice_valid && take);
             taken_index <= choice_index;
             taken_imag <= choice_imag;
             taken_positive <= choice_positive;
@@ -630,7 +673,7 @@ module dcd_solver #(
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : gen_release
-            assign released[g] = !((state != IDLE) && (current == g));
+            assign released[g] = state[IDLE] || (current != g);
         end
     endgenerate
 

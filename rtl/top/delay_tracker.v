@@ -62,6 +62,7 @@ module delay_tracker #(
     reg         grow;
     reg         shrink;
     reg  [10:0] shift;
+    reg  [1:0]  branch_held;
 
     // edge taps: 0 and 1 give the first energy, TAPS-2 and TAPS-1 the last
     assign tap_index = (value_count[2:1] == 2'd0) ? FIRST_TAP :
@@ -89,6 +90,16 @@ module delay_tracker #(
     wire [3:0]  shift_wrapped = shift[10] ? shift[3:0] + TAPS_WIDE[3:0] : shift[3:0];
 
     assign source_valid = !source[10] && (source < TAPS_WIDE);
+
+    // The branch is held a cycle, so that its copy sits by the delay selection; the solver sets it
+    // when it takes the branch, many cycles before it starts the tracker.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            branch_held <= 2'd0;
+        end else begin
+            branch_held <= branch;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,10 +135,10 @@ module delay_tracker #(
                             state <= FETCH;
                             value_count <= 3'd0;
                             accumulator <= 33'd0;
-                            delay_collected <= collected_delay_flat[9*branch +: 9];
-                            mu_collected <= collected_mu_flat[8*branch +: 8];
-                            delay_next <= committed_delay_flat[9*branch +: 9];
-                            mu_next <= committed_mu_flat[8*branch +: 8];
+                            delay_collected <= collected_delay_flat[9*branch_held +: 9];
+                            mu_collected <= collected_mu_flat[8*branch_held +: 8];
+                            delay_next <= committed_delay_flat[9*branch_held +: 9];
+                            mu_next <= committed_mu_flat[8*branch_held +: 8];
                             step <= track_step;
                             enabled <= track_enable && (track_step != 8'd0);
                         end
