@@ -425,33 +425,34 @@ branch can never be queued twice, because its next block closes no earlier than 
 cycles after the last one. The plan's 1,900 cycles per branch (7,600 in all) would miss
 this deadline.
 
-.. list-table:: Allocation of SOLVER_BUDGET (to be confirmed after the solver's pipelining)
+The pipelined solver needs at most 68 TAPS + 939 cycles from the ``sol_block`` pulse at the
+branch port to ``tap_commit`` at the branch port. Each of the 64 iterations reads one
+column of TAPS words over the branch's bank port, with a round trip of 8 cycles through the
+port registers on both sides of the partition edge, one stage that shifts the word by the
+amplitude, one that swaps and inverts it, and the maximum search and amplitude test of the
+next iteration. The first pass reads the diagonal and p, and the tracker, the tap shift
+and the write-back follow the last iteration.
+
+.. list-table:: Worst-case solve against SOLVER_BUDGET
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Step
-     - TAPS = 12
-     - TAPS = 13
-   * - Bank reads, one per cycle, with the read latency and boundary registers
-     - 96
-     - 110
-   * - Iterations, at most 64 of TAPS + 12 cycles (residual update with the search for
-       the next largest residual alongside)
-     - 1,536
-     - 1,600
-   * - Amplitude steps
-     - 15
-     - 15
-   * - Tracker, tap shift and write-back (TAPS tap writes, delay load, commit)
-     - about 40
-     - about 41
-   * - Total, against 1,800
-     - 1,687
-     - 1,766
+   * - TAPS
+     - 8
+     - 12
+     - 13
+   * - Worst case, 68 TAPS + 939 cycles
+     - 1,483
+     - 1,755
+     - 1,823
+   * - Against 1,800
+     - met
+     - met
+     - 23 cycles over
 
-The budget runs from the solver taking the branch to the commit leaving the top's port
-register. The allocation is kept at 12 and 13 taps until the pipelined solver is
-measured, and the 13-tap column binds.
+A solve of 64 iterations measured 1,461 cycles at 8 taps and 1,737 at 12 in a directed
+simulation of the top with a behavioural branch. TAPS is 8, so the budget holds with 317
+cycles to spare. A build at 13 taps would first have to recover 23 cycles per solve.
 
 
 Delay tracking and tap shift

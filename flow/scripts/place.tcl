@@ -180,6 +180,14 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair
+# The top is placed without timing, since its placer stops in the timing loop, so the solver's
+# control nets come out long; sizing and buffering here is what the timing-driven placer does
+# for the branch.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 global_connect
 check_placement -verbose
 report_design_area
