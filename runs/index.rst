@@ -1,0 +1,102 @@
+Runs
+====
+
+Each run that decided something is listed here with the stage it reached. Slack is at the
+slow corner (slow_1p08V_125C) with 5% derates and 260 ps of setup uncertainty, on ideal
+clocks and placement parasitics; hold is read at the fast corner before any clock tree and
+is not judged at this stage. Overflow and DRC counts need global and detailed routing, which
+no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - First cell count and the choice of TAPS
+     - both
+     - f401752
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 155,689 cells at 12 taps, 142,030 at 8
+   * - tnc_branch through global placement, run 1
+     - tnc_branch
+     - 5f59492
+     - global placement
+     - -4.315
+     - -1,498.9
+     - -0.146
+     - not routed
+     - not routed
+     - 57.6% of the core
+   * - tnc_branch through global placement, run 2
+     - tnc_branch
+     - f401752
+     - global placement
+     - -0.043
+     - -0.043
+     - -0.143
+     - not routed
+     - not routed
+     - 57.6% of the core
+   * - tnc_branch through global placement, run 4
+     - tnc_branch
+     - 2d59eb4
+     - global placement
+     - +0.143
+     - 0.000
+     - -0.200
+     - not routed
+     - not routed
+     - 57.8% of the core
+   * - plumet_tnc through global placement, run 1
+     - plumet_tnc
+     - f401752
+     - global placement
+     - -11.043
+     - -2,218
+     - not read
+     - not routed
+     - not routed
+     - 55.5% of the strip
+   * - plumet_tnc through global placement, run 2
+     - plumet_tnc
+     - a29950e
+     - global placement
+     - -1.062
+     - -9.166
+     - 0.048
+     - not routed
+     - not routed
+     - 
+   * - plumet_tnc through global placement, run 5
+     - plumet_tnc
+     - 2d59eb4
+     - global placement
+     - -0.159
+     - -0.159
+     - 0.047
+     - not routed
+     - not routed
+     - 56.3% of the strip
+   * - Mutant run stopped by a simulation and synthesis mismatch
+     - tnc_branch
+     - 5f59492
+     - bench on the Yosys-read RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
