@@ -105,8 +105,9 @@ reviewed in the same way. The runs named below are the runs of the top-level tes
      - A bank channel of 90 um (70,600 um2) cannot hold ``cov_engine`` with its four
        multipliers, regressor copy and read registers (about 74,500 um2 of cells). Metal1
        to Metal4 are blocked over both banks, so the overflow lands in the west gap.
-     - The channel holds only the bank multiplexers and registers and shrinks to about
-       40 um. ``cov_engine`` stands beside ``fir_mac``. It forms each complex product with
+     - The channel holds only the bank multiplexers and registers. It was first drawn at
+       40 um, which overflowed global routing by 2,862 because the channel opens only to
+       the west, and is 100 um now, where it still holds only those cells. ``cov_engine`` stands beside ``fir_mac``. It forms each complex product with
        two multipliers over the two cycles that a word takes, not four, and its cells take
        103,474 um2 at TAPS = 12 before scan (first synthesis), which the 90 um channel could
        not have held either.

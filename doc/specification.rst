@@ -712,8 +712,12 @@ edge straight to the die's south pins, because the main path has the tightest bu
 
 Inside the partition, the two 256 x 64 banks (784 x 119 um each) form a stack flush with
 the north-east corner, the upper bank in R0 and the lower one in MX. Both pin rows then
-face one channel of about 40 um, which holds only the bank multiplexers and the read and
-write registers. Metal5 runs horizontally and Metal1 to Metal4 are blocked over the SRAMs,
+face one channel, which holds only the bank multiplexers and the read and write
+registers. The channel is 100 um high, not the plan's 40 um. With the stack flush with the
+corner the channel opens only to the west, and at 40 um its mouth offered about 130
+horizontal tracks to 280 signal nets and 412 tied pins, so global routing overflowed by
+2,862 over the banks (run record "tnc_branch clock tree and global route"). Metal5 runs
+horizontally and Metal1 to Metal4 are blocked over the SRAMs,
 so nothing crosses a bank from north to south. The west gap beside the stack carries the
 aux, solver, tap and control wires from the north edge down to the logic and into the
 channel. It is about 234 um wide, not the plan's 110 um, because the partition is wider at
@@ -808,8 +812,8 @@ before scan insertion, so the scan area in it is an estimate.
      - 4,243.68 x 1,697.22 um
      - 7.20 mm2
 
-The bank channel holds about 15,000 um2 of multiplexers and registers in 784 x 40 um,
-about 48% of its area (an estimate). The branch's 196 north pins lie in the west gap,
+The bank channel holds about 15,000 um2 of multiplexers and registers in 784 x 100 um,
+about 19% of its area (an estimate). The branch's 196 north pins lie in the west gap,
 where 234 um at the 0.48 um pitch gives about 487 tracks on each vertical layer. The pins
 alternate between Metal2 and Metal4, so they take about 20% of those tracks.
 

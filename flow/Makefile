@@ -39,3 +39,8 @@ ci:
 
 clean:
 	rm -rf $(FLOW_BUILD)/tnc_branch $(FLOW_BUILD)/plumet_tnc
+
+# branch after placement: clock tree, global route, then detailed route to GDS
+.PHONY: tnc_branch-cts tnc_branch-route tnc_branch-finish
+tnc_branch-cts tnc_branch-route tnc_branch-finish:
+	$(LEVEL_MAKE) LEVEL=tnc_branch $(@:tnc_branch-%=%)

@@ -104,3 +104,32 @@ $(OUT)/pictures/$(DESIGN_NAME).png: $(OUT)/6_place.odb $(SCRIPTS)/picture.tcl $(
 	mkdir -p $(OUT)/pictures
 	$(call openroad,picture)
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/pictures/$(DESIGN_NAME).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
+
+# clock tree, global route, detailed route and GDS (own stages)
+.PHONY: cts route finish
+cts: $(OUT)/7_cts.odb
+route: $(OUT)/8_global_route.odb
+finish: $(OUT)/9_final.gds
+
+$(OUT)/7_cts.odb: $(OUT)/6_place.odb $(SCRIPTS)/cts.tcl
+	$(call openroad,cts)
+
+$(OUT)/8_global_route.odb: $(OUT)/7_cts.odb $(SCRIPTS)/route.tcl
+	$(call openroad,route)
+
+$(OUT)/9_final.odb: $(OUT)/8_global_route.odb $(SCRIPTS)/finish.tcl
+	$(call openroad,finish)
+
+# The GDS is streamed as the flow streams it, with a technology file written for this run whose LEF
+# paths count from the DEF's real folder, so the DEF is named by its real path.
+GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
+$(OUT)/9_final.gds: $(OUT)/9_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
+	cd $(OUT) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f "$(LEVEL) gds: %e s, %M kB" -a -o $(OUT)/logs/times.txt \
+	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(realpath $(OUT))/9_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(OUT)/logs/gds.log; exit 1; }

@@ -1,0 +1,52 @@
+set clock_tree_built 1
+source flow/scripts/load.tcl
+load_stage 8_global_route.odb
+
+# detailed route
+set route_arguments [list -output_drc $out/reports/route_drc.rpt -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 -verbose 1]
+detailed_route {*}$route_arguments
+
+# antennas
+# Where routed wires still break a ratio, diodes go in and the router runs once more.
+if {[repair_antennas sg13g2_antennanp]} {
+    detailed_route {*}$route_arguments
+}
+set antenna_violations [check_antennas -report_file $out/reports/antennas_route.txt]
+
+# fill
+# Plain fill only, because the kit's decap cells break Metal1 spacing (M1.b).
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+
+# final views
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+save_stage 9_final.odb
+write_def $out/9_final.def
+write_verilog $out/9_final.v
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/9_final.spef
+read_spef $out/9_final.spef
+
+# report
+set markers 0
+if {[file exists $out/reports/route_drc.rpt]} {
+    set report [open $out/reports/route_drc.rpt]
+    set markers [regexp -all {violation type:} [read $report]]
+    close $report
+}
+set channel [open $out/reports/final.txt w]
+puts $channel "$level after detailed route and fill, extracted parasitics"
+puts $channel [format "setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+puts $channel [format "slew, capacitance and fanout violations: %d, %d, %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+puts $channel "router violations: $markers, antenna violations: $antenna_violations"
+close $channel
+puts [exec cat $out/reports/final.txt]

@@ -1,0 +1,61 @@
+set clock_tree_built 1
+source flow/scripts/load.tcl
+load_stage 7_cts.odb
+
+# routing layers
+# Crowding Metal2 slows detailed routing most, so global routing leaves it the most room.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# global route
+# Congestion is allowed here only so that overflow and timing can be reported; the stage then stops
+# without a database, and the congestion report beside the log shows where.
+set congestion $out/reports/congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+set overflow 0
+set congested_cells 0
+if {[file exists $congestion]} {
+    set report [open $congestion]
+    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+        incr overflow $amount
+        incr congested_cells
+    }
+    close $report
+}
+estimate_parasitics -global_routing
+set setup_routed [sta::worst_slack -max -corner slow]
+set setup_tns [sta::total_negative_slack -max -corner slow]
+set hold_routed [sta::worst_slack -min -corner fast]
+
+# report
+set channel [open $out/reports/global_route.txt w]
+puts $channel "$level at global route, global-route parasitics"
+puts $channel "overflow $overflow in $congested_cells congested gcells"
+puts $channel [format "setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns" $setup_routed $setup_tns $hold_routed]
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    > $out/reports/global_route_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+    >> $out/reports/global_route_paths.txt
+if {$overflow > 0} {
+    close $channel
+    puts [exec cat $out/reports/global_route.txt]
+    error "global route overflows ($overflow), see $congestion"
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $out/reports/antennas_global_route.txt
+estimate_parasitics -global_routing
+puts $channel [format "after antenna repair: setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+puts $channel [format "slew, capacitance and fanout violations: %d, %d, %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+close $channel
+report_design_area
+puts [exec cat $out/reports/global_route.txt]
+save_stage 8_global_route.odb
