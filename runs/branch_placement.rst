@@ -67,6 +67,13 @@ unconnected supply.
      - +0.143
      - 0.000
      - -0.200
+   * - 5
+     - 8863a9f
+     - 8
+     - run 4 with the bank channel at 100 um
+     - +0.032
+     - 0.000
+     - -0.222
 
 Not run: clock tree, timing repair, hold repair and routing. The figures rest on ideal
 clocks and the SRAMs' slow Liberty views.

@@ -4,8 +4,8 @@ Runs
 Each run that decided something is listed here with the stage it reached. Slack is at the
 slow corner (slow_1p08V_125C) with 5% derates and 260 ps of setup uncertainty, on ideal
 clocks and placement parasitics; hold is read at the fast corner before any clock tree and
-is not judged at this stage. Overflow and DRC counts need global and detailed routing, which
-no run has reached yet.
+is not judged before the clock tree. DRC counts need detailed routing, which no run has
+reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +90,46 @@ no run has reached yet.
      - not routed
      - not routed
      - 56.3% of the strip
+   * - tnc_branch through global placement, run 5
+     - tnc_branch
+     - 8863a9f
+     - global placement, bank channel 100 um
+     - +0.032
+     - 0.000
+     - -0.222
+     - not routed
+     - not routed
+     - 57.7% of the core
+   * - plumet_tnc through global placement, run 6
+     - plumet_tnc
+     - 8863a9f
+     - global placement
+     - -0.178
+     - -0.178
+     - 0.047
+     - not routed
+     - not routed
+     - 56.3% of the strip
+   * - tnc_branch clock tree and global route, run 1
+     - tnc_branch
+     - 2d59eb4
+     - global route, bank channel 40 um
+     - -0.631
+     - -11.437
+     - -0.274
+     - 2,862
+     - not routed
+     - 61% of the core
+   * - tnc_branch clock tree and global route, run 2
+     - tnc_branch
+     - 8863a9f
+     - global route, bank channel 100 um
+     - -0.606
+     - -12.548
+     - -0.232
+     - 102
+     - not routed
+     - 
    * - Mutant run stopped by a simulation and synthesis mismatch
      - tnc_branch
      - 5f59492

@@ -88,6 +88,12 @@ period; timing repair after the clock tree is expected to take it.
      - -0.159
      - -0.159
      - 0.047
+   * - 6
+     - 8863a9f, branch with the 100 um bank channel
+     - 8
+     - -0.178
+     - -0.178
+     - 0.047
 
 The strip of run 5 holds the top's cells at 56.3% against the 56% starting target, and the
 floorplan check finds one clk_dsp chain of 5,869 flops, one clk_ring chain of 195 and one

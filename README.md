@@ -35,13 +35,14 @@ result.
 | line and branch coverage, tnc_branch | 90% | 99.6%, 99.6% | d81353f |
 | line and branch coverage, plumet_tnc | 90% | 99.1%, 98.9% | dcc6b1d |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
-| placed slow-corner WNS, tnc_branch | no worse than -0.43 ns | +0.143 ns | `make -C flow tnc_branch-timing`, 2d59eb4 |
-| placed slow-corner WNS, plumet_tnc | no worse than -0.43 ns | -0.159 ns | `make -C flow plumet_tnc-timing`, 2d59eb4 |
-| starting utilization, tnc_branch | 56% | 57.8% | `flow/check_floorplan.py`, 2d59eb4 |
+| placed slow-corner WNS, tnc_branch | no worse than -0.43 ns | +0.032 ns | `make -C flow tnc_branch-timing`, 8863a9f |
+| placed slow-corner WNS, plumet_tnc | no worse than -0.43 ns | -0.178 ns (branch 3's scan output to its pin) | `make -C flow plumet_tnc-timing`, 8863a9f |
+| starting utilization, tnc_branch | 56% | 57.7% | `flow/check_floorplan.py`, 8863a9f |
 | starting utilization, plumet_tnc strip | 56% | 56.3% | same |
-| early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `signoff run --early`, 2d59eb4 |
+| early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `signoff run --early`, CI dry run at 6d399f5 |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
-| clk_dsp skew and insertion; clk_aux | 0.7 ns, 5.1 ns; 0.5 ns, 4.6 ns | not measured | no clock tree yet |
+| clk_dsp skew and insertion; clk_aux, branch registers | 0.7 ns, 5.1 ns; 0.5 ns, 4.6 ns | 0.595 ns, 2.30 ns; 0.082 ns, 0.87 ns (branch alone, placement parasitics) | `make -C flow tnc_branch-cts`, run record "tnc_branch clock tree and global route" |
+| global-route overflow, tnc_branch | 0 | 102 | `make -C flow tnc_branch-route`, 8863a9f |
 | setup, hold, recovery, removal, gating in both modes | met | not measured | not routed |
 | static IR drop, top and partition | 1.0%, 2.0% | not measured | not routed |
 | 40,000-cycle restart simulation on the netlists | exact | not run | no final netlist |
@@ -55,9 +56,13 @@ result.
   No function was padded or cut.
 - **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
   no port output under any legal input and stand in `signoff/pending` with the reason.
-- **Clock trees, routing, GDS and the full sign-off** of both levels are not made yet, so
-  skew, insertion, slack after extraction, recovery and removal on the 2,814-flop branch
-  reset tree, IR drop, DRC and LVS are unmeasured. The placement figures are estimates.
+- **Routing, GDS and the full sign-off** of both levels are not made yet, so skew and
+  insertion across both levels, slack after extraction, recovery and removal on the
+  2,814-flop branch reset tree, IR drop, DRC and LVS are unmeasured. The branch's clock tree
+  is built and closes setup and hold at placement parasitics, but its global route still
+  overflows by 102: single nets from the bank channel (a bank's clock leaf, covariance
+  registers) cross the lower bank, where the vertical capacity is zero. The top has no
+  clock tree yet. The placement figures are estimates.
 - **The external clock latency** that the chip must give the registers launching rx and
   capturing cor (review finding R-11) stays an estimate of 5.1 ns until the branch's clock
   tree is built; the port budgets already count from the mean clock arrival.
