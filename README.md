@@ -64,8 +64,9 @@ result.
   registers) cross the lower bank, where the vertical capacity is zero. The top has no
   clock tree yet. The placement figures are estimates.
 - **The external clock latency** that the chip must give the registers launching rx and
-  capturing cor (review finding R-11) stays an estimate of 5.1 ns until the branch's clock
-  tree is built; the port budgets already count from the mean clock arrival.
+  capturing cor (review finding R-11) is not final. The branch's first clock tree gives a
+  mean clk_dsp arrival of 1.86 ns at the slow corner on placement parasitics, without the
+  top's trunk and root gate; the port budgets already count from the mean clock arrival.
 - **Project scripts not written yet:** flat timing across both levels, clock skew and
   insertion over both netlists, the scan shift simulation through every chain with the DR-4
   patterns, the four-state reset simulation, the 40,000-cycle restart simulation on the
