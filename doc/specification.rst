@@ -710,22 +710,20 @@ of that branch and the aux feedthrough. The aux buses and clocks drop straight t
 strip into each branch's north edge. The main sample ports leave each partition's south
 edge straight to the die's south pins, because the main path has the tightest budgets.
 
-Inside the partition, the two 256 x 64 banks (784 x 119 um each) form a stack flush with
-the north-east corner, the upper bank in R0 and the lower one in MX. Both pin rows then
-face one channel, which holds only the bank multiplexers and the read and write
-registers. The channel is 100 um high, not the plan's 40 um. With the stack flush with the
-corner the channel opens only to the west, and at 40 um its mouth offered about 130
-horizontal tracks to 280 signal nets and 412 tied pins, so global routing overflowed by
-2,862 over the banks (run record "tnc_branch clock tree and global route"). Metal5 runs
-horizontally and Metal1 to Metal4 are blocked over the SRAMs,
-so nothing crosses a bank from north to south. The west gap beside the stack carries the
-aux, solver, tap and control wires from the north edge down to the logic and into the
-channel. It is about 234 um wide, not the plan's 110 um, because the partition is wider at
-its measured area. The 512 x 32 alignment buffer (417 x 191 um, R0) stands below the
-stack at the east edge, with its pins facing the logic. Below these lie, from north to
-south, ``aux_fifo`` and ``farrow_delay`` at the exit of the gap, ``fir_mac`` and
-``cov_engine`` side by side in the centre, and ``cancel_out`` with the main registers on
-the south edge. The dsp reset synchronizer stands at the centre of the partition.
+Inside the partition, the two 256 x 64 banks (784 x 119 um each) stand along the north
+and south edges, the upper bank in R0 and the lower one in MX, so that each bank's pin row
+faces the logic between them. The plan stacked them with both pin rows facing one channel
+between the banks. Metal5 runs horizontally and Metal1 to Metal4 are blocked over the SRAMs,
+so nothing crosses a bank from north to south, and every net from that channel to the logic
+had to leave it at one end. At 40 um the channel overflowed global routing by 2,862 and at
+100 um by 102, and with both ends open a short global route of 10 congestion iterations
+still left 794 (run record "tnc_branch clock tree and global route"). With the banks at the
+edges the overflow is 0. The banks and the 512 x 32 alignment buffer (417 x 191 um, R0,
+pins facing south) stand flush with the east edge, so that no sliver of cells lies beside
+them, and the buffer stands midway between the banks. The west gap beside the banks is about
+154 um wide and carries the aux, solver, tap and control wires from the north edge down to
+the logic. The main sample pins stand on the south edge west of the lower bank. The dsp
+reset synchronizer stands at the centre of the partition.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -748,7 +746,7 @@ the south edge. The dsp reset synchronizer stands at the centre of the partition
      - North, within the west gap
      - Every port except the main sample ports (196 pins)
    * -
-     - South, under ``cancel_out``
+     - South, west of the lower bank
      - rx_data, rx_valid, cor_data, cor_valid (66 pins)
 
 Partitions route signals on Metal1 to Metal5. Their core grid joins the Metal1 rails to

@@ -4,7 +4,7 @@ export FLOW_BUILD := $(FLOW_ROOT)/build/flow
 export NUM_CORES ?= 8
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(CURDIR)/level.mk -C $(CURDIR)
 
-STAGES = synth floorplan pins scan pdn place timing abstract picture
+STAGES = synth floorplan pins scan pdn place timing abstract picture cts route finish
 
 .PHONY: all ci clean count $(foreach s,$(STAGES),tnc_branch-$(s) plumet_tnc-$(s))
 
@@ -14,8 +14,9 @@ all: plumet_tnc-place
 $(foreach s,$(STAGES),tnc_branch-$(s)):
 	$(LEVEL_MAKE) LEVEL=tnc_branch $(@:tnc_branch-%=%)
 
-# top, against the placed branch's abstract
+# top, against the branch's abstract
 $(foreach s,$(filter-out synth,$(STAGES)),plumet_tnc-$(s)): tnc_branch-abstract
+plumet_tnc-finish: tnc_branch-finish
 plumet_tnc-synth:
 	$(LEVEL_MAKE) LEVEL=plumet_tnc synth
 $(foreach s,$(filter-out synth,$(STAGES)),plumet_tnc-$(s)):
@@ -39,8 +40,3 @@ ci:
 
 clean:
 	rm -rf $(FLOW_BUILD)/tnc_branch $(FLOW_BUILD)/plumet_tnc
-
-# branch after placement: clock tree, global route, then detailed route to GDS
-.PHONY: tnc_branch-cts tnc_branch-route tnc_branch-finish
-tnc_branch-cts tnc_branch-route tnc_branch-finish:
-	$(LEVEL_MAKE) LEVEL=tnc_branch $(@:tnc_branch-%=%)

@@ -114,26 +114,21 @@ def check_branch_macros(block, config):
     check(upper.getOrient() == "R0", f"upper bank {upper.getName()} is {upper.getOrient()}, not R0")
     check(lower.getOrient() == "MX", f"lower bank {lower.getName()} is {lower.getOrient()}, not MX")
     check(buffer.getOrient() == "R0", f"alignment buffer {buffer.getName()} is {buffer.getOrient()}, not R0")
-    check(core[2] - upper_box[2] <= site + 0.01 and core[3] - upper_box[3] <= row + 0.01,
-          f"upper bank is not flush with the north-east corner: {upper_box}")
-    check(abs(lower_box[0] - upper_box[0]) < 0.01, "the banks do not form one stack")
-    channel = upper_box[1] - lower_box[3]
-    check(abs(channel - float(config["BANK_CHANNEL"])) < row, f"bank channel is {channel:.1f} um")
-    check(core[2] - buffer_box[2] <= site + 0.01, f"alignment buffer is not at the east edge: {buffer_box}")
-    check(buffer_box[3] <= lower_box[1], "alignment buffer is not below the stack")
+    east_gap = float(config["EAST_GAP"])
+    check(abs(core[2] - upper_box[2] - east_gap) <= site + 0.01 and core[3] - upper_box[3] <= row + 0.01,
+          f"upper bank is not at the north edge, {east_gap:.0f} um from the east edge: {upper_box}")
+    check(abs(lower_box[0] - upper_box[0]) < 0.01, "the banks do not stand one above the other")
+    check(lower_box[1] - core[1] <= 0.01, f"lower bank is not at the south edge: {lower_box}")
+    check(lower_box[3] < buffer_box[1] and buffer_box[3] < upper_box[1], "alignment buffer is not between the banks")
+    check(abs(buffer_box[2] - upper_box[2]) <= site + 0.01, f"alignment buffer is not under the banks' east edge: {buffer_box}")
     gap = upper_box[0] - core[0]
-    check(gap >= float(config["WEST_GAP"]) - row, f"west gap beside the stack is {gap:.1f} um")
+    check(gap >= float(config["WEST_GAP"]) - row, f"west gap beside the banks is {gap:.1f} um")
 
-    # keep-outs: a halo on each macro's west side, the channel at part density, its mouth soft
+    # keep-outs: a hard halo on each macro's west side
     blockages = [(box_of(block, b.getBBox()), b) for b in block.getBlockages()]
     for inst, box in ((upper, upper_box), (lower, lower_box), (buffer, buffer_box)):
         check(any(abs(b[2] - box[0]) < 0.01 and b[1] < box[3] and b[3] > box[1] and not blockage.isSoft()
                   for b, blockage in blockages), f"no halo on the west side of {inst.getName()}")
-    check(any(b[1] <= lower_box[3] + 0.01 and b[3] >= upper_box[1] - 0.01 and b[0] <= upper_box[0] + 0.01
-              and 0 < blockage.getMaxDensity() < 100 for b, blockage in blockages),
-          "no part-density blockage over the bank channel")
-    check(any(blockage.isSoft() and b[0] < upper_box[0] < b[2] and b[1] <= lower_box[3] and b[3] >= upper_box[1]
-              for b, blockage in blockages), "no soft blockage at the mouth of the bank channel")
 
 
 def check_top_macros(block, config):

@@ -58,7 +58,7 @@ $(OUT)/1_synth.v: $(OUT)/synth.inputs
 
 # floorplan, pins, scan, power grid, global placement (own stages)
 $(OUT)/floorplan.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(LEVEL)/floorplan.tcl $(LEVEL)/macros.tcl $(FLOW_ROOT)/constraints/$(LEVEL).func.sdc $(FLOW_ROOT)/constraints/environment.sdc $(FLOW_ROOT)/constraints/$(LEVEL).ports.sdc $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS),$(REMOVE_ABC_BUFFERS) $(CORE_UTILIZATION) $(CORE_MARGIN) $(DIE_ASPECT) $(STRIP_HEIGHT) $(BRANCH_CHANNEL) $(BANK_CHANNEL) $(WEST_GAP) $(MACRO_HALO) $(CHANNEL_DENSITY) $(MOUTH_WIDTH))
+	$(call inputs_hash,$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(LEVEL)/floorplan.tcl $(LEVEL)/macros.tcl $(FLOW_ROOT)/constraints/$(LEVEL).func.sdc $(FLOW_ROOT)/constraints/environment.sdc $(FLOW_ROOT)/constraints/$(LEVEL).ports.sdc $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS),$(REMOVE_ABC_BUFFERS) $(CORE_UTILIZATION) $(CORE_MARGIN) $(DIE_ASPECT) $(STRIP_HEIGHT) $(BRANCH_CHANNEL) $(WEST_GAP) $(EAST_GAP) $(MACRO_HALO))
 $(OUT)/2_floorplan.odb: $(OUT)/floorplan.inputs $(OUT)/1_synth.v
 	$(call openroad,floorplan)
 
@@ -85,8 +85,14 @@ $(OUT)/6_place.odb: $(OUT)/place.inputs $(OUT)/5_pdn.odb
 $(OUT)/reports/timing.txt: $(OUT)/6_place.odb $(SCRIPTS)/timing.tcl
 	$(call openroad,timing)
 
-# early abstract of the placed block, one session for each corner
-$(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/6_place.odb $(SCRIPTS)/abstract.tcl
+# abstract of the block, one session for each corner
+# ABSTRACT_STAGE names the database: 9_final for the views the top is built on, 6_place for an early
+# start of the top.
+ABSTRACT_STAGE ?= 9_final
+export ABSTRACT_STAGE
+$(OUT)/abstract.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/abstract.tcl,$(ABSTRACT_STAGE))
+$(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/abstract.inputs $(OUT)/$(ABSTRACT_STAGE).odb
 	mkdir -p $(OUT)/abstract
 	for corner in slow fast typ; do \
 	    cd $(FLOW_ROOT) && VIEW_CORNER=$$corner openroad -no_init -threads $(NUM_CORES) -exit $(SCRIPTS)/abstract.tcl \
@@ -111,25 +117,36 @@ cts: $(OUT)/7_cts.odb
 route: $(OUT)/8_global_route.odb
 finish: $(OUT)/9_final.gds
 
-$(OUT)/7_cts.odb: $(OUT)/6_place.odb $(SCRIPTS)/cts.tcl
+$(OUT)/cts.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL)/clock_*.tcl))
+$(OUT)/7_cts.odb: $(OUT)/cts.inputs $(OUT)/6_place.odb
 	$(call openroad,cts)
 
-$(OUT)/8_global_route.odb: $(OUT)/7_cts.odb $(SCRIPTS)/route.tcl
+$(OUT)/route.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/route.tcl $(wildcard $(LEVEL)/route_*.tcl))
+$(OUT)/8_global_route.odb: $(OUT)/route.inputs $(OUT)/7_cts.odb
 	$(call openroad,route)
 
-$(OUT)/9_final.odb: $(OUT)/8_global_route.odb $(SCRIPTS)/finish.tcl
+$(OUT)/finish.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/finish.tcl)
+$(OUT)/9_final.odb: $(OUT)/finish.inputs $(OUT)/8_global_route.odb
 	$(call openroad,finish)
 
 # The GDS is streamed as the flow streams it, with a technology file written for this run whose LEF
 # paths count from the DEF's real folder, so the DEF is named by its real path.
 GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
-$(OUT)/9_final.gds: $(OUT)/9_final.odb
+$(OUT)/9_final.gds: $(OUT)/9_final.odb $(GDS_BLOCKS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	    --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
 	cd $(OUT) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f "$(LEVEL) gds: %e s, %M kB" -a -o $(OUT)/logs/times.txt \
 	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(realpath $(OUT))/9_final.def \
-	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds)" \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds) $(GDS_BLOCKS)" \
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(OUT)/logs/gds.log; exit 1; }
+
+# a script of one's own in a stage's environment, for inspection
+.PHONY: script
+script:
+	cd $(FLOW_ROOT) && openroad -no_init -threads $(NUM_CORES) -exit $(SCRIPT)

@@ -1,9 +1,20 @@
 # The views leave out the driving cell, which the model would count into every arc.
 set ::writing_views 1
+set stage $::env(ABSTRACT_STAGE)
+if {$stage ne "6_place"} {
+    set ::clock_tree_built 1
+}
 source flow/scripts/load.tcl
-load_stage 6_place.odb
-estimate_parasitics -placement
+load_stage $stage.odb
 set corner [lindex $corners 0]
+
+# parasitics
+# The routed block is read with its extracted wires, the placed one with estimates.
+if {$stage eq "9_final"} {
+    read_spef $out/9_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/abstract/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -16,12 +16,14 @@ detailed_placement
 # SRAMs' clock pins leave their nets here and join the register tree once it is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm A_CLK] ne "NULL"} {
         set pin [$inst findITerm A_CLK]
         lappend sram_clocks $pin [$pin getNet]
         $pin disconnect
     }
 }
+
+level_hook clock_before
 
 # clock trees
 # Liberty's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most. Dummy loads are
@@ -86,6 +88,7 @@ foreach {pin root} $sram_clocks {
     puts [format "%s/A_CLK on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
         [expr {$best_distance / 1000.0}]]
 }
+level_hook clock_after
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source flow/scripts/load.tcl
 load_stage 8_global_route.odb
+set block [ord::get_db_block]
 
 # detailed route
 set route_arguments [list -output_drc $out/reports/route_drc.rpt -bottom_routing_layer Metal2 \
@@ -20,6 +21,21 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 report_design_area
+
+# port nets
+# The scan stage joins each chain's input port to the tool's own net, and write_verilog writes no
+# assign from an input port to a net of another name, so such nets take their port's name.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getName] eq [$bterm getName]} {
+        continue
+    }
+    if {[$block findNet [$bterm getName]] ne "NULL"} {
+        error "net [$net getName] of port [$bterm getName] cannot take the port's name"
+    }
+    puts "net [$net getName] renamed to its port [$bterm getName]"
+    $net rename [$bterm getName]
+}
 
 # final views
 # The database and the DEF are written ahead of extraction, which drops the router's patches.

@@ -31,3 +31,11 @@ proc load_stage {odb} {
 proc save_stage {odb} {
     write_db $::out/$odb
 }
+
+# A level's own steps within a stage, where it has them.
+proc level_hook {name} {
+    set script flow/$::level/$name.tcl
+    if {[file exists $script]} {
+        uplevel #0 [list source $script]
+    }
+}

@@ -9,6 +9,8 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+level_hook route_before
+
 # global route
 # Congestion is allowed here only so that overflow and timing can be reported; the stage then stops
 # without a database, and the congestion report beside the log shows where.
@@ -35,6 +37,7 @@ set channel [open $out/reports/global_route.txt w]
 puts $channel "$level at global route, global-route parasitics"
 puts $channel "overflow $overflow in $congested_cells congested gcells"
 puts $channel [format "setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns" $setup_routed $setup_tns $hold_routed]
+flush $channel
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
     > $out/reports/global_route_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} -digits 3 \
@@ -45,6 +48,25 @@ if {$overflow > 0} {
     error "global route overflows ($overflow), see $congestion"
 }
 
+# repair on global-route parasitics
+# Long wires read worse here than the placement estimate, so slew, setup and hold are repaired
+# again, and the nets that the legalizer moves are routed once more.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts $channel [format "after repair: setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+flush $channel
+
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
@@ -53,8 +75,10 @@ estimate_parasitics -global_routing
 puts $channel [format "after antenna repair: setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
-puts $channel [format "slew, capacitance and fanout violations: %d, %d, %d" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+# The fanout count is left to the final stage: after antenna repair it stops the tool (signal 11 in
+# CheckFanouts).
+puts $channel [format "slew and capacitance violations: %d, %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 close $channel
 report_design_area
 puts [exec cat $out/reports/global_route.txt]

@@ -32,11 +32,9 @@ export CORE_MARGIN = 4.8
 export STRIP_HEIGHT = 251
 export BRANCH_CHANNEL = 40
 export DIE_ASPECT = 2.5
-export BANK_CHANNEL = 100
 export WEST_GAP = 110
+export EAST_GAP = 0
 export MACRO_HALO = 10
-export CHANNEL_DENSITY = 50
-export MOUTH_WIDTH = 15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

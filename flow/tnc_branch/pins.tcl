@@ -22,7 +22,7 @@ set length [row_length $north $track]
 set start [expr {round((($margin + $stack_x - $length) / 2) / $track) * $track}]
 place_row $north north $start $track
 
-# south edge
+# south edge, west of the lower bank
 # The main sample path runs straight through cancel_out, so each rx bit stands beside its cor bit.
 set south {}
 foreach kind {valid} {
@@ -31,7 +31,8 @@ foreach kind {valid} {
 for {set bit 0} {$bit < 32} {incr bit} {
     lappend south "rx_data\\\[$bit\\\]" "cor_data\\\[$bit\\\]"
 }
-set pitch [expr {4 * $track}]
-set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
-set start [expr {round((($die_width - [row_length $south $pitch]) / 2) / $track) * $track}]
+set span [expr {$stack_x - $::env(MACRO_HALO) - $margin}]
+set pitch [expr {floor($span / [llength $south] / $track) * $track}]
+set pitch [expr {min($pitch, 4 * $track)}]
+set start [expr {round((($margin + $stack_x - $::env(MACRO_HALO) - [row_length $south $pitch]) / 2) / $track) * $track}]
 place_row $south south $start $pitch
