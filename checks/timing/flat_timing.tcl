@@ -1,0 +1,201 @@
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set result $::env(TIMING_RESULT)
+set branches {u_branch0 u_branch1 u_branch2 u_branch3}
+
+# The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view.
+set corners {
+    slow {cells slow_1p08V_125C srams slow_1p08V_125C}
+    fast {cells fast_1p32V_m40C srams fast_1p32V_m55C}
+}
+if {![dict exists $corners $corner]} {
+    error "corner $corner is neither slow nor fast"
+}
+set cells [dict get $corners $corner cells]
+set srams [dict get $corners $corner srams]
+
+# libraries of this corner alone
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$srams.lib
+}
+
+# both levels, linked flat
+foreach netlist [list $::env(TIMING_BRANCH_NETLIST) $::env(TIMING_TOP_NETLIST)] {
+    if {![file readable $netlist]} {
+        error "no netlist $netlist"
+    }
+    read_verilog $netlist
+}
+link_design plumet_tnc
+foreach branch $branches {
+    set inside [llength [get_cells -quiet $branch/*]]
+    if {[get_property [get_cells $branch] ref_name] ne "tnc_branch" || $inside < 100} {
+        error "$branch is not a linked tnc_branch ($inside cells inside)"
+    }
+}
+
+# parasitics of each level, the branch's once for each instance
+# The top's file goes first, so that each branch port net joins the top net that drives it. In the
+# other order the loads inside the branches keep no wire. The reader turns the slashes inside the
+# layout's flat names into the escaped slashes of the netlist, so the path divider stays as it is.
+set annotated [expr {!$::env(TIMING_WITHOUT_PARASITICS)}]
+if {$annotated} {
+    set top_spef $::env(TIMING_TOP_PARASITICS)/$cells.spef
+    set branch_spef $::env(TIMING_BRANCH_PARASITICS)/$cells.spef
+    foreach spef [list $top_spef $branch_spef] {
+        if {![file readable $spef]} {
+            error "no parasitics $spef"
+        }
+    }
+    read_spef $top_spef
+    foreach branch $branches {
+        read_spef -path $branch $branch_spef
+    }
+}
+
+# constraints, with the clock tree built
+set ::clock_tree_built 1
+source constraints/plumet_tnc.$mode.sdc
+foreach clock [all_clocks] {
+    if {![$clock is_virtual] && ![$clock is_propagated]} {
+        error "clock [get_name $clock] is not propagated after the SDC"
+    }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+set channel [open $result.part w]
+puts $channel "SESSION $mode $corner $cells [expr {$annotated ? "parasitics" : "no_parasitics"}]"
+
+# annotation
+if {$annotated} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> missing] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partly]} {
+        error "unreadable parasitic annotation report: $text"
+    }
+    puts $channel "ANNOTATION $missing $partly"
+}
+
+# check of a path end
+# A setup or hold check on a cell that drives a clock is a clock-gating check.
+proc drives_clock {instance} {
+    if {![info exists ::gate($instance)]} {
+        set ::gate($instance) 0
+        foreach pin [get_pins -quiet -of_objects $instance -filter "direction == output"] {
+            if {[sta::is_clock $pin]} {
+                set ::gate($instance) 1
+            }
+        }
+    }
+    return $::gate($instance)
+}
+
+proc check_of {end} {
+    set role [$end check_role]
+    switch -- $role {
+        setup - "output setup" - "latch setup" {
+            set check setup
+        }
+        hold - "output hold" - "latch hold" {
+            set check hold
+        }
+        recovery - removal {
+            return $role
+        }
+        "clock gating setup" - "gated clock setup" {
+            return gating_setup
+        }
+        "clock gating hold" - "gated clock hold" {
+            return gating_hold
+        }
+        default {
+            error "check role '$role' at [get_full_name [$end pin]] is not one this script sorts"
+        }
+    }
+    set instance [[$end pin] instance]
+    if {$instance ne "NULL" && [drives_clock $instance]} {
+        return gating_$check
+    }
+    return $check
+}
+
+# worst path at every endpoint
+set worst [dict create]
+foreach end [find_timing_paths -path_delay min_max -group_path_count 1000000000 -endpoint_path_count 1] {
+    set key [list [check_of $end] [get_full_name [$end pin]]]
+    set slack [$end slack]
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+    }
+}
+
+# worst slack and total negative slack by check
+set checks {setup hold recovery removal gating_setup gating_hold}
+foreach check $checks {
+    set count($check) 0
+    set failing($check) 0
+    set total($check) 0.0
+    set least($check) ""
+    set at($check) "-"
+}
+dict for {key slack} $worst {
+    lassign $key check pin
+    incr count($check)
+    if {$slack < 0} {
+        incr failing($check)
+        set total($check) [expr {$total($check) + $slack}]
+    }
+    if {$least($check) eq "" || $slack < $least($check)} {
+        set least($check) $slack
+        set at($check) $pin
+    }
+}
+foreach check $checks {
+    if {$count($check)} {
+        puts $channel [format "SLACK %s %d %.4f %.4f %d %s" $check $count($check) [expr {$least($check) * 1e9}] \
+            [expr {$total($check) * 1e9}] $failing($check) $at($check)]
+    } else {
+        puts $channel "SLACK $check 0 - - 0 -"
+    }
+}
+
+# clock arrivals at every register, midway between early and late
+# The helper that the SDC sources measures them as sign-off does. SRAM clock pins are kept apart.
+if {$mode eq "func"} {
+    set memories {}
+    foreach cell [get_lib_cells */*] {
+        if {[get_property $cell is_memory]} {
+            lappend memories [get_name $cell]
+        }
+    }
+    dict for {clock pins} [::clock_arrival::latencies {}] {
+        set registers {}
+        set macros {}
+        dict for {pin corners} $pins {
+            set arrival [expr {[lindex [dict values $corners] 0] * 1e9}]
+            if {[get_property [$pin instance] ref_name] in $memories} {
+                lappend macros $arrival
+            } else {
+                lappend registers [list $arrival [get_full_name $pin]]
+            }
+        }
+        if {[llength $registers]} {
+            set registers [lsort -real -index 0 $registers]
+            lassign [lindex $registers 0] early first
+            lassign [lindex $registers end] late last
+            puts $channel [format "ARRIVAL %s registers %d %.4f %.4f %s %s" $clock [llength $registers] $early $late $first $last]
+        }
+        if {[llength $macros]} {
+            puts $channel [format "ARRIVAL %s srams %d %.4f %.4f - -" $clock [llength $macros] \
+                [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+        }
+    }
+}
+
+puts $channel END
+close $channel
+file rename -force $result.part $result
