@@ -5,8 +5,9 @@ Before design work began, the Plumet-TNC architecture plan was reviewed against 
 Plumet-TNC requirements by reviewers who had no part in it. They worked concrete cases
 through the plan and reported only faults they could show, each with its failing case.
 Findings DR-1 to DR-9 come from that review and R-10 to R-12 from a later review of the
-plan. R-13 and R-14 were found after the plan was fixed. Every fix is in the Plumet-TNC
-specification or the Plumet-TNC interface. Later work that changes the architecture is
+plan. R-13 and R-14 were found after the plan was fixed, and R-15 by the partition's global
+routing. R-15 changes the plan's floorplan and has not had a review of its own. Every fix is
+in the Plumet-TNC specification or the Plumet-TNC interface. Later work that changes the architecture is
 reviewed in the same way. The runs named below are the runs of the top-level testbench.
 
 .. list-table::
@@ -159,6 +160,19 @@ reviewed in the same way. The runs named below are the runs of the top-level tes
        wake. The root gate closes, the branch reset stays held and the branch returns to
        STOPPED with nothing restored and the committed set unchanged.
      - Bench run restart (a stop during a wake waiting for a halted clk_aux)
+   * - R-15
+     - high
+     - The plan stacks the two banks at the partition's north-east corner with their pin rows
+       facing one channel. Nothing crosses a bank from north to south, so every net from the
+       channel to the logic must leave it at an end. Global routing overflowed by 2,862 with
+       the 40 um channel and by 102 with a 100 um one, in nets that the router led straight
+       over the lower bank.
+     - The banks stand along the north and south edges with their pins facing the logic
+       between them, and the alignment buffer stands midway between them. The dsp reset
+       synchronizer is fixed at the partition's centre, and each root gate with its enable
+       and restart-hold flops is fixed in the strip above its partition's clk_dsp pin.
+     - Run record "tnc_branch clock tree and global route" (overflow 0) and the floorplan
+       check in CI
 
 The review also recomputed the port budgets after the 260 ps uncertainty, the SRAM read
 margins, the root-gate enable, the solver's share of a block, the bank port at 13 taps,

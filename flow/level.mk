@@ -86,9 +86,9 @@ $(OUT)/reports/timing.txt: $(OUT)/6_place.odb $(SCRIPTS)/timing.tcl
 	$(call openroad,timing)
 
 # abstract of the block, one session for each corner
-# ABSTRACT_STAGE names the database: 9_final for the views the top is built on, 6_place for an early
+# ABSTRACT_STAGE names the database: 10_eco for the views the top is built on, 6_place for an early
 # start of the top.
-ABSTRACT_STAGE ?= 9_final
+ABSTRACT_STAGE ?= 10_eco
 export ABSTRACT_STAGE
 $(OUT)/abstract.inputs: FORCE
 	$(call inputs_hash,$(SCRIPTS)/abstract.tcl,$(ABSTRACT_STAGE))
@@ -112,10 +112,11 @@ $(OUT)/pictures/$(DESIGN_NAME).png: $(OUT)/6_place.odb $(SCRIPTS)/picture.tcl $(
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/pictures/$(DESIGN_NAME).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
 
 # clock tree, global route, detailed route and GDS (own stages)
-.PHONY: cts route finish
+.PHONY: cts route finish eco
 cts: $(OUT)/7_cts.odb
 route: $(OUT)/8_global_route.odb
-finish: $(OUT)/9_final.gds
+eco: $(OUT)/10_eco.odb
+finish: $(OUT)/10_eco.gds
 
 $(OUT)/cts.inputs: FORCE
 	$(call inputs_hash,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL)/clock_*.tcl))
@@ -132,15 +133,21 @@ $(OUT)/finish.inputs: FORCE
 $(OUT)/9_final.odb: $(OUT)/finish.inputs $(OUT)/8_global_route.odb
 	$(call openroad,finish)
 
+# The last violations are repaired on the routed database, which is the one sign-off reads.
+$(OUT)/eco.inputs: FORCE
+	$(call inputs_hash,$(SCRIPTS)/eco.tcl $(wildcard $(LEVEL)/eco_*.tcl))
+$(OUT)/10_eco.odb: $(OUT)/eco.inputs $(OUT)/9_final.odb
+	$(call openroad,eco)
+
 # The GDS is streamed as the flow streams it, with a technology file written for this run whose LEF
 # paths count from the DEF's real folder, so the DEF is named by its real path.
 GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
-$(OUT)/9_final.gds: $(OUT)/9_final.odb $(GDS_BLOCKS)
+$(OUT)/10_eco.gds: $(OUT)/10_eco.odb $(GDS_BLOCKS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	    --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
 	cd $(OUT) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f "$(LEVEL) gds: %e s, %M kB" -a -o $(OUT)/logs/times.txt \
-	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(realpath $(OUT))/9_final.def \
+	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(realpath $(OUT))/10_eco.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds) $(GDS_BLOCKS)" \
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 \

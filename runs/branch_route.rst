@@ -2,58 +2,41 @@ tnc_branch clock tree and global route
 ======================================
 
 The placed branch of RTL 2d59eb4 (TAPS = 8) was taken through ``flow/scripts/cts.tcl`` and
-``flow/scripts/route.tcl`` with 6 threads. The clock tree uses leaves of at most 8 sinks and
-a buffer distance of 100 um, with the SRAM clock pins taken off the tree during its build and
-hung on the nearest register leaf afterwards. The SDC is read again with the tree built, and
-setup repair (0.3 ns margin), hold repair (0.03 ns margin) and detailed placement follow.
-Arrivals are taken midway between the early and late derated values, over all registers::
+``flow/scripts/route.tcl``. The clock tree uses leaves of at most 8 sinks and a buffer
+distance of 100 um, with the SRAM clock pins taken off the tree during its build and hung on
+the nearest register leaf afterwards. The SDC is read again with the tree built, and setup
+repair (0.3 ns margin), hold repair (0.03 ns margin) and detailed placement follow. Global
+route uses adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above.
 
-    clock    corner registers  earliest   mean  insertion   skew
-    clk_aux  slow        314     0.786   0.827     0.868    0.082
-    clk_dsp  slow       2814     1.706   1.861     2.301    0.595
-    clk_dsp  fast       2814     0.904   0.985     1.382    0.478
-    before repair: setup at slow -0.029 ns, hold at fast -0.289 ns
-    after repair:  setup at slow 0.328 ns (tns 0.000 ns), hold at fast 0.032 ns (tns 0.000 ns)
+The plan's floorplan stacks the two 256 x 64 banks at the north-east corner with their pin
+rows facing one channel. Metal2 and Metal4 are blocked over the macros and Metal5 runs east
+to west, so no net crosses a bank from north to south, and every net between the channel
+and the logic must leave the channel at an end::
 
-Both trees meet their targets (clk_dsp 5.1 ns insertion and 0.7 ns skew, clk_aux 4.6 ns and
-0.5 ns). The placement left ``scan_en`` driving about 3,100 scan-enable pins unbuffered,
-because the case analysis of the functional SDC hides the net from ``repair_design``, so the
-clock-tree stage lifts the case analysis for one ``repair_design`` (555 buffers). Hold
-buffers on the banks' data pins broke the SRAMs' 0.595 ns slew limit, so that repair runs
-with a slew margin of 20%.
-
-Global route with adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above overflowed::
-
-    tnc_branch at global route, global-route parasitics
-    overflow 2862 in 2197 congested gcells
-    setup at slow -0.631 ns (tns -11.437 ns), hold at fast -0.274 ns
-
-Of the overflow, 2,544 lies over the two 256 x 64 banks and 56 in their channel. The stack
-stands flush with the core's north-east corner, so the 43.8 um channel between the banks'
-pin rows is open only at its west end. Both banks face into it with 140 signal pins each and
-206 tied pins each, and the channel offers about 130 horizontal tracks in all. Metal2 and
-Metal4 are blocked over the macros and Metal5 runs east to west, so the nets that do not fit
-through the west mouth are pushed across the banks. No layer adjustment supplies the
-missing tracks, so the channel grew to 100 um (``BANK_CHANNEL``), which placement still
-closes at the slow corner (+0.032 ns).
-
-With the wider channel the overflow fell to 102 gcells, each carrying one net across the
-lower bank, where the vertical capacity is zero::
-
-    tnc_branch at global route, global-route parasitics
+    tnc_branch at global route, global-route parasitics      (run 2, 100 um channel)
     overflow 102 in 102 congested gcells
-    setup at slow -0.606 ns (tns -12.548 ns), hold at fast -0.232 ns
     srcs: net:clknet_6_62_0_clk_dsp
     srcs: net:u_cov_engine/term_re\[1\]
 
-They are two columns of crossings, at x = 418 to 446 um and 936 to 950 um. One is the
-clock leaf on which the clock-tree stage hung a bank's clock pin: the leaf lies south of
-the lower bank and the pin faces the channel north of it. The other joins a covariance
-register placed in the channel to logic south of the bank. A third run with 100 congestion
-iterations ended at 153, so the router does not take the detour round the west end of the
-stack by itself. The next runs should hang each bank's clock pin on a leaf inside the
-channel and keep the channel for the registers at the banks, or turn the lower bank to R0
-so that its pins face the logic. Detailed routing was not started.
+With the 40 um channel the overflow was 2,862, and with 100 um it fell to 102 single
+crossings of the lower bank. Opening the channel's east end as well (run 4) still left 794
+after a short run of 10 congestion iterations, now in many covariance nets, and the full run
+was stopped because it kept dropping the clock nets' routing rules one by one without
+converging. The cause is the channel itself, so the banks now stand along the north and
+south edges with their pins facing the logic between them (run 5), and the alignment buffer
+midway between them. Global routing then has no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2           94300         57976           61.48%             0 /  0 /  0
+    Metal3          163367         74003           45.30%             0 /  0 /  0
+    Metal4          233637         82882           35.47%             0 /  0 /  0
+    Metal5          277005         32291           11.66%             0 /  0 /  0
+
+Setup read 1.5 to 1.6 ns worse at global route than after the tree, on the Farrow lane
+products, whose weak drivers face long wires (a nand2_1 driving 0.156 pF). The global-route
+stage now repairs slew, setup and hold on global-route parasitics and routes the moved nets
+again (run 6). Run 7 also stands the banks flush with the east edge, which removes a sliver
+of cells beside them, and fixes the dsp reset synchronizer at the partition's centre.
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +48,13 @@ so that its pins face the logic. Detailed routing was not started.
      - Overflow at global route
      - Setup at global route (ns)
    * - 1
-     - bank channel 40 um
+     - stacked banks, 40 um channel
      - +0.328
      - +0.032
      - 2,862
      - -0.631
    * - 2
-     - bank channel 100 um
+     - stacked banks, 100 um channel
      - +0.302
      - +0.031
      - 102
@@ -82,5 +65,54 @@ so that its pins face the logic. Detailed routing was not started.
      - +0.031
      - 153
      - -0.585
+   * - 4
+     - run 2 with both channel ends open, channel at 35% density
+     - +0.249
+     - +0.032
+     - 794 after 10 iterations, stopped
+     - not read
+   * - 5
+     - banks along the north and south edges, 30 um from the east edge
+     - +0.203
+     - +0.031
+     - 0
+     - -1.610, no repair
+   * - 6
+     - run 5, repair at global route
+     - +0.203
+     - +0.031
+     - 0
+     - -0.184 after repair
+   * - 7
+     - run 6, banks flush east, reset synchronizer fixed at the centre
+     - +0.248
+     - +0.031
+     - 0
+     - -0.202 after repair, hold +0.031
 
-Not run: detailed routing, antenna repair, fill, GDS and sign-off.
+Run 7's clock trees, over all registers with arrivals midway between the early and late
+derated values::
+
+    clock    corner registers  earliest      mean insertion      skew
+    clk_aux  slow        314     0.806     0.951     1.057     0.251
+    clk_aux  fast        314     0.418     0.496     0.596     0.178
+    clk_dsp  slow       2814     1.701     1.846     1.902     0.200
+    clk_dsp  fast       2814     0.905     0.970     1.031     0.126
+
+Detailed routing and extraction
+-------------------------------
+
+Run 7 went on through detailed routing (``flow/scripts/finish.tcl``, 22 minutes on 8
+threads). The router's first run ended with no violation after 7 passes (7,713 after the
+first), antenna repair added diodes, and the second run again ended with none. On extracted
+parasitics::
+
+    tnc_branch after detailed route and fill, extracted parasitics
+    setup at slow -0.436 ns (tns -1.105 ns), hold at fast -0.027 ns (tns -0.152 ns)
+    slew and capacitance violations: 19, 3
+    router violations: 0, antenna violations: 1
+
+The setup misses are four Farrow lane products (``lane[1].product[28]`` and its neighbours),
+whose multiplier takes most of the cycle. The fanout count stops the tool (signal 11 in
+OpenSTA's CheckFanouts) once fill and diodes are placed, so the flow's reports leave it to
+sign-off.

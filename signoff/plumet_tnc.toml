@@ -3,6 +3,8 @@ design = "designs/plumet_tnc.json"
 
 [files]
 synth = "build/flow/plumet_tnc/1_synth.v"
+odb = "build/flow/plumet_tnc/10_eco.odb"
+gds = "build/flow/plumet_tnc/10_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -18,10 +20,11 @@ sdc = ["constraints/plumet_tnc.func.sdc"]
 name = "shift"
 sdc = ["constraints/plumet_tnc.shift.sdc"]
 
-# the hardened partition, from the abstract of the placed branch until it is routed
+# the hardened partition, from the views of the routed branch
 [[macro]]
 name = "tnc_branch"
 lef = "build/flow/tnc_branch/abstract/tnc_branch.lef"
+gds = "build/flow/tnc_branch/10_eco.gds"
 lib = { slow = "build/flow/tnc_branch/abstract/tnc_branch_slow.lib", typical = "build/flow/tnc_branch/abstract/tnc_branch_typ.lib", fast = "build/flow/tnc_branch/abstract/tnc_branch_fast.lib" }
 model = ["rtl/branch/tnc_branch.v"]
 

@@ -3,6 +3,8 @@ design = "designs/tnc_branch.json"
 
 [files]
 synth = "build/flow/tnc_branch/1_synth.v"
+odb = "build/flow/tnc_branch/10_eco.odb"
+gds = "build/flow/tnc_branch/10_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -2,7 +2,7 @@ export DESIGN_NAME = plumet_tnc
 export DESIGN_NICKNAME = plumet_tnc
 export PLATFORM = ihp-sg13g2
 
-BRANCH_VIEWS = $(FLOW_BUILD)/tnc_branch/abstract
+export BRANCH_VIEWS = $(FLOW_BUILD)/tnc_branch/abstract
 
 # sources
 # The branch is a hardened partition here: its RTL is read for its ports and kept as a black box.
@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(BRANCH_VIEWS)/tnc_branch.lef
 export ADDITIONAL_SLOW_LIBS = $(BRANCH_VIEWS)/tnc_branch_slow.lib
 export ADDITIONAL_FAST_LIBS = $(BRANCH_VIEWS)/tnc_branch_fast.lib
 export ADDITIONAL_TYP_LIBS = $(BRANCH_VIEWS)/tnc_branch_typ.lib
+GDS_BLOCKS = $(FLOW_BUILD)/tnc_branch/10_eco.gds
 
 # synthesis
 # ABC maps against the slow standard cells; the SRAMs' Liberty only lets the black box's RTL

@@ -31,3 +31,35 @@ for {set index 0} {$index < 3} {incr index} {
     blockage $left $margin_y [expr {$margin_x + ($index + 1) * $pitch}] $branch_top
 }
 blockage $margin_x $branch_top [expr {$margin_x + $core_width}] [expr {$branch_top + $::env(MACRO_HALO)}]
+
+# root gates
+# Each branch's root gate stands in the strip straight above the partition's clk_dsp pin, with its
+# enable flop and its restart-hold flop beside it, all fixed, so that the gate drives one short wire
+# and the enable reaches the gate well within the gating check.
+set row_orient R0
+set gate_y [expr {$margin_y + ceil(($branch_height + $::env(MACRO_HALO)) / $row_height) * $row_height}]
+foreach row [[ord::get_db_block] getRows] {
+    if {[lindex [$row getOrigin] 1] == [ord::microns_to_dbu $gate_y]} {
+        set row_orient [$row getOrient]
+    }
+}
+set fixed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_clk_rst_ctrl/gen_branch\\?\[(\d)\\?\]\.(u_root_gate/u_gate|gate_enable|hold_released)} $name match index kind]} {
+        if {$kind ne "u_root_gate/u_gate" && ![string match {sg13g2_*dfrbp*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [[[[ord::get_db_block] findInst u_branch$index] findITerm clk_dsp] getAvgXY] found pin_x pin_y
+        set offset [dict get {u_root_gate/u_gate 0 gate_enable 12 hold_released 36} $kind]
+        set x [expr {round(([ord::dbu_to_microns $pin_x] + $offset) / $site_width) * $site_width}]
+        $inst setOrient $row_orient
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $gate_y]
+        $inst setPlacementStatus FIRM
+        lappend fixed $name
+        puts [format "%s fixed at %.2f %.2f" $name $x $gate_y]
+    }
+}
+if {[llength $fixed] != 12} {
+    error "expected four root gates with their enable and restart-hold flops, fixed [llength $fixed]"
+}

@@ -9,9 +9,9 @@ load_stage $stage.odb
 set corner [lindex $corners 0]
 
 # parasitics
-# The routed block is read with its extracted wires, the placed one with estimates.
-if {$stage eq "9_final"} {
-    read_spef $out/9_final.spef
+# A routed block is read with its extracted wires, an unrouted one with estimates.
+if {[file exists $out/$stage.spef]} {
+    read_spef $out/$stage.spef
 } else {
     estimate_parasitics -placement
 }

@@ -106,7 +106,7 @@ set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # slew at the srams
@@ -129,6 +129,9 @@ puts $channel [format "after repair:  setup at slow %.3f ns (tns %.3f ns), hold 
     [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
 puts $channel [format "slew, capacitance and fanout violations: %d, %d, %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+if {[info exists ::clock_notes]} {
+    puts $channel [join $::clock_notes \n]
+}
 
 # Insertion is the latest register's clock arrival and skew the spread over all registers, each
 # arrival taken midway between its early and late derated values.

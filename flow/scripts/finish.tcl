@@ -4,8 +4,8 @@ load_stage 8_global_route.odb
 set block [ord::get_db_block]
 
 # detailed route
-set route_arguments [list -output_drc $out/reports/route_drc.rpt -bottom_routing_layer Metal2 \
-    -top_routing_layer Metal5 -verbose 1]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_arguments [list -output_drc $out/reports/route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 # antennas
@@ -61,8 +61,10 @@ puts $channel "$level after detailed route and fill, extracted parasitics"
 puts $channel [format "setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
-puts $channel [format "slew, capacitance and fanout violations: %d, %d, %d" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+# The fanout count is left to sign-off: with fill and diodes in place it stops the tool (signal 11 in
+# CheckFanouts).
+puts $channel [format "slew and capacitance violations: %d, %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 puts $channel "router violations: $markers, antenna violations: $antenna_violations"
 close $channel
 puts [exec cat $out/reports/final.txt]

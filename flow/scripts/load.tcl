@@ -39,3 +39,34 @@ proc level_hook {name} {
         uplevel #0 [list source $script]
     }
 }
+
+# Legal rows for every cell; where the legalizer fails, the cells that it left off the site grid
+# are listed with their nets before the stage stops.
+proc legalize {} {
+    if {![catch {detailed_placement} message]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set listed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {([$core yMin] - $y) % 3780 == 0 && ([$core xMin] - $x) % 480 == 0} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        puts [format "off the grid: %s at %.2f %.2f on %s" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $nets]
+        if {[incr listed] >= 40} {
+            break
+        }
+    }
+    error $message
+}

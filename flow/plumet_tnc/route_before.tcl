@@ -1,0 +1,45 @@
+# antenna diodes at the partitions
+# The partitions' abstract carries no antenna values, so a net that crosses a partition's edge can
+# break the ratio in the GDS while check_antennas passes. Each partition input and each gate that a
+# partition drives gets a diode beside it ahead of global routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    incr diodes
+    set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tnc_branch"} {
+        continue
+    }
+    set partition_top [[$inst getBBox] yMax]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isInputSignal]} {
+            # The south edge's inputs come straight from the die's pins a few microns away and
+            # need none.
+            if {$y > [[$inst getBBox] yMin] + 10000} {
+                add_diode $net $x [expr {$partition_top + 20000}]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [$load getAvgXY] found load_x load_y
+                    add_diode $net $load_x $load_y
+                }
+            }
+        }
+    }
+}
+puts "partition diodes: $diodes"
+detailed_placement
+global_connect
+check_placement -verbose

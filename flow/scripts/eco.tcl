@@ -1,0 +1,111 @@
+set clock_tree_built 1
+source flow/scripts/load.tcl
+load_stage 9_final.odb
+read_spef $out/9_final.spef
+level_hook eco_constraints
+set block [ord::get_db_block]
+set setup_before [sta::worst_slack -max -corner slow]
+set hold_before [sta::worst_slack -min -corner fast]
+
+# The connections and place of every cell before the repair, to find the nets it touches.
+proc net_state {net} {
+    set state {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend state [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]]
+    }
+    return [lsort $state]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set before [$net getName] [net_state $net]
+    }
+}
+
+# repair on extracted parasitics
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# legal rows for the new and resized cells
+# Every other cell is locked, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the touched nets lose their wires and are routed again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_state $net]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "nets to route again: $touched"
+global_route -end_incremental
+set route_arguments [list -output_drc $out/reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+if {[repair_antennas sg13g2_antennanp]} {
+    detailed_route {*}$route_arguments
+}
+set antenna_violations [check_antennas -report_file $out/reports/antennas_eco.txt]
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+
+# final views
+save_stage 10_eco.odb
+write_def $out/10_eco.def
+write_verilog $out/10_eco.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/10_eco.spef
+read_spef $out/10_eco.spef
+
+# report
+set markers 0
+if {[file exists $out/reports/eco_drc.rpt]} {
+    set report [open $out/reports/eco_drc.rpt]
+    set markers [regexp -all {violation type:} [read $report]]
+    close $report
+}
+set channel [open $out/reports/eco.txt w]
+puts $channel "$level after the ECO, extracted parasitics"
+puts $channel [format "before: setup at slow %.3f ns, hold at fast %.3f ns" $setup_before $hold_before]
+puts $channel [format "after:  setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+puts $channel [format "slew and capacitance violations: %d, %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+puts $channel "nets routed again: $touched, router violations: $markers, antenna violations: $antenna_violations"
+close $channel
+puts [exec cat $out/reports/eco.txt]
