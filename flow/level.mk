@@ -124,7 +124,7 @@ $(OUT)/7_cts.odb: $(OUT)/cts.inputs $(OUT)/6_place.odb
 	$(call openroad,cts)
 
 $(OUT)/route.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/route.tcl $(wildcard $(LEVEL)/route_*.tcl))
+	$(call inputs_hash,$(SCRIPTS)/route.tcl $(wildcard $(LEVEL)/route_*.tcl),$(ROUTE_ADJUSTMENTS) $(ROUTE_OVERFLOW_LIMIT) $(DPL_MAX_DISPLACEMENT))
 $(OUT)/8_global_route.odb: $(OUT)/route.inputs $(OUT)/7_cts.odb
 	$(call openroad,route)
 
@@ -135,7 +135,7 @@ $(OUT)/9_final.odb: $(OUT)/finish.inputs $(OUT)/8_global_route.odb
 
 # The last violations are repaired on the routed database, which is the one sign-off reads.
 $(OUT)/eco.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/eco.tcl $(wildcard $(LEVEL)/eco_*.tcl))
+	$(call inputs_hash,$(SCRIPTS)/eco.tcl $(wildcard $(LEVEL)/eco_*.tcl),$(ROUTE_ADJUSTMENTS) $(DPL_MAX_DISPLACEMENT))
 $(OUT)/10_eco.odb: $(OUT)/eco.inputs $(OUT)/9_final.odb
 	$(call openroad,eco)
 

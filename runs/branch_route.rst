@@ -116,3 +116,49 @@ The setup misses are four Farrow lane products (``lane[1].product[28]`` and its 
 whose multiplier takes most of the cycle. The fanout count stops the tool (signal 11 in
 OpenSTA's CheckFanouts) once fill and diodes are placed, so the flow's reports leave it to
 sign-off.
+
+ECO on the routed database
+--------------------------
+
+``flow/scripts/eco.tcl`` reads the routed database with its extracted parasitics, takes the
+fill out, repairs slew, capacitance, setup (0.05 ns margin) and hold (0.03 ns margin), and
+legalizes with every unchanged cell locked. The nets whose pins changed or moved lose their
+wires, and global and detailed routing run again for them alone, followed by antenna repair,
+fill and extraction. At the top the partitions' registers clock 0.13 to 0.29 ns after the
+top's at the fast corner (placement parasitics, views of the partition after its clock tree),
+and the top's rx nets run a few microns from the die's pins to the partition with no room
+for a buffer, so the ECO keeps 0.35 ns more hold on the rx inputs than their budget::
+
+    tnc_branch after the ECO, extracted parasitics
+    before: setup at slow -0.436 ns, hold at fast -0.210 ns
+    after:  setup at slow -0.284 ns (tns -0.557 ns), hold at fast 0.037 ns (tns 0.000 ns)
+    slew and capacitance violations: 17, 1
+    nets routed again: 400, router violations: 0, antenna violations: 0
+
+The hold figure before the ECO includes the 0.35 ns margin on the rx inputs. Repair reached
+-0.002 ns of setup on the repair's own parasitics, but the routes of the 400 touched nets took
+back 0.28 ns. A second round was not run. The ECO took 11 minutes on 10 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at slow (ns)
+     - TNS (ns)
+     - Hold at fast (ns)
+     - Slew, capacitance
+     - Router, antenna
+   * - detailed route (run 7)
+     - -0.436
+     - -1.105
+     - -0.027
+     - 19, 3
+     - 0, 1
+   * - ECO
+     - -0.284
+     - -0.557
+     - +0.037
+     - 17, 1
+     - 0, 0
+
+Not checked here: timing at the typical corner, and the fanout count, which sign-off reads.

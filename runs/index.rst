@@ -2,10 +2,10 @@ Runs
 ====
 
 Each run that decided something is listed here with the stage it reached. Slack is at the
-slow corner (slow_1p08V_125C) with 5% derates and 260 ps of setup uncertainty, on ideal
-clocks and placement parasitics; hold is read at the fast corner before any clock tree and
-is not judged before the clock tree. DRC counts need detailed routing, which no run has
-reached yet.
+slow corner (slow_1p08V_125C) with 5% derates and 260 ps of setup uncertainty, and hold at the
+fast corner. Up to global placement the clocks are ideal and the parasitics estimated from
+placement, and hold is not judged; from the clock tree on the clocks are propagated, and the
+parasitics are those of the stage named. Router and antenna counts need detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,33 @@ reached yet.
      - 
      - 
      - 
+   * - tnc_branch clock tree and global route, run 7
+     - tnc_branch
+     - c74e3de
+     - global route, banks along the north and south edges, after repair
+     - -0.202
+     - -0.304
+     - +0.031
+     - 0
+     - not routed
+     - 61% of the core
+   * - tnc_branch clock tree and global route, detailed route
+     - tnc_branch
+     - b9903f6
+     - detailed route, extracted
+     - -0.436
+     - -1.105
+     - -0.027
+     - 0
+     - 0 router, 1 antenna
+     - 61% of the core
+   * - tnc_branch clock tree and global route, ECO
+     - tnc_branch
+     - b9903f6
+     - ECO on the routed database, extracted
+     - -0.284
+     - -0.557
+     - +0.037
+     - 0
+     - 0 router, 0 antenna
+     - 61% of the core

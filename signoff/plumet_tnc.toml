@@ -12,6 +12,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis, onto the RTL's scan ports"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/plumet_tnc.func.sdc"]

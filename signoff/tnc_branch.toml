@@ -12,6 +12,32 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis, onto the RTL's scan ports"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aux_fifo.overflow_toggle", "u_aux_fifo.read_gray", "u_aux_fifo.write_binary[3]", "u_aux_fifo.write_gray", "u_branch_ctrl.aux_released"]
+reason = "the aux FIFO's Gray pointers and overflow toggle, and the aux domain's reset release, each through a two-stage synchronizer; synthesis merged the Gray pointer's top bit with write_binary[3]"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_branch_ctrl.u_aux_reset_sync.meta", "u_branch_ctrl.u_aux_reset_sync.sync", "u_branch_ctrl.u_dsp_reset_sync.meta", "u_branch_ctrl.u_dsp_reset_sync.sync"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and each domain releases it through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aux_fifo.storage"]
+to = ["u_align_buffer.u_buffer.u_macro.A_DIN"]
+reason = "FIFO words are read in the dsp domain only at entries that the synchronized write pointer has passed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tnc_branch.func.sdc"]

@@ -60,3 +60,12 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export PICTURE_SIZE = 1000 400
 export PICTURE_LEFS = $(FLOW_BUILD)/tnc_branch/abstract/tnc_branch.lef
+
+# routing
+# The top routes only in its strip and channels, since the partitions take Metal1 to TopMetal1, and
+# the stock adjustments left 11,182 gcells over capacity there; these left 194 after 10 iterations.
+export ROUTE_ADJUSTMENTS = 0.3 0.2 0.05
+# A few gcells over by a track are left to the detailed router, which the full run's 50
+# iterations brought down to one.
+export ROUTE_OVERFLOW_LIMIT = 20
+export DPL_MAX_DISPLACEMENT = 600 1400

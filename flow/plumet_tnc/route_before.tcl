@@ -2,6 +2,7 @@
 # The partitions' abstract carries no antenna values, so a net that crosses a partition's edge can
 # break the ratio in the GDS while check_antennas passes. Each partition input and each gate that a
 # partition drives gets a diode beside it ahead of global routing.
+set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -10,7 +11,11 @@ proc add_diode {net x y} {
     set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # a port net into a partition is kept from repair, which also bars the connection
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tnc_branch"} {
@@ -43,3 +48,12 @@ puts "partition diodes: $diodes"
 detailed_placement
 global_connect
 check_placement -verbose
+
+# clock routing rules
+# The strip has no room for the tree's double-spaced root wires, so the top's clock nets route at
+# the default rule.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}

@@ -24,15 +24,20 @@ foreach net [$block getNets] {
 }
 
 # repair on extracted parasitics
+set legal_range {}
+if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
+    set legal_range [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+lassign $::env(ROUTE_ADJUSTMENTS) metal2 metal3 upper
+set_global_routing_layer_adjustment Metal2 $metal2
+set_global_routing_layer_adjustment Metal3 $metal3
+set_global_routing_layer_adjustment Metal4-Metal5 $upper
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
@@ -49,7 +54,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+detailed_placement {*}$legal_range
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -3,17 +3,28 @@ source flow/scripts/load.tcl
 load_stage 7_cts.odb
 
 # routing layers
-# Crowding Metal2 slows detailed routing most, so global routing leaves it the most room.
+# Crowding Metal2 slows detailed routing most, so global routing leaves it the most room where the
+# level can afford it (ROUTE_ADJUSTMENTS for Metal2, Metal3 and the layers above).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+lassign $::env(ROUTE_ADJUSTMENTS) metal2 metal3 upper
+set_global_routing_layer_adjustment Metal2 $metal2
+set_global_routing_layer_adjustment Metal3 $metal3
+set_global_routing_layer_adjustment Metal4-Metal5 $upper
 
 level_hook route_before
 
+# legalizer range
+# Repair buffers that land over a partition at the top must be moved out of it into the strip,
+# which can lie farther than the legalizer's default range (DPL_MAX_DISPLACEMENT, in um).
+set legal_range {}
+if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
+    set legal_range [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
+
 # global route
-# Congestion is allowed here only so that overflow and timing can be reported; the stage then stops
-# without a database, and the congestion report beside the log shows where.
+# Congestion is allowed here only so that overflow and timing can be reported; past the level's
+# ROUTE_OVERFLOW_LIMIT the stage then stops without a database, and the congestion report beside
+# the log shows where.
 set congestion $out/reports/congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
@@ -42,7 +53,7 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
     > $out/reports/global_route_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} -digits 3 \
     >> $out/reports/global_route_paths.txt
-if {$overflow > 0} {
+if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
     close $channel
     puts [exec cat $out/reports/global_route.txt]
     error "global route overflows ($overflow), see $congestion"
@@ -53,13 +64,13 @@ if {$overflow > 0} {
 # again, and the nets that the legalizer moves are routed once more.
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legal_range
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legal_range
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts $channel [format "after repair: setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \

@@ -52,3 +52,8 @@ export PDN_TOP_LAYER = TopMetal1
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export PICTURE_SIZE = 560 770
+
+# routing
+export ROUTE_ADJUSTMENTS = 0.65 0.5 0.15
+export ROUTE_OVERFLOW_LIMIT = 0
+export DPL_MAX_DISPLACEMENT =

@@ -16,14 +16,14 @@ The specification, interface, integration notes, reset scheme and design review 
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-The design is not signed off. No level has been routed yet, so no `signoff run` beyond the
-function checks and the early constraint checks has been made.
+The design is not signed off. Both levels are taken to GDS by `make layout` and through the
+full sign-off by `make signoff`; the misses of the last such run are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
-Figures are from the run and commit named beside them; placement figures rest on ideal
-clocks, placement parasitics and the kit's SRAM views, so they are estimates of the routed
-result.
+Figures are from the run and commit named beside them. "signoff" means a full `signoff run`
+of that level's configuration; the project's own checks are the make targets named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,17 +35,17 @@ result.
 | line and branch coverage, tnc_branch | 90% | 99.6%, 99.6% | d81353f |
 | line and branch coverage, plumet_tnc | 90% | 99.1%, 98.9% | dcc6b1d |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
-| placed slow-corner WNS, tnc_branch | no worse than -0.43 ns | +0.032 ns | `make -C flow tnc_branch-timing`, 8863a9f |
-| placed slow-corner WNS, plumet_tnc | no worse than -0.43 ns | -0.178 ns (branch 3's scan output to its pin) | `make -C flow plumet_tnc-timing`, 8863a9f |
-| starting utilization, tnc_branch | 56% | 57.7% | `flow/check_floorplan.py`, 8863a9f |
-| starting utilization, plumet_tnc strip | 56% | 56.3% | same |
-| early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `signoff run --early`, CI dry run at 6d399f5 |
+| global-route overflow, tnc_branch | 0 | 0 | run record "tnc_branch clock tree and global route", run 7 |
+| router violations and antennas, tnc_branch | 0 | 0 and 0 | same, ECO |
+| setup at slow, tnc_branch | met | -0.582 ns on 5 Farrow endpoints (open) | signoff, tnc_branch |
+| hold, recovery, removal, gating, tnc_branch, both modes | met | met | signoff, tnc_branch |
+| slew and capacitance, tnc_branch | within Liberty's limits | 36 and 5 pins over at slow, 3 SRAM inputs at typical (open) | signoff, tnc_branch |
+| clk_dsp skew and insertion, branch registers | 0.7 ns, 5.1 ns | 0.200 ns, 1.902 ns at slow | run record "tnc_branch clock tree and global route", run 7, placement parasitics |
+| clk_aux skew and insertion, branch registers | 0.5 ns, 4.6 ns | 0.251 ns, 1.057 ns at slow | same |
+| LVS, antenna, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch |
+| scan shift through every chain, tnc_branch final netlist | no error | 19,703 shifts, 0 errors | `make scan-shift-tnc_branch` |
+| no unknown control output after reset, tnc_branch final netlist | none | none in 399 samples | `make reset-xprop-tnc_branch` |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
-| clk_dsp skew and insertion; clk_aux, branch registers | 0.7 ns, 5.1 ns; 0.5 ns, 4.6 ns | 0.595 ns, 2.30 ns; 0.082 ns, 0.87 ns (branch alone, placement parasitics) | `make -C flow tnc_branch-cts`, run record "tnc_branch clock tree and global route" |
-| global-route overflow, tnc_branch | 0 | 102 | `make -C flow tnc_branch-route`, 8863a9f |
-| setup, hold, recovery, removal, gating in both modes | met | not measured | not routed |
-| static IR drop, top and partition | 1.0%, 2.0% | not measured | not routed |
-| 40,000-cycle restart simulation on the netlists | exact | not run | no final netlist |
 
 ## Open items
 
@@ -56,34 +56,55 @@ result.
   No function was padded or cut.
 - **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
   no port output under any legal input and stand in `signoff/pending` with the reason.
-- **Routing, GDS and the full sign-off** of both levels are not made yet, so skew and
-  insertion across both levels, slack after extraction, recovery and removal on the
-  2,814-flop branch reset tree, IR drop, DRC and LVS are unmeasured. The branch's clock tree
-  is built and closes setup and hold at placement parasitics, but its global route still
-  overflows by 102: single nets from the bank channel (a bank's clock leaf, covariance
-  registers) cross the lower bank, where the vertical capacity is zero. The top has no
-  clock tree yet. The placement figures are estimates.
+- **Branch setup.** The Farrow lanes' Horner multiplier (22 x 15 bits with its operand mux)
+  misses the 8.68 ns cycle by 0.58 ns at the slow corner after routing. One ECO round took the
+  flow's own figure from -0.436 to -0.284 ns; sign-off's extraction reads -0.582 ns.
+- **Branch slew and port buffers.** 36 pins over the slew limit and 5 over the capacitance
+  limit at slow, the alignment buffer's data inputs over the SRAM's slew limit at the typical
+  corner (which the flow does not repair), and 122 ports with no port buffer.
+- **The partition floorplan** differs from the plan: the banks stand along the north and
+  south edges (review finding R-15), which has not had a review of its own.
 - **The external clock latency** that the chip must give the registers launching rx and
-  capturing cor (review finding R-11) is not final. The branch's first clock tree gives a
-  mean clk_dsp arrival of 1.86 ns at the slow corner on placement parasitics, without the
-  top's trunk and root gate; the port budgets already count from the mean clock arrival.
-- **Project scripts not written yet:** flat timing across both levels, clock skew and
-  insertion over both netlists, the scan shift simulation through every chain with the DR-4
-  patterns, the four-state reset simulation, the 40,000-cycle restart simulation on the
-  netlists, and static IR drop per rail.
+  capturing cor (review finding R-11) is the partitions' mean clk_dsp arrival, about 4.1 to
+  4.2 ns at the slow corner on the top's placement parasitics.
 - **TAPS = 13** would take the solver 23 cycles over its budget of 1,800; the design is
   built at 8.
 - **Timing-driven global placement** stops with a segmentation fault at the top level, which
   is therefore placed without it and repaired after placement.
 - **The FIFO overflow** status (`sts_overflow`) is unreachable at the specified rates, so its
   two lines are the only ones of the branch that no run covers.
+- **The restart simulation** stops branches only between sample streams, never during one,
+  because the reference model cannot say which samples a branch stopped in mid-stream accepts.
+  It is two-state, so unknowns show only as differences from the model.
+
+## RTL freeze
+
+The RTL is frozen at TAPS = 8 as of this commit. Changes from here on are ECOs on the routed
+databases. The measured areas, from the floorplan stage of each level (cells after synthesis
+with the scan flops' extra area, SRAMs from their LEF outlines), and the outline they give:
+
+| Item | Value |
+| --- | --- |
+| tnc_branch cells, with scan | 463,387 um2 |
+| tnc_branch SRAMs (two 256 x 64, one 512 x 32) | 266,081 um2 |
+| plumet_tnc's own cells, with scan | 503,469 um2 |
+| all cells, 4 x 463,387 + 503,469 | 2,357,017 um2 |
+| all SRAMs, 4 x 266,081 | 1,064,324 um2 |
+| core at 56% starting utilization | 6,109,537 um2 |
+| outline of that core as a 2.5:1 rectangle | 3,908.2 x 1,563.3 um |
+| die of the floorplan (partitions in a row, 40 um channels, strip, margins) | 4,041.60 x 1,617.84 um = 6,538,662 um2 |
+
+The floorplan's die is 7% larger than the ideal rectangle, because each partition is sized
+at 56% on its own and the channels and margins add to it. Its area, 6,538,662 um2, is the
+figure proposed for a goal on die_area_um2.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which makes the sign-off checks (only
 its SIGNOFF PASS signs a level off), OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2
-platform, Yosys with `read_slang`, Verilator 5, KLayout's Python module, Python 3 with
-pytest, and GNU make. Build products go to `build/`, which may be a link to a cache folder.
+platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenSTA, KLayout's Python
+module, Python 3 with pytest, and GNU make. Build products go to `build/`, which may be a link
+to a cache folder.
 
 ## Use
 
@@ -94,3 +115,9 @@ pytest, and GNU make. Build products go to `build/`, which may be a link to a ca
 | `make count` | synthesis of both levels and the cell count by unit |
 | `make place` | both levels through global placement, with their timing reports |
 | `make -C flow tnc_branch-picture` | the layout picture of the placed branch |
+| `make layout` | both levels to GDS: the branch through its ECO and abstract, then the top against its views |
+| `make signoff` | `make layout`, a full `signoff run` of each level, then every check below; it fails at the end if any did |
+| `make flat-timing clock-skew` | flat timing of both netlists with each level's parasitics in both modes at slow and fast, and clk_dsp and clk_aux skew and insertion over all registers |
+| `make scan-shift reset-xprop` | shift through every scan chain with the DR-4 patterns, and the four-state reset simulation in Icarus |
+| `make restart-sim` | 40,000 cycles of random stops and restarts under traffic on the final netlists, against the reference model |
+| `make utilization ir-drop` | utilization of each level, and static IR drop per rail against each level's share |
