@@ -116,7 +116,9 @@ $(OUT)/pictures/$(DESIGN_NAME).png: $(OUT)/6_place.odb $(SCRIPTS)/picture.tcl $(
 cts: $(OUT)/7_cts.odb
 route: $(OUT)/8_global_route.odb
 eco: $(OUT)/10_eco.odb
-finish: $(OUT)/10_eco.gds
+# FINAL_STAGE names the database that the GDS, the netlist and sign-off take.
+FINAL_STAGE ?= 10_eco
+finish: $(OUT)/$(FINAL_STAGE).gds
 
 $(OUT)/cts.inputs: FORCE
 	$(call inputs_hash,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL)/clock_*.tcl))
@@ -129,7 +131,7 @@ $(OUT)/8_global_route.odb: $(OUT)/route.inputs $(OUT)/7_cts.odb
 	$(call openroad,route)
 
 $(OUT)/finish.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/finish.tcl)
+	$(call inputs_hash,$(SCRIPTS)/finish.tcl,$(DROUTE_END_ITER))
 $(OUT)/9_final.odb: $(OUT)/finish.inputs $(OUT)/8_global_route.odb
 	$(call openroad,finish)
 
@@ -142,12 +144,12 @@ $(OUT)/10_eco.odb: $(OUT)/eco.inputs $(OUT)/9_final.odb
 # The GDS is streamed as the flow streams it, with a technology file written for this run whose LEF
 # paths count from the DEF's real folder, so the DEF is named by its real path.
 GDS_ALLOW_EMPTY := $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
-$(OUT)/10_eco.gds: $(OUT)/10_eco.odb $(GDS_BLOCKS)
+$(OUT)/$(FINAL_STAGE).gds: $(OUT)/$(FINAL_STAGE).odb $(GDS_BLOCKS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	    --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
 	cd $(OUT) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f "$(LEVEL) gds: %e s, %M kB" -a -o $(OUT)/logs/times.txt \
-	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(realpath $(OUT))/10_eco.def \
+	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(realpath $(OUT))/$(FINAL_STAGE).def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds) $(GDS_BLOCKS)" \
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 \

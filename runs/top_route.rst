@@ -77,3 +77,34 @@ over the strip's middle third where the solver, the tap store and the ring meet.
 0.2 and 0.05 a run of 10 iterations left 194 gcells, each over by one or two tracks, at
 x = 2,000 to 2,600 um in the strip. The clock tree's double-spaced root wires were also
 taken back to the default rule at the top.
+
+The full global route of run 5 with the top's adjustments took about 20 minutes and left
+one gcell over capacity, which the stage passes to the detailed router (``ROUTE_OVERFLOW_LIMIT``
+of 20). Its wires are far longer than the placement estimate::
+
+    plumet_tnc at global route, global-route parasitics
+    overflow 1 in 1 congested gcells
+    setup at slow -7.731 ns (tns -309.234 ns), hold at fast -0.758 ns
+
+The worst path starts at a port register of a partition's read data whose output carries
+0.586 pF. Repair on global-route parasitics buffered 25 long nets, some of whose buffers
+landed over a partition, which the legalizer's default range of 100 rows could not leave
+(DPL-0036 on 22 cells); the top now legalizes with a range of 600 x 1,400 um. After repair::
+
+    after repair: setup at slow -1.023 ns (tns -1.068 ns), hold at fast -0.758 ns (tns -26.638 ns)
+    after antenna repair: setup at slow -1.023 ns (tns -8.050 ns), hold at fast -0.758 ns (tns -26.681 ns)
+    slew and capacitance violations: 64, 18
+
+The hold miss is at the rx ports: the input delay counts from the top registers' mean arrival
+(1.664 ns at fast on this run's parasitics), and branch 3's clk_dsp pin sees the clock at
+2.216 ns with 0.160 ns of hold in its view. The nets are kept from repair, since no buffer fits
+between the die's pins and the partition. Balancing the levels at the fast corner as well as
+at the slow one is the open item.
+
+Detailed routing
+----------------
+
+The first detailed route of run 5 had 21,397 violations after its first pass, 8,423 after
+the second and 8,096 after the third, at 5 to 7 minutes a pass on 12 threads. It was stopped
+there, and the top's router now ends after 6 passes (``DROUTE_END_ITER``), so that the level
+reaches GDS and a full sign-off in bounded time with its remaining violations listed.

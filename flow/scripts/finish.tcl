@@ -6,6 +6,10 @@ set block [ord::get_db_block]
 # detailed route
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_arguments [list -output_drc $out/reports/route_drc.rpt -verbose 1]
+# DROUTE_END_ITER bounds the router's passes where a level may end with violations to list.
+if {$::env(DROUTE_END_ITER) ne ""} {
+    lappend route_arguments -droute_end_iter $::env(DROUTE_END_ITER)
+}
 detailed_route {*}$route_arguments
 
 # antennas
