@@ -170,3 +170,23 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 0 router, 0 antenna
      - 61% of the core
+   * - plumet_tnc clock tree and routing, run 5
+     - plumet_tnc
+     - 9f4ed72
+     - global route, after repair
+     - -1.023
+     - -8.050
+     - -0.758
+     - 1
+     - not routed
+     - 
+   * - plumet_tnc clock tree and routing, run 5
+     - plumet_tnc
+     - def7718
+     - detailed route, extracted
+     - -0.678
+     - -10.089
+     - -0.280
+     - 
+     - 0 router, 1 antenna
+     - 

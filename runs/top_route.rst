@@ -107,4 +107,49 @@ Detailed routing
 The first detailed route of run 5 had 21,397 violations after its first pass, 8,423 after
 the second and 8,096 after the third, at 5 to 7 minutes a pass on 12 threads. It was stopped
 there, and the top's router now ends after 6 passes (``DROUTE_END_ITER``), so that the level
-reaches GDS and a full sign-off in bounded time with its remaining violations listed.
+reaches GDS and a full sign-off in bounded time with its remaining violations listed. The
+bounded run was not cut short: the router reached 0 after its fifth pass (21,397, 8,423,
+8,096, 377, 0), and after antenna repair again after five (2,903, 313, 253, 17, 0). The stage
+took 41 minutes on 12 threads, next to other runs. On extracted parasitics::
+
+    plumet_tnc after detailed route and fill, extracted parasitics
+    setup at slow -0.678 ns (tns -10.089 ns), hold at fast -0.280 ns (tns -8.543 ns)
+    slew and capacitance violations: 202, 164
+    router violations: 0, antenna violations: 1
+
+The top's ECO stage was not run, and its GDS is streamed from this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at slow (ns)
+     - TNS (ns)
+     - Hold at fast (ns)
+     - Overflow
+     - Router, antenna
+   * - global route, before repair
+     - -7.731
+     - -309.234
+     - -0.758
+     - 1
+     - not routed
+   * - global route, after repair
+     - -1.023
+     - -8.050
+     - -0.758
+     - 1
+     - not routed
+   * - detailed route, extracted
+     - -0.678
+     - -10.089
+     - -0.280
+     - 
+     - 0, 1
+
+The clock stage's rule that keeps port nets into the partitions from repair also caught VDD
+and VSS, whose ports reach the partitions' supply pins, so ``global_connect`` skipped the
+39,255 cells that the later stages added and sign-off's grid check found 78,510 supply pins
+on no net. The rule now leaves supply nets alone. This run's routed database was reconnected
+by ``global_connect`` with the two nets released, and its DEF and GDS written again, before
+sign-off; the cells and wires are unchanged.

@@ -19,6 +19,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis, onto the RTL's scan ports"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge_toggle", "u_ring_node.request_toggle", "u_ring_node.dsp_alive"]
+reason = "the ring's request and acknowledge toggles and the dsp domain's alive flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_rst_ctrl.u_dsp_reset.meta", "u_clk_rst_ctrl.u_dsp_reset.sync", "u_clk_rst_ctrl.u_ring_reset.meta", "u_clk_rst_ctrl.u_ring_reset.sync"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and the top's clk_dsp and clk_ring domains release it through their own reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold", "u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_address"]
+to = ["u_ring_node.read_capture", "u_ring_node.access_write_data", "u_ring_node.access_write", "u_ring_node.access_address"]
+reason = "a ring access's address, data and direction and its read result are held while the request or acknowledge toggle crosses, and captured only after it has"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_clk_rst_ctrl.gen_branch[*].hold_released"]
+to = ["u_branch*.rst_n"]
+reason = "a partition's reset (rst_n and its restart hold) asserts asynchronously and is released inside the partition through its own synchronizers, which the partition's sign-off checks"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/plumet_tnc.func.sdc"]

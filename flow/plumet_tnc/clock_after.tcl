@@ -63,7 +63,7 @@ puts [join $::clock_notes \n]
 # buffer, and its hold is the partition's own budget, so repair leaves it alone.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
     foreach iterm [$net getITerms] {

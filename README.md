@@ -10,7 +10,9 @@ the delays from the edge taps, serves the 8-bit register ring and stops and rest
 branch on request. The partition is hardened once and placed four times under the top's
 strip.
 
-![tnc_branch after global placement, north up: the two banks at the north-east corner with their channel, the alignment buffer below them](doc/pictures/tnc_branch_place.png)
+![tnc_branch after global placement, north up: the banks along the north and south edges, the alignment buffer between them](doc/pictures/tnc_branch_place.png)
+
+![plumet_tnc after global placement, north up: the strip above the four partitions](doc/pictures/plumet_tnc_place.png)
 
 The specification, interface, integration notes, reset scheme and design review table are
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
