@@ -92,16 +92,19 @@ side, so for them this balancing is a requirement.
      - Status
    * - clk_dsp
      - Launching rx<b>_data and rx<b>_valid, capturing cor<b>_data and cor<b>_valid
-     - 5.1 ns, within the block's port-register window
-     - Estimate, replaced by the measured mean insertion of the clock-tree run
+     - The mean arrival at the partitions' registers, 4.11 to 4.22 ns at the slow corner and
+       2.19 to 2.35 ns at the fast one
+     - Measured on the top's placement parasitics after its clock tree (run record
+       "plumet_tnc clock tree and routing", run 5)
    * - clk_aux<b>
      - Launching aux<b>_data and aux<b>_valid
-     - 4.6 ns, or a minimum external delay that covers the difference
-     - Estimate, as above
+     - About 1.18 ns at slow and 0.53 ns at fast, or a minimum external delay that covers
+       the difference
+     - Measured flat over the routed netlists (``make clock-skew``)
    * - clk_ring
      - Launching ring_in, capturing ring_out
-     - The measured mean insertion, or a minimum external delay that covers it
-     - Not yet measured
+     - About 1.38 ns at slow and 0.59 ns at fast, or a minimum external delay that covers it
+     - Measured as above
 
 The aux and ring budgets leave 19.29 ns and 25.74 ns inside the block, so an unbalanced
 chip clock costs them only hold margin, which a minimum external delay restores.
@@ -222,6 +225,9 @@ its Metal5 straps run only over its SRAMs, where they cross the macros' Metal4 s
 The static IR-drop limit of 3% per rail is counted from the block's supply pins. It is
 shared as 1.0% for the top and 2.0% for the partition, because their drops add. The
 chip's own drop up to the block's pins is outside this limit and is the chip's to budget.
+TopMetal2 is the kit's top layer, so the chip can join the straps only at their ends, at the
+block's west and east edges. The top's drop is computed with the supply entering there, and
+its 10 um straps at a 75.6 um pitch keep it within the top's share.
 
 
 What the integrator must do

@@ -761,7 +761,8 @@ Sizes and margins
 -----------------
 
 The sizes below were measured at TAPS = 12 by the first synthesis, the floorplan and the
-global placement of both levels, and will be measured again at TAPS = 8. Utilization is
+global placement of both levels. The sizes at TAPS = 8, at which the RTL is frozen, are in
+the Plumet-TNC README, section RTL freeze. Utilization is
 cell area after scan insertion plus SRAM area over the core area. The floorplan is sized
 before scan insertion, so the scan area in it is an estimate.
 

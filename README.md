@@ -24,60 +24,73 @@ full sign-off by `make signoff`; the misses of the last such run are listed in
 
 ## Targets and results
 
-Figures are from the run and commit named beside them. "signoff" means a full `signoff run`
-of that level's configuration; the project's own checks are the make targets named.
+Figures are from the run named beside them, made at commit 3382042 unless another commit is
+named. "signoff" means a full `signoff run` of that level's configuration, which the runs
+record in `runs/signoff.csv`; the project's own checks are the make targets named, run on the
+final netlists and databases. The top's own checks ran on its netlist after global routing,
+which differs from the routed one only by antenna diodes and fill.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| clk_dsp cycles per corrected sample, each branch | at most 15 | 15 | `signoff run --only lock,design,bench`, both levels, 6d399f5 |
+| clk_dsp cycles per corrected sample, each branch | at most 15 | 15 | signoff, both levels |
 | main path latency, rx valid to cor valid | at most 20 cycles | 8 | same |
 | restarted branch exact within its integer delay plus | 32 samples | 0 | same |
 | mutants caught, tnc_branch (all, control) | 85%, 70% | 96.7%, 80% | `--only coverage,mutants`, d81353f |
 | mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open) | `--only coverage,mutants`, dcc6b1d |
-| line and branch coverage, tnc_branch | 90% | 99.6%, 99.6% | d81353f |
-| line and branch coverage, plumet_tnc | 90% | 99.1%, 98.9% | dcc6b1d |
+| line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% | signoff, both levels |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
-| global-route overflow, tnc_branch | 0 | 0 | run record "tnc_branch clock tree and global route", run 7 |
-| router violations and antennas, tnc_branch | 0 | 0 and 0 | same, ECO |
-| setup at slow, tnc_branch | met | -0.582 ns on 5 Farrow endpoints (open) | signoff, tnc_branch |
-| hold, recovery, removal, gating, tnc_branch, both modes | met | met | signoff, tnc_branch |
-| slew and capacitance, tnc_branch | within Liberty's limits | 36 and 5 pins over at slow, 3 SRAM inputs at typical (open) | signoff, tnc_branch |
-| clk_dsp skew and insertion, branch registers | 0.7 ns, 5.1 ns | 0.200 ns, 1.902 ns at slow | run record "tnc_branch clock tree and global route", run 7, placement parasitics |
-| clk_aux skew and insertion, branch registers | 0.5 ns, 4.6 ns | 0.251 ns, 1.057 ns at slow | same |
-| LVS, antenna, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch |
-| scan shift through every chain, tnc_branch final netlist | no error | 19,703 shifts, 0 errors | `make scan-shift-tnc_branch` |
-| no unknown control output after reset, tnc_branch final netlist | none | none in 399 samples | `make reset-xprop-tnc_branch` |
+| global-route overflow | 0 | tnc_branch 0, plumet_tnc 1 gcell | run records of the branch and the top |
+| router violations, antenna, tnc_branch | 0 | 0, 0 | signoff, tnc_branch |
+| router violations, antenna, plumet_tnc | 0 | 0, 1 net at ratio 216 (open) | signoff, plumet_tnc |
+| setup at slow, tnc_branch | met | -0.582 ns, 5 Farrow endpoints (open) | signoff, tnc_branch |
+| hold, recovery, removal, gating, tnc_branch, both modes | met | met (hold +0.008 ns) | signoff, tnc_branch |
+| setup and hold, plumet_tnc | met | setup -1.403 ns, 133 endpoints; hold -0.141 ns at fast on rx ports (open) | signoff, plumet_tnc |
+| slew and capacitance | within Liberty's limits | tnc_branch 36 and 5 pins over, plumet_tnc 408 and 229 (open) | signoff, both levels |
+| flat timing, both levels, both modes, slow and fast | met | setup -1.403 ns; hold -3.990 ns at branch 3's alignment buffer; shift recovery -4.421 ns (open) | `make flat-timing` |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 1.177 ns, 5.162 ns at slow; 0.616 ns, 2.386 ns at fast (open) | `make clock-skew` |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.184 ns at slow | same |
+| starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 67.1% routed | `make utilization` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.053% VDD, 0.096% VSS; top 0.879%, 0.774%; both 0.931%, 0.870% (activity 0.2, supply at the top's strap ends) | `make ir-drop` |
+| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch |
+| scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
+| no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
+| 40,000-cycle random restart on the netlists | exact, within D + 32 | 9,183 samples exact over 12 restarts, excess 0 | `make restart-sim` |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
 ## Open items
 
+Every miss below stands in `signoff/pending` with its figure and cause.
+
 - **Cell count.** The design synthesizes to 141,368 cells at TAPS = 8, the value nearest the
   requirements' 83,000 (155,689 at 12). The breakdown by unit is in the run record "First
-  cell count and the choice of TAPS": `fir_mac` (13,237), `cov_engine` (7,002) and
-  `farrow_delay` (6,342) hold most of the branch, and each tap moves only about 3,600 cells.
-  No function was padded or cut.
+  cell count and the choice of TAPS". No function was padded or cut.
 - **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
-  no port output under any legal input and stand in `signoff/pending` with the reason.
+  no port output under any legal input.
 - **Branch setup.** The Farrow lanes' Horner multiplier (22 x 15 bits with its operand mux)
-  misses the 8.68 ns cycle by 0.58 ns at the slow corner after routing. One ECO round took the
-  flow's own figure from -0.436 to -0.284 ns; sign-off's extraction reads -0.582 ns.
-- **Branch slew and port buffers.** 36 pins over the slew limit and 5 over the capacitance
-  limit at slow, the alignment buffer's data inputs over the SRAM's slew limit at the typical
-  corner (which the flow does not repair), and 122 ports with no port buffer.
-- **The partition floorplan** differs from the plan: the banks stand along the north and
-  south edges (review finding R-15), which has not had a review of its own.
-- **The external clock latency** that the chip must give the registers launching rx and
-  capturing cor (review finding R-11) is the partitions' mean clk_dsp arrival, about 4.1 to
-  4.2 ns at the slow corner on the top's placement parasitics.
+  misses the 8.68 ns cycle by 0.58 ns at the slow corner after routing. One ECO round was run.
+- **Top timing.** The strip's wires run long: setup -1.403 ns on the tap store's write paths,
+  and the partitions clock up to 0.18 ns after the top's registers at the fast corner, which
+  leaves hold misses at the rx ports. The top has had no ECO round.
+- **Clock skew across the levels** is 1.177 ns at slow against 0.7 ns, and insertion 5.162 ns
+  against 5.1 ns: the tree builder balances each partition pin by delay buffers, and the
+  top's own tree over the 4,000 um strip spreads widely.
+- **Slew and capacitance** over their limits at both levels; `test_mode` and `scan_en` are
+  held by case analysis in the functional constraints, so repair leaves their nets unbuffered
+  at the top; no port buffers at the branch; the SRAMs' typical-corner slew limit is not
+  repaired by the flow.
+- **Flat timing** shows hold misses inside branch 3 (alignment buffer data inputs) that the
+  branch's own sign-off does not, and shift-mode recovery on rst_n over both levels.
+- **The top's DRC** is part of its full sign-off run; see `runs/top_route.rst` for the result.
+- **The partition floorplan** differs from the plan (review finding R-15) and has not had a
+  review of its own.
 - **TAPS = 13** would take the solver 23 cycles over its budget of 1,800; the design is
   built at 8.
-- **Timing-driven global placement** stops with a segmentation fault at the top level, which
-  is therefore placed without it and repaired after placement.
+- **Timing-driven global placement** stops with a segmentation fault at the top level.
 - **The FIFO overflow** status (`sts_overflow`) is unreachable at the specified rates, so its
   two lines are the only ones of the branch that no run covers.
-- **The restart simulation** stops branches only between sample streams, never during one,
-  because the reference model cannot say which samples a branch stopped in mid-stream accepts.
-  It is two-state, so unknowns show only as differences from the model.
+- **The restart simulation** stops branches only between sample streams, because the
+  reference model cannot say which samples a branch stopped in mid-stream accepts, and it is
+  two-state, so unknowns show only as differences from the model.
 
 ## RTL freeze
 
