@@ -153,3 +153,16 @@ and VSS, whose ports reach the partitions' supply pins, so ``global_connect`` sk
 on no net. The rule now leaves supply nets alone. This run's routed database was reconnected
 by ``global_connect`` with the two nets released, and its DEF and GDS written again, before
 sign-off; the cells and wires are unchanged.
+
+Sign-off
+--------
+
+``signoff run signoff/plumet_tnc.toml --record`` on this database, against the routed branch's
+views and GDS: lock, design, size, placement, grid, bench, structure, crossings, macros,
+equivalence against the synthesized netlist and the RTL, parasitics, corners, coverage,
+exceptions, constrained, sdc, gate simulation, power, routing, IR drop and LVS pass. Open,
+with their rows in the pending list: antenna (one net at ratio 216 against 200), electrical
+(408 slew and 229 capacitance pins over at slow), slack (setup -1.403 ns on 133 endpoints,
+the scan output path -0.380 ns, hold -0.141 ns at fast on 37 rx endpoints), clocks (3 clock
+pins at 379 ps of slew at typical) and mutants (25 of 30, as before). A run of those four
+checks alone after the rows were written reads each as OPEN.
