@@ -18,9 +18,12 @@ The specification, interface, integration notes, reset scheme and design review 
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-The design is not signed off. Both levels are taken to GDS by `make layout` and through the
-full sign-off by `make signoff`; the misses of the last such run are listed in
-`signoff/pending` and below.
+The design is not signed off. Both levels are taken to GDS by `make layout`, and `make
+signoff` adds a full `signoff run` of each level and the project's own checks. The figures
+below come from those stages and checks run one by one with the committed scripts; `make
+signoff` has not yet run end to end from a clean checkout. Every miss stands in
+`signoff/pending` with its figure and cause. `runs/signoff.csv` is written by `signoff run
+--record`.
 
 ## Targets and results
 
