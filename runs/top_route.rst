@@ -160,9 +160,12 @@ Sign-off
 ``signoff run signoff/plumet_tnc.toml --record`` on this database, against the routed branch's
 views and GDS: lock, design, size, placement, grid, bench, structure, crossings, macros,
 equivalence against the synthesized netlist and the RTL, parasitics, corners, coverage,
-exceptions, constrained, sdc, gate simulation, power, routing, IR drop and LVS pass. Open,
+exceptions, constrained, sdc, gate simulation, power (167.4 mW), routing, IR drop, LVS and
+DRC (2,564 s, with the partitions taken as blocks that passed their own run) pass. Open,
 with their rows in the pending list: antenna (one net at ratio 216 against 200), electrical
 (408 slew and 229 capacitance pins over at slow), slack (setup -1.403 ns on 133 endpoints,
 the scan output path -0.380 ns, hold -0.141 ns at fast on 37 rx endpoints), clocks (3 clock
-pins at 379 ps of slew at typical) and mutants (25 of 30, as before). A run of those four
-checks alone after the rows were written reads each as OPEN.
+pins at 379 ps of slew at typical), mutants (25 of 30, as before) and levels (the branch's
+run is OPEN). The run's verdict is SIGNOFF FAIL, because the rows for antenna, electrical,
+slack and clocks were written after it began; a run of those four checks alone afterwards
+reads each as OPEN. DRC density was not checked by the run.

@@ -55,6 +55,9 @@ which differs from the routed one only by antenna diodes and fill.
 | starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 67.1% routed | `make utilization` |
 | static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.053% VDD, 0.096% VSS; top 0.879%, 0.774%; both 0.931%, 0.870% (activity 0.2, supply at the top's strap ends) | `make ir-drop` |
 | LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch |
+| LVS, DRC (partitions as checked blocks), grid, IR drop, routing, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN (slack, electrical); plumet_tnc FAIL with antenna, slack, clocks and electrical listed after its run began, which a run of those four alone reads as OPEN, and levels and mutants OPEN | signoff, both levels |
+| power at the bench workload | | tnc_branch 32.98 mW, plumet_tnc 167.4 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
 | 40,000-cycle random restart on the netlists | exact, within D + 32 | 9,183 samples exact over 12 restarts, excess 0 | `make restart-sim` |
@@ -83,7 +86,6 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   repaired by the flow.
 - **Flat timing** shows hold misses inside branch 3 (alignment buffer data inputs) that the
   branch's own sign-off does not, and shift-mode recovery on rst_n over both levels.
-- **The top's DRC** is part of its full sign-off run; see `runs/top_route.rst` for the result.
 - **The partition floorplan** differs from the plan (review finding R-15) and has not had a
   review of its own.
 - **TAPS = 13** would take the solver 23 cycles over its budget of 1,800; the design is
