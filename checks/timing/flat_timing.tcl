@@ -164,7 +164,7 @@ foreach check $checks {
 }
 
 # clock arrivals at every register, midway between early and late
-# The helper that the SDC sources measures them as sign-off does. SRAM clock pins are kept apart.
+# The clock_arrival procedures that the SDC sources measure them as sign-off does. SRAM clock pins are kept apart.
 if {$mode eq "func"} {
     set memories {}
     foreach cell [get_lib_cells */*] {
