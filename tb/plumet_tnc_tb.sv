@@ -112,6 +112,7 @@ module plumet_tnc_tb;
   int checked_samples = 0;
   int ring_frames = 0;
   string current_command = "start";
+  bit trace = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -303,6 +304,12 @@ module plumet_tnc_tb;
   longint aux_offset_min_ps [BRANCHES] = '{default: 0};
   longint aux_offset_max_ps [BRANCHES] = '{default: 0};
   int restart_last_bad [BRANCHES] = '{default: -1};
+  int branch_compared [BRANCHES] = '{default: 0};
+  int branch_restarts [BRANCHES] = '{default: 0};
+  int branch_excess [BRANCHES] = '{default: 0};
+  int window_differences [BRANCHES] = '{default: 0};
+  longint last_cor_cycle [BRANCHES] = '{default: 0};
+  longint traffic_end = 0;
   int restart_excess = -1;
   int last_latency = -1;
   real last_cycles_per_sample = -1.0;
@@ -327,6 +334,8 @@ module plumet_tnc_tb;
       if (reset_seen) begin
         if ($isunknown(cor_valid[b]))
           fail($sformatf("cor%0d_valid is unknown", b));
+        if ($isunknown(cor_data[b]))
+          fail($sformatf("cor%0d_data %08h is unknown", b, cor_data[b]));
         if (!rst_n && (cor_valid[b] !== 1'b0 || cor_data[b] !== 32'h0))
           fail($sformatf("cor%0d_valid %b cor%0d_data %08h while rst_n is low", b, cor_valid[b], b, cor_data[b]));
 
@@ -361,8 +370,10 @@ module plumet_tnc_tb;
             stream_received[b]++;
             if (record.compare) begin
               checked_samples++;
+              branch_compared[b]++;
               if (cor_data[b] !== record.value) begin
                 if (record.index < record.restart_window) begin
+                  window_differences[b]++;
                   if (record.index > restart_last_bad[b])
                     restart_last_bad[b] = record.index;
                 end else begin
@@ -375,6 +386,9 @@ module plumet_tnc_tb;
             end
           end
           cor_held[b] = cor_data[b];
+          last_cor_cycle[b] = capture;
+          if (capture > traffic_end)
+            traffic_end = capture;
         end else if (cor_data[b] !== cor_held[b]) begin
           if (cor_data[b] === 32'h0 && (!rst_n || !running_view[b]))
             cor_held[b] = 32'h0;
@@ -504,7 +518,9 @@ module plumet_tnc_tb;
                      b, restart_last_bad[b], wake_delay[b], excess);
             if (excess > restart_excess)
               restart_excess = excess;
-            $display("FIGURE restart_excess_samples %0d", restart_excess);
+            branch_restarts[b]++;
+            if (excess > branch_excess[b])
+              branch_excess[b] = excess;
           end
           stream_measured[b] = 1'b1;
         end
@@ -813,6 +829,9 @@ module plumet_tnc_tb;
               fail($sformatf("no STATE read of branch %0d fitted before clk_aux%0d started", b, b));
             aux_late_cycles[b] = -1;
             running_view[b] = 1'b1;
+            if (trace)
+              $display("NOTE branch %0d: running at cycle %0d, %0d cycles after its last cor", b, dsp_cycle,
+                       dsp_cycle - last_cor_cycle[b]);
             wake_pending[b] = 1'b0;
             sample_index[b] = 0;
           end
@@ -920,6 +939,10 @@ module plumet_tnc_tb;
       if (mask[b])
         running_view[b] = 1'b0;
     register_write(ADDRESS_RUN, {28'h0, run_request});
+    for (int b = 0; b < BRANCHES; b++)
+      if (trace && mask[b] && !wake_pending[b])
+        $display("NOTE branch %0d: stop written by cycle %0d, %0d cycles after its last cor", b, dsp_cycle,
+                 dsp_cycle - last_cor_cycle[b]);
     done = 1'b0;
     for (int poll = 0; poll < 64 && !done; poll++) begin
       register_read(ADDRESS_STATE, state);
@@ -1445,6 +1468,7 @@ module plumet_tnc_tb;
     dsp_period_ps = 2 * dsp_half_ps;
     if (!$value$plusargs("errors_shown=%d", errors_shown))
       errors_shown = 60;
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
     if (!$value$plusargs("test=%s", test)) begin
@@ -1501,6 +1525,8 @@ module plumet_tnc_tb;
     ended = 1'b0;
     foreach (scenario[i]) begin
       current_command = $sformatf("line %0d: %s", scenario_line[i], scenario[i][0]);
+      if (trace)
+        $display("NOTE cycle %0d: line %0d %s", dsp_cycle, scenario_line[i], scenario[i][0]);
       if (scenario[i][0] == "end") begin
         ended = 1'b1;
         break;
@@ -1529,7 +1555,25 @@ module plumet_tnc_tb;
   end
 
   function automatic void finish();
+    int traffic_cycles;
     $display("NOTE %0d cor samples compared, %0d ring frames, %0d clk_dsp cycles", checked_samples, ring_frames, dsp_cycle);
+
+    // figures of each branch, and the worst restart once
+    for (int b = 0; b < BRANCHES; b++) begin
+      $display("FIGURE samples_compared_b%0d %0d", b, branch_compared[b]);
+      $display("FIGURE restarts_b%0d %0d", b, branch_restarts[b]);
+      $display("FIGURE restart_excess_samples_b%0d %0d", b, branch_excess[b]);
+      $display("FIGURE restart_window_differences_b%0d %0d", b, window_differences[b]);
+    end
+    if (restart_excess >= 0)
+      $display("FIGURE restart_excess_samples %0d", restart_excess);
+    $display("FIGURE traffic_cycles %0d", traffic_end);
+    $display("FIGURE clk_dsp_cycles %0d", dsp_cycle);
+
+    // traffic as long as asked, with +traffic_cycles
+    if ($value$plusargs("traffic_cycles=%d", traffic_cycles) && traffic_end < traffic_cycles)
+      fail($sformatf("traffic ended at clk_dsp cycle %0d, before the %0d asked for", traffic_end, traffic_cycles));
+
     if (errors == 0)
       $display("BENCH PASS");
     else
