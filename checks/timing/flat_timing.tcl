@@ -57,6 +57,16 @@ if {$annotated} {
 # constraints, with the clock tree built
 set ::clock_tree_built 1
 source constraints/plumet_tnc.$mode.sdc
+
+# partition crossings
+# The top's constraints see each partition as a macro and lack its own exceptions from clk_aux to
+# clk_dsp, so flat they would time the aux FIFO into clk_dsp as synchronous. They are set here as
+# the partition's constraints give them, on clk_aux<b>; clk_dsp into clk_aux<b> is in the top's.
+foreach index {0 1 2 3} {
+    set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_aux$index] -to [get_clocks clk_dsp]
+    set_false_path -hold -from [get_clocks clk_aux$index] -to [get_clocks clk_dsp]
+}
+
 foreach clock [all_clocks] {
     if {![$clock is_virtual] && ![$clock is_propagated]} {
         error "clock [get_name $clock] is not propagated after the SDC"
