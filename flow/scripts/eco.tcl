@@ -23,16 +23,59 @@ foreach net [$block getNets] {
     }
 }
 
+# The master of every cell before the repair; all others stay locked while new and resized ones move.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# drivers of long wires
+# A routed net that detours round a macro leaves a small driver with the whole wire, and repair
+# cannot rebuffer a net whose parasitics come from the extraction. Each such driver on a path
+# within 0.2 ns of failing gets a buffer beside it, and both nets are routed again below.
+set wire_buffers 0
+set seen [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.2] {
+    # the path's pins run back from the endpoint, so its clock tree starts at the launch clock pin
+    foreach pin [[$path_end path] pins] {
+        if {[regexp {/(A_|B_)?CLK$} [get_full_name $pin]]} {
+            break
+        }
+        if {![$pin is_driver] || [$pin is_top_level_port]} {
+            continue
+        }
+        set net_name [get_full_name [$pin net]]
+        set net [sta::sta_to_db_net [$pin net]]
+        if {[dict exists $seen $net_name] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set seen $net_name 1
+        sta::redirect_string_begin
+        report_net -digits 4 $net_name
+        set text [sta::redirect_string_end]
+        if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+            error "no wire capacitance for $net_name"
+        }
+        set cell [get_property [$pin instance] ref_name]
+        if {$wire < 0.06 || [regexp {_(8|16)$} $cell]} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        puts [format "%s drives %.1f fF of wire on %s" $cell [expr {$wire * 1000}] $net_name]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -buffer_name wire_buffer -net_name wire_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr wire_buffers
+    }
+}
+puts "wire buffers: $wire_buffers"
+level_hook eco_ports
+
 # repair on extracted parasitics
 set legal_range {}
 if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
     set legal_range [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
 }
 remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 lassign $::env(ROUTE_ADJUSTMENTS) metal2 metal3 upper
 set_global_routing_layer_adjustment Metal2 $metal2
@@ -111,6 +154,6 @@ puts $channel [format "after:  setup at slow %.3f ns (tns %.3f ns), hold at fast
     [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
 puts $channel [format "slew and capacitance violations: %d, %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
-puts $channel "nets routed again: $touched, router violations: $markers, antenna violations: $antenna_violations"
+puts $channel "wire buffers: $wire_buffers, nets routed again: $touched, router violations: $markers, antenna violations: $antenna_violations"
 close $channel
 puts [exec cat $out/reports/eco.txt]
