@@ -20,3 +20,9 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/environment.sdc
 set scan_share 0.5
 source constraints/plumet_tnc.ports.sdc
+
+# reset in shift
+# Here rst_n reaches every flop of both levels without a synchronizer, and the tester changes it
+# only between whole shift cycles, so its bound is one 40 ns shift period instead of the
+# functional clk_dsp period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
