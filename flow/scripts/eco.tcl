@@ -29,10 +29,24 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# repair on extracted parasitics
+set legal_range {}
+if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
+    set legal_range [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+lassign $::env(ROUTE_ADJUSTMENTS) metal2 metal3 upper
+set_global_routing_layer_adjustment Metal2 $metal2
+set_global_routing_layer_adjustment Metal3 $metal3
+set_global_routing_layer_adjustment Metal4-Metal5 $upper
+global_route -start_incremental
+
 # drivers of long wires
 # A routed net that detours round a macro leaves a small driver with the whole wire, and repair
 # cannot rebuffer a net whose parasitics come from the extraction. Each such driver on a path
-# within 0.2 ns of failing gets a buffer beside it, and both nets are routed again below.
+# within 0.2 ns of failing gets a buffer beside it. The buffers go in once incremental routing has
+# started, since it routes only the nets that change after that.
 set wire_buffers 0
 set seen [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.2] {
@@ -70,18 +84,6 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
 puts "wire buffers: $wire_buffers"
 level_hook eco_ports
 
-# repair on extracted parasitics
-set legal_range {}
-if {$::env(DPL_MAX_DISPLACEMENT) ne ""} {
-    set legal_range [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
-}
-remove_fillers
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-lassign $::env(ROUTE_ADJUSTMENTS) metal2 metal3 upper
-set_global_routing_layer_adjustment Metal2 $metal2
-set_global_routing_layer_adjustment Metal3 $metal3
-set_global_routing_layer_adjustment Metal4-Metal5 $upper
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -125,6 +127,18 @@ if {[repair_antennas sg13g2_antennanp]} {
     detailed_route {*}$route_arguments
 }
 set antenna_violations [check_antennas -report_file $out/reports/antennas_eco.txt]
+
+# every net with two pins or more has a wire
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wire after the ECO's routing: [lrange $unrouted 0 9]"
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
