@@ -123,7 +123,11 @@ puts "nets to route again: $touched"
 global_route -end_incremental
 set route_arguments [list -output_drc $out/reports/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
-if {[repair_antennas sg13g2_antennanp]} {
+
+# antenna repair
+# A rerouted long net can break the rule again after its diode's route, so repair runs up to three
+# times. One round left the branch's detoured net10485 at a ratio of 237.
+for {set round 0} {$round < 3 && [repair_antennas sg13g2_antennanp]} {incr round} {
     detailed_route {*}$route_arguments
 }
 set antenna_violations [check_antennas -report_file $out/reports/antennas_eco.txt]
