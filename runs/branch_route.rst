@@ -162,3 +162,72 @@ back 0.28 ns. A second round was not run. The ECO took 11 minutes on 10 threads.
      - 0, 0
 
 Not checked here: timing at the typical corner, and the fanout count, which sign-off reads.
+
+Second ECO: buffers at the drivers of detoured wires
+----------------------------------------------------
+
+Sign-off of the first ECO's database read -0.582 ns of setup on five products of Farrow
+lane 1. Each path ended in an ``sg13g2_xnor2_1`` that drove 142 to 163 fF of wire with a slew
+of 2.08 ns and a delay of 1.62 ns::
+
+     1  162.9904    2.0788    1.6190    9.8485 ^ u_farrow_delay/_10228_/Y (sg13g2_xnor2_1)
+     1   30.2128    0.1162    0.5724   10.4209 ^ u_farrow_delay/place9238/X (sg13g2_buf_8)
+
+The multiplier's last gates had been placed just north of the alignment buffer (y = 801 um),
+and the product registers south of it (y = 427 um). The router took the net west round the
+SRAM on Metal4 and Metal5, about 600 um of wire for a span of 230 um. The first ECO could
+only resize here: with extracted parasitics, every attempt to rebuffer stopped with RSZ-0075
+(makeBufferedNet failed).
+
+The ECO now puts an ``sg13g2_buf_8`` beside each driver that lies on a path within 0.2 ns of
+failing and drives more than 60 fF of extracted wire, before its repair. On the branch that
+was nine drivers, six of them in the lane-1 multiplier. Three further faults were found on
+the way, and each is fixed in ``flow/scripts/eco.tcl``.
+
+- The new buffers were locked with the unchanged cells and so left off the site grid
+  (DPL-0033). Cell masters are now noted before any insertion.
+- Inserted before ``global_route -start_incremental``, two of the nine driver nets were never
+  routed. Sign-off's routing and LVS checks found them as opens. The buffers now go in after
+  incremental routing starts, and the ECO stops on any net of two pins or more that has no
+  wire. That check named both nets on the faulty database.
+- One round of antenna repair left the rebuffered ``net10485`` at a ratio of 237. Repair now
+  runs up to three times, and the third round left none.
+
+Port buffers (``buffer_ports``, 15 inputs and 121 outputs) were tried in the same ECO. The
+incremental global route then stopped with GRT-0232, congestion too high, next to the pin
+rows, so the ports remain unbuffered. The rx inputs' extra hold margin went from 0.35 ns to
+0.5 ns for the top's sake (see "ECO on the routed database" above). On the flow's own
+extraction::
+
+    tnc_branch after the ECO, extracted parasitics
+    before: setup at slow -0.436 ns, hold at fast -0.360 ns
+    after:  setup at slow 0.458 ns (tns 0.000 ns), hold at fast 0.037 ns (tns 0.000 ns)
+    slew and capacitance violations: 15, 1
+    wire buffers: 9, nets routed again: 524, router violations: 0, antenna violations: 0
+
+The hold figure before the ECO includes the larger rx margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Setup at slow (ns)
+     - TNS (ns)
+     - Hold at fast (ns)
+     - Slew, capacitance
+     - Router, antenna
+   * - first (resizing only)
+     - -0.284
+     - -0.557
+     - +0.037
+     - 17, 1
+     - 0, 0
+   * - second (wire buffers)
+     - +0.458
+     - 0.000
+     - +0.037
+     - 15, 1
+     - 0, 0
+
+The ECO took 32 minutes on 8 threads, with three rounds of antenna repair, while a CI run
+shared the machine.
