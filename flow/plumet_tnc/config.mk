@@ -71,4 +71,6 @@ export ROUTE_OVERFLOW_LIMIT = 20
 export DPL_MAX_DISPLACEMENT = 600 1400
 
 # finish
+# The top's GDS and sign-off take the detailed-routed database; its ECO stage runs on request.
+export FINAL_STAGE = 9_final
 export DROUTE_END_ITER = 6

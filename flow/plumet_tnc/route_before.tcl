@@ -57,9 +57,3 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
-
-# clock routing layers
-# The clock nets stay on Metal4 and Metal5. On all four layers the strip's crowding took the net
-# from the clock root to branch 3's root gate round a 4,016 um detour for a 1,250 um span, and
-# branch 3's registers clocked 0.6 ns after the others'.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
