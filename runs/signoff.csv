@@ -15,19 +15,37 @@ plumet_tnc,setup_slack_ns,-1.40343
 plumet_tnc,synth_cells,19784
 plumet_tnc,timed_endpoints,38358
 plumet_tnc,wire_length_um,3.32437e+06
+tnc_branch,bench_clk_dsp_cycles,45699
 tnc_branch,bench_cycles_per_sample,15
 tnc_branch,bench_latency_cycles,8
 tnc_branch,bench_restart_excess_samples,0
-tnc_branch,cell_area_um2,528395
+tnc_branch,bench_restart_excess_samples_b0,0
+tnc_branch,bench_restart_excess_samples_b1,0
+tnc_branch,bench_restart_excess_samples_b2,0
+tnc_branch,bench_restart_excess_samples_b3,0
+tnc_branch,bench_restart_window_differences_b0,0
+tnc_branch,bench_restart_window_differences_b1,0
+tnc_branch,bench_restart_window_differences_b2,0
+tnc_branch,bench_restart_window_differences_b3,0
+tnc_branch,bench_restarts_b0,0
+tnc_branch,bench_restarts_b1,0
+tnc_branch,bench_restarts_b2,0
+tnc_branch,bench_restarts_b3,0
+tnc_branch,bench_samples_compared_b0,2568
+tnc_branch,bench_samples_compared_b1,2568
+tnc_branch,bench_samples_compared_b2,2568
+tnc_branch,bench_samples_compared_b3,2568
+tnc_branch,bench_traffic_cycles,41181
+tnc_branch,cell_area_um2,529241
 tnc_branch,core_area_um2,1.30283e+06
 tnc_branch,die_area_um2,1.33054e+06
 tnc_branch,excepted_endpoints,6452
 tnc_branch,exceptions,10
-tnc_branch,hold_slack_ns,0.008325
+tnc_branch,hold_slack_ns,0.01041
 tnc_branch,max_delays_ns,8.68
 tnc_branch,period_ns,8.68
-tnc_branch,power_mw,32.9754
-tnc_branch,setup_slack_ns,-0.582172
+tnc_branch,power_mw,32.9844
+tnc_branch,setup_slack_ns,0.306435
 tnc_branch,synth_cells,32455
 tnc_branch,timed_endpoints,19396
-tnc_branch,wire_length_um,1.823e+06
+tnc_branch,wire_length_um,1.82424e+06

@@ -45,8 +45,8 @@ which differs from the routed one only by antenna diodes and fill.
 | global-route overflow | 0 | tnc_branch 0, plumet_tnc 1 gcell | run records of the branch and the top |
 | router violations, antenna, tnc_branch | 0 | 0, 0 | signoff, tnc_branch |
 | router violations, antenna, plumet_tnc | 0 | 0, 1 net at ratio 216 (open) | signoff, plumet_tnc |
-| setup at slow, tnc_branch | met | -0.582 ns, 5 Farrow endpoints (open) | signoff, tnc_branch |
-| hold, recovery, removal, gating, tnc_branch, both modes | met | met (hold +0.008 ns) | signoff, tnc_branch |
+| setup at slow, tnc_branch | met | +0.306 ns | signoff, tnc_branch, 5e15a88 |
+| hold, recovery, removal, gating, tnc_branch, both modes | met | met (hold +0.010 ns) | signoff, tnc_branch, 5e15a88 |
 | setup and hold, plumet_tnc | met | setup -1.403 ns, 133 endpoints; hold -0.141 ns at fast on rx ports (open) | signoff, plumet_tnc |
 | slew and capacitance | within Liberty's limits | tnc_branch 36 and 5 pins over, plumet_tnc 408 and 229 (open) | signoff, both levels |
 | flat timing, both levels, both modes, slow and fast | met | setup -1.403 ns; hold -3.990 ns at branch 3's alignment buffer; shift recovery -4.421 ns (open) | `make flat-timing` |
