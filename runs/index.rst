@@ -190,3 +190,43 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 
      - 0 router, 1 antenna
      - 
+   * - tnc_branch clock tree and global route, second ECO
+     - tnc_branch
+     - 96f4932
+     - ECO on the routed database, extracted
+     - +0.458
+     - 0.000
+     - +0.037
+     - 0
+     - 0 router, 0 antenna
+     - 529,241 um2 of cells
+   * - tnc_branch clock tree and global route, second ECO, sign-off
+     - tnc_branch
+     - 5e15a88
+     - sign-off
+     - +0.306
+     - 0.000
+     - +0.010
+     - 0
+     - DRC and LVS pass
+     - 
+   * - plumet_tnc clock tree and routing, rebuild 1
+     - plumet_tnc
+     - aecf4b5
+     - global route, stopped in hold repair
+     - -3.747
+     - 
+     - -0.831
+     - 0
+     - not routed
+     - 
+   * - plumet_tnc clock tree and routing, rebuild 2
+     - plumet_tnc
+     - f2bfc01
+     - global route, GRT-0116 after slew repair
+     - -5.424
+     - -288.810
+     - -1.793
+     - 2
+     - not routed
+     - 

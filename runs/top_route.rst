@@ -169,3 +169,72 @@ pins at 379 ps of slew at typical), mutants (25 of 30, as before) and levels (th
 run is OPEN). The run's verdict is SIGNOFF FAIL, because the rows for antenna, electrical,
 slack and clocks were written after it began; a run of those four checks alone afterwards
 reads each as OPEN. DRC density was not checked by the run.
+
+Rebuild against the branch's second ECO
+---------------------------------------
+
+The branch's second ECO changed its timing views, so the top was built again from its
+floorplan by ``make layout``. The same stages were rerun from committed scripts, and this
+rebuild is the one that checks the clock stage's fixed supply rule.
+
+The first attempt held the top's clock nets to Metal4 and Metal5 in global routing. The aim
+was branch 3's clock, which the flat check had found entering 0.6 ns late through a 4,016 um
+route for a 1,250 um span. The clock tree was the same as in run 5 to the picosecond, and
+global routing ended with no overflow::
+
+    plumet_tnc at global route, global-route parasitics
+    overflow 0 in 0 congested gcells
+    setup at slow -7.704 ns (tns -253.972 ns), hold at fast -0.831 ns
+
+Setup repair left -3.747 ns on two of the top's tap-data port registers. Hold repair then
+found 235 endpoints and rerouted incrementally after each buffer it inserted, one maze route
+at a time. After 47 minutes it was still on its first pass, and the run was stopped. The
+clock nets route on every layer again, as in run 5.
+
+The second attempt routed the clock nets on every layer again. Global routing ended with an
+overflow of 2 in 2 gcells, within the top's limit of 20, where run 5 had ended with 1. The
+router's own table counts 6::
+
+    plumet_tnc at global route, global-route parasitics
+    overflow 2 in 2 congested gcells
+    setup at slow -5.424 ns (tns -288.810 ns), hold at fast -1.793 ns
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal3          311083        179007           57.54%             1 /  0 /  1
+    Metal4          306530         30902           10.08%             0 /  1 /  2
+    Metal5          375983        157262           41.83%             1 /  0 /  3
+
+Slew and capacitance repair then added 47 buffers, and the incremental route that follows it
+stopped with GRT-0116 (global routing finished with congestion). That call does not allow congestion, unlike the first
+route, and run 5's single overflowing gcell had let it pass. The stage therefore stops, and
+`make layout` does not complete at the top against the current branch. The stage took
+23 minutes on 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Clock layers
+     - Overflow
+     - Setup at slow after repair (ns)
+     - Result
+   * - run 5 (branch after its first ECO)
+     - Metal2 to Metal5
+     - 1
+     - -1.023
+     - routed, signed off
+   * - rebuild 1
+     - Metal4 and Metal5
+     - 0
+     - -3.747
+     - hold repair stopped after 47 minutes
+   * - rebuild 2
+     - Metal2 to Metal5
+     - 2
+     - not reached
+     - GRT-0116 in the incremental route after slew repair
+
+The top's database, GDS and sign-off in the build are still those of run 5, against the
+branch's first ECO. The next step is to let the incremental routes after repair allow
+congestion, as the first route does, and gate the overflow after them. That changes the route
+stage of both levels.

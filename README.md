@@ -18,12 +18,14 @@ The specification, interface, integration notes, reset scheme and design review 
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-The design is not signed off. Both levels are taken to GDS by `make layout`, and `make
-signoff` adds a full `signoff run` of each level and the project's own checks. The figures
-below come from those stages and checks run one by one with the committed scripts; `make
-signoff` has not yet run end to end from a clean checkout. Every miss stands in
-`signoff/pending` with its figure and cause. `runs/signoff.csv` is written by `signoff run
---record`.
+The design is not signed off. `make layout` takes both levels to GDS, and `make signoff`
+adds a full `signoff run` of each level and the project's own checks. The figures below come
+from those stages and checks, run one by one with the committed scripts. `make signoff` has
+not run end to end. The branch was rebuilt through its second ECO at 5e15a88 and signed off
+again. The top's last complete run and sign-off (run 5) are against the branch's first ECO.
+Its rebuild against the current branch stops in global routing, so `make layout` does not
+complete at the top; see "Open items". Every miss stands in `signoff/pending` with its figure
+and cause. `runs/signoff.csv` is written by `signoff run --record`.
 
 ## Targets and results
 
@@ -43,21 +45,21 @@ which differs from the routed one only by antenna diodes and fill.
 | line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% | signoff, both levels |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
 | global-route overflow | 0 | tnc_branch 0, plumet_tnc 1 gcell | run records of the branch and the top |
-| router violations, antenna, tnc_branch | 0 | 0, 0 | signoff, tnc_branch |
+| router violations, antenna, tnc_branch | 0 | 0, 0 | signoff, tnc_branch, 5e15a88 |
 | router violations, antenna, plumet_tnc | 0 | 0, 1 net at ratio 216 (open) | signoff, plumet_tnc |
 | setup at slow, tnc_branch | met | +0.306 ns | signoff, tnc_branch, 5e15a88 |
 | hold, recovery, removal, gating, tnc_branch, both modes | met | met (hold +0.010 ns) | signoff, tnc_branch, 5e15a88 |
 | setup and hold, plumet_tnc | met | setup -1.403 ns, 133 endpoints; hold -0.141 ns at fast on rx ports (open) | signoff, plumet_tnc |
-| slew and capacitance | within Liberty's limits | tnc_branch 36 and 5 pins over, plumet_tnc 408 and 229 (open) | signoff, both levels |
-| flat timing, both levels, both modes, slow and fast | met | setup -1.403 ns; hold -3.990 ns at branch 3's alignment buffer; shift recovery -4.421 ns (open) | `make flat-timing` |
-| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 1.177 ns, 5.162 ns at slow; 0.616 ns, 2.386 ns at fast (open) | `make clock-skew` |
+| slew and capacitance | within Liberty's limits | tnc_branch 37 and 5 pins over at slow (5e15a88), plumet_tnc 408 and 229 (open) | signoff, both levels |
+| flat timing, both levels, both modes, slow and fast | met | setup -1.403 ns; hold -0.077 ns at fast on branch 3's rx port registers, +0.061 ns at slow; shift recovery +26.899 ns at slow (open) | flat timing sessions at b8d50f8 on the top of run 5 and the branch after its first ECO; the shift fast session not rerun |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 1.177 ns, 5.162 ns at slow, set by branch 3's late clock entry; 0.616 ns, 2.386 ns at fast (open) | `make clock-skew`, top of run 5 and the branch after its first ECO |
 | clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.184 ns at slow | same |
 | starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 67.1% routed | `make utilization` |
 | static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.053% VDD, 0.096% VSS; top 0.879%, 0.774%; both 0.931%, 0.870% (activity 0.2, supply at the top's strap ends) | `make ir-drop` |
-| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch |
+| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch, 5e15a88 |
 | LVS, DRC (partitions as checked blocks), grid, IR drop, routing, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN (slack, electrical); plumet_tnc FAIL with antenna, slack, clocks and electrical listed after its run began, which a run of those four alone reads as OPEN, and levels and mutants OPEN | signoff, both levels |
-| power at the bench workload | | tnc_branch 32.98 mW, plumet_tnc 167.4 mW | signoff, both levels |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN, electrical alone open (5e15a88); plumet_tnc FAIL with antenna, slack, clocks and electrical listed after its run began, which a run of those four alone reads as OPEN, and levels and mutants OPEN (3382042, against the branch's first ECO) | signoff, both levels |
+| power at the bench workload | | tnc_branch 32.98 mW (5e15a88), plumet_tnc 167.4 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
 | 40,000-cycle random restart on the netlists | exact, within D + 32 | 9,183 samples exact over 12 restarts, excess 0 | `make restart-sim` |
@@ -72,20 +74,26 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   cell count and the choice of TAPS". No function was padded or cut.
 - **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
   no port output under any legal input.
-- **Branch setup.** The Farrow lanes' Horner multiplier (22 x 15 bits with its operand mux)
-  misses the 8.68 ns cycle by 0.58 ns at the slow corner after routing. One ECO round was run.
+- **Top rebuild.** Against the branch's second ECO, the top's global route ends with an
+  overflow of 2, and the incremental route after repair then stops with GRT-0116, because
+  unlike the first route it does not allow congestion. Until the route stage allows it there,
+  or the top's adjustments change, `make layout` stops at the top. An earlier attempt that held
+  the clock nets to Metal4 and Metal5 stalled in hold repair and was stopped.
 - **Top timing.** The strip's wires run long: setup -1.403 ns on the tap store's write paths,
-  and the partitions clock up to 0.18 ns after the top's registers at the fast corner, which
-  leaves hold misses at the rx ports. The top has had no ECO round.
+  and hold -0.141 ns at fast on the rx ports (run 5). The ECO stage that closed the branch has
+  not been run at the top.
 - **Clock skew across the levels** is 1.177 ns at slow against 0.7 ns, and insertion 5.162 ns
-  against 5.1 ns: the tree builder balances each partition pin by delay buffers, and the
-  top's own tree over the 4,000 um strip spreads widely.
-- **Slew and capacitance** over their limits at both levels; `test_mode` and `scan_en` are
-  held by case analysis in the functional constraints, so repair leaves their nets unbuffered
-  at the top; no port buffers at the branch; the SRAMs' typical-corner slew limit is not
-  repaired by the flow.
-- **Flat timing** shows hold misses inside branch 3 (alignment buffer data inputs) that the
-  branch's own sign-off does not, and shift-mode recovery on rst_n over both levels.
+  against 5.1 ns. Both are set by branch 3, whose clock net from the top's tree to its root gate
+  is routed 4,016 um for a 1,250 um span and arrives 0.6 ns late. Without branch 3 they would
+  be 0.666 ns and 4.651 ns.
+- **Slew and capacitance** are over their limits at both levels. At the branch, 37 slew and
+  5 capacitance pins remain at slow, which the ECO's repair on extracted parasitics cannot
+  rebuffer. The SRAMs' typical-corner slew limit is not repaired by the flow. The branch's 122
+  ports have no port buffers, because buffers added in the ECO congested the pin rows. At the
+  top, `test_mode` and `scan_en` are held by case analysis and reach the partitions, so no
+  repair buffers them; the top's ECO stage now does, but has not run.
+- **Flat timing** misses hold by 0.077 ns at fast on branch 3's rx port registers, from the same
+  late clock, and setup in the top's tap store as at the top alone.
 - **The partition floorplan** differs from the plan (review finding R-15) and has not had a
   review of its own.
 - **TAPS = 13** would take the solver 23 cycles over its budget of 1,800; the design is
