@@ -230,3 +230,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 2
      - not routed
      - 
+   * - plumet_tnc clock tree and routing, rebuild 3
+     - plumet_tnc
+     - 9914c62
+     - global route, after repair; stopped in antenna repair
+     - -0.011
+     - -0.011
+     - -1.063
+     - 2
+     - not routed
+     - 

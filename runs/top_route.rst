@@ -238,3 +238,18 @@ The top's database, GDS and sign-off in the build are still those of run 5, agai
 branch's first ECO. The next step is to let the incremental routes after repair allow
 congestion, as the first route does, and gate the overflow after them. That changes the route
 stage of both levels.
+
+Rebuild 3 ran the route stage with the incremental routes allowing congestion (the committed
+change), from the same clock-tree database, in a scratch folder. The first route again ended
+with 2 overflowing gcells, and repair then went further than in run 5::
+
+    plumet_tnc at global route, global-route parasitics
+    overflow 2 in 2 congested gcells
+    setup at slow -5.424 ns (tns -288.810 ns), hold at fast -1.793 ns
+    after repair: setup at slow -0.011 ns (tns -0.011 ns), hold at fast -1.063 ns (tns -19.373 ns)
+
+Setup repair came within 0.011 ns of the period, against -1.023 ns in run 5. Hold repair
+stopped at -1.063 ns on the dcd solver's registers after 11 buffers. The cause was not looked
+into. The stage's antenna repair was still rerouting incrementally 40 minutes after repair
+had ended, and the run was stopped there without a database. The top was not routed in detail
+this time and has no new sign-off.

@@ -23,8 +23,8 @@ adds a full `signoff run` of each level and the project's own checks. The figure
 from those stages and checks, run one by one with the committed scripts. `make signoff` has
 not run end to end. The branch was rebuilt through its second ECO at 5e15a88 and signed off
 again. The top's last complete run and sign-off (run 5) are against the branch's first ECO.
-Its rebuild against the current branch stops in global routing, so `make layout` does not
-complete at the top; see "Open items". Every miss stands in `signoff/pending` with its figure
+Its rebuild against the current branch has not passed the global-route stage, so `make
+layout` has not completed at the top; see "Open items". Every miss stands in `signoff/pending` with its figure
 and cause. `runs/signoff.csv` is written by `signoff run --record`.
 
 ## Targets and results
@@ -75,10 +75,13 @@ Every miss below stands in `signoff/pending` with its figure and cause.
 - **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
   no port output under any legal input.
 - **Top rebuild.** Against the branch's second ECO, the top's global route ends with an
-  overflow of 2, and the incremental route after repair then stops with GRT-0116, because
-  unlike the first route it does not allow congestion. Until the route stage allows it there,
-  or the top's adjustments change, `make layout` stops at the top. An earlier attempt that held
-  the clock nets to Metal4 and Metal5 stalled in hold repair and was stopped.
+  overflow of 2. The incremental routes after repair stopped the stage with GRT-0116 until
+  they were made to allow congestion, as the first route does (9914c62). With that, repair
+  reached setup -0.011 ns and hold -1.063 ns at fast on the dcd solver's registers. The
+  stage's antenna repair was still rerouting after 40 minutes and was stopped, so `make
+  layout` has not completed at the top. An earlier attempt that held the clock nets to Metal4
+  and Metal5 stalled in hold repair. The branch's routed database predates the change to the
+  route stage, which its own routes never needed, so make would route the branch again too.
 - **Top timing.** The strip's wires run long: setup -1.403 ns on the tap store's write paths,
   and hold -0.141 ns at fast on the rx ports (run 5). The ECO stage that closed the branch has
   not been run at the top.
