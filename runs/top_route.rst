@@ -250,6 +250,6 @@ with 2 overflowing gcells, and repair then went further than in run 5::
 
 Setup repair came within 0.011 ns of the period, against -1.023 ns in run 5. Hold repair
 stopped at -1.063 ns on the dcd solver's registers after 11 buffers. The cause was not looked
-into. The stage's antenna repair was still rerouting incrementally 40 minutes after repair
+into. The stage's antenna repair was still rerouting incrementally 24 minutes after repair
 had ended, and the run was stopped there without a database. The top was not routed in detail
 this time and has no new sign-off.

@@ -78,7 +78,7 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   overflow of 2. The incremental routes after repair stopped the stage with GRT-0116 until
   they were made to allow congestion, as the first route does (9914c62). With that, repair
   reached setup -0.011 ns and hold -1.063 ns at fast on the dcd solver's registers. The
-  stage's antenna repair was still rerouting after 40 minutes and was stopped, so `make
+  stage's antenna repair was still rerouting after 24 minutes and was stopped, so `make
   layout` has not completed at the top. An earlier attempt that held the clock nets to Metal4
   and Metal5 stalled in hold repair. The branch's routed database predates the change to the
   route stage, which its own routes never needed, so make would route the branch again too.
