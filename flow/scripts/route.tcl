@@ -61,19 +61,17 @@ if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
 
 # repair on global-route parasitics
 # Long wires read worse here than the placement estimate, so slew, setup and hold are repaired
-# again, and the nets that the legalizer moves are routed once more. The incremental routes allow
-# congestion as the first one does: at the top, two overflowing gcells within the level's limit
-# stopped the stage there (GRT-0116).
+# again, and the nets that the legalizer moves are routed once more.
 repair_design
 global_route -start_incremental
 detailed_placement {*}$legal_range
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement {*}$legal_range
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 estimate_parasitics -global_routing
 puts $channel [format "after repair: setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
