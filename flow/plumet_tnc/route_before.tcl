@@ -49,6 +49,27 @@ detailed_placement
 global_connect
 check_placement -verbose
 
+# test inputs
+# The functional constraints hold test_mode and scan_en by case analysis, and their port nets reach
+# the partitions, so the clock stage's rule keeps them from repair and they reached the clock gates'
+# SCE pins with up to 8.4 ns of slew. They are repaired here with the case analysis lifted, and kept
+# from later repair again afterwards.
+set test_nets {}
+foreach port {test_mode scan_en} {
+    set net [[$block findBTerm $port] getNet]
+    $net setDoNotTouch 0
+    lappend test_nets $net
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+foreach net $test_nets {
+    $net setDoNotTouch 1
+}
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+check_placement -verbose
+
 # clock routing rules
 # The strip has no room for the tree's double-spaced root wires, so the top's clock nets route at
 # the default rule.
