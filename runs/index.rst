@@ -240,3 +240,23 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 2
      - not routed
      - 
+   * - plumet_tnc clock tree and routing, rebuild 4
+     - plumet_tnc
+     - 2b55dbf
+     - global route, after repair
+     - -0.054
+     - -0.077
+     - +0.016
+     - 0
+     - not routed
+     - 
+   * - plumet_tnc clock tree and routing, rebuild 4
+     - plumet_tnc
+     - 2b55dbf
+     - detailed route, extracted
+     - -0.483
+     - -1.962
+     - -0.050
+     - 0
+     - 514 router, 3 antenna
+     - 

@@ -253,3 +253,121 @@ stopped at -1.063 ns on the dcd solver's registers after 11 buffers. The cause w
 into. The stage's antenna repair was still rerouting incrementally 24 minutes after repair
 had ended, and the run was stopped there without a database. The top was not routed in detail
 this time and has no new sign-off.
+
+Rebuild 4: the strip's capacity
+-------------------------------
+
+Rebuild 3's hold miss came from the clock. The capture register ``u_dcd_solver/diagonal[142]``
+saw clk_dsp at 3.897 ns at fast, where the clock tree report had given at most 2.708 ns on
+placement parasitics. The whole difference sat on one net: the repair buffer ``max_length3696``
+drove four leaf buffers of the solver's ring clock 1.0 to 1.3 mm east of it through 0.808 pF,
+and the leaf's delay read 2.122 ns::
+
+     4    0.808    0.046    0.080    1.770 ^ max_length3696/X (sg13g2_buf_16)
+     8    0.078    0.097    2.122    3.892 ^ clkbuf_leaf_141_u_dcd_solver/ring_clock/X (sg13g2_buf_16)
+
+Its global route left the strip, ran down the channel at x = 2,040 um to the die's bottom
+edge, along that edge and up the channel at x = 3,020 um: 4,370 um of wire for a 1,328 um
+span. The guides of that run showed 27 nets taking the same way, most of them read data,
+tap data and delay ports between the partitions and the solver, and the scan path from branch
+3 that misses its output budget in run 5. Branch 3's late clock in run 5 (4,016 um for a
+1,250 um span) is the same kind of route. With 0.2 on Metal3 and 0.05 above, the strip's
+middle stayed a track or two over capacity after the first pass, and the router's extra
+iterations moved whole nets wherever capacity was left, below the partitions included.
+
+Closing the channels to the router by region adjustments was tried and dropped. The router
+then found the gcells that a partition's edge cuts, and the die's margins, and one of the tap
+store's clock nets ran 9,670 um round the whole die; setup at global route fell to
+-21.031 ns. Runs of the first route alone from the same clock-tree database then compared the
+adjustments, the first on 8 threads and the others on 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments (Metal2, Metal3, above)
+     - Overflow
+     - First route
+     - Wirelength (um)
+     - Clock nets over their span by more than 300 um
+     - Nets below the strip
+   * - 0.3, 0.2, 0.05 (rebuild 3)
+     - 6
+     - 11 min 22 s
+     - 3,953,822
+     - 16
+     - 27
+   * - 0.3, 0.1, 0.0
+     - 0
+     - 43 s
+     - 3,692,620
+     - 1
+     - 0
+   * - 0.2, 0.1, 0.0
+     - 0
+     - 44 s
+     - 3,691,346
+     - 1
+     - 0
+
+The top now takes 0.3, 0.1 and 0.0 (cc18c8a), which leaves Metal2 as it was. Metal3 is then
+at 53% of its derated capacity and Metal5 at 36%. The route stage returns to its form before
+9914c62, since with no overflow the incremental routes after repair have none to allow, and
+the branch's routed database was made with that form. The stage ran in 170 s on 8 threads::
+
+    plumet_tnc at global route, global-route parasitics
+    overflow 0 in 0 congested gcells
+    setup at slow -0.680 ns (tns -7.212 ns), hold at fast -0.317 ns
+    after repair: setup at slow -0.034 ns (tns -0.035 ns), hold at fast 0.027 ns (tns 0.000 ns)
+    slew and capacitance violations: 18, 0
+
+The 18 pins over their slew limit were the clock gates' SCE pins and the partition diodes on
+``test_mode`` and ``scan_en``. The functional constraints hold both by case analysis, and the
+clock stage keeps port nets into the partitions from repair, so nothing had buffered them
+(8.42 ns of slew at branch 3's root gate). The top's route hook now repairs the two nets
+before global routing with their case analysis lifted, and keeps them from later repair
+again (2b55dbf). That stage took 168 s on 8 threads, and its figures were the same on 3::
+
+    plumet_tnc at global route, global-route parasitics
+    overflow 0 in 0 congested gcells
+    setup at slow -0.719 ns (tns -8.126 ns), hold at fast -0.161 ns
+    after repair: setup at slow -0.054 ns (tns -0.077 ns), hold at fast 0.016 ns (tns 0.000 ns)
+    after antenna repair: setup at slow -0.054 ns (tns -0.077 ns), hold at fast 0.016 ns (tns 0.000 ns)
+    slew and capacitance violations: 0, 0
+
+Repair before global routing added 61 buffers on 54 nets, and setup repair after it 19
+buffers and 17 larger cells. Hold repair found 161 endpoints within its 0.03 ns margin and
+added nothing. Antenna repair added 17 diodes in two rounds and ended with no violation.
+
+The detailed route of rebuild 4 took 50 minutes on 12 threads and did not converge within its
+six passes. Its first route left 25,059 violations, against 21,397 in run 5, and the passes
+went 10,539, 10,564, 848, 367, 311 and 238. Antenna repair then added 75 diodes, and the
+second route went 4,141, 935, 832, 543, 538, 514 and 514::
+
+    plumet_tnc after detailed route and fill, extracted parasitics
+    setup at slow -0.483 ns (tns -1.962 ns), hold at fast -0.050 ns (tns -0.050 ns)
+    slew and capacitance violations: 35, 90
+    router violations: 514, antenna violations: 3
+
+Of the 514 markers, 416 are shorts and 98 spacing, on Metal2 (256), Metal3 (132), Metal4 (107)
+and Metal5 (19). 493 of them lie in one patch of about 40 x 50 um at x = 1,060 to 1,100 um
+and y = 1,370 to 1,420 um, over branch 1's pin row, on the nets of its ports. The strip's
+cells cover 79% of an 80 um wide band above that pin row, against 51% above branch 0's, 58%
+above branch 2's and 74% above branch 3's. Holding back less of Metal3 and Metal5 in global
+routing probably let more wires through that patch than the router could place, since run 5,
+with 0.2 and 0.05, routed clean. Keeping logic off the pin rows from placement on is the next
+step, and has not been tried.
+
+Setup, hold and the electrical counts all came out better than in run 5 (-0.678 ns, -0.280 ns,
+202 and 164).
+
+The top's ECO stage (``flow/scripts/eco.tcl`` with the top's port hook) was then run on this
+database, on 12 threads. It put 49 buffers beside drivers of long wires, 145 on 178 nets in
+slew and capacitance repair and 11 for hold, resized 36 cells, and gave 534 nets to the
+router again. The branch's ECO router had started from its kept wires, with 1,258 markers
+after its first pass. The top's reported 34,100 after its first pass, more than the first
+detailed route's 25,059, so it appears to have routed every net again. It went on with 8,262,
+6,853, 2,485 and 1,823, at 8 to 12 minutes a pass while other runs shared the machine. Its
+router has no bound on its passes, and up to three antenna rounds follow it. The stage was
+stopped after 57 minutes, during its sixth pass, without a database. The top's GDS and
+sign-off take the detailed route above, as ``FINAL_STAGE`` says, and its 514 router markers
+stand as misses.
