@@ -260,3 +260,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 514 router, 3 antenna
      - 
+   * - plumet_tnc clock tree and routing, rebuild 4, sign-off
+     - plumet_tnc
+     - 2b55dbf
+     - sign-off
+     - -1.125
+     - -24.370
+     - -0.058
+     - 0
+     - routing, DRC and LVS fail in one patch
+     - 626,505 um2 of cells

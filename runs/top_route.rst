@@ -371,3 +371,59 @@ router has no bound on its passes, and up to three antenna rounds follow it. The
 stopped after 57 minutes, during its sixth pass, without a database. The top's GDS and
 sign-off take the detailed route above, as ``FINAL_STAGE`` says, and its 514 router markers
 stand as misses.
+
+A continuation of the router on the routed database, in a scratch folder on 4 threads with no
+other change, started from the kept wires and went 277, 277, 277, 231, 230, 199 and 199
+markers over its first seven passes in 23 minutes, and was stopped there. The patch over
+branch 1's pin row is too full for more passes to clear soon.
+
+Sign-off of rebuild 4
+---------------------
+
+``signoff run signoff/plumet_tnc.toml --record -j 8`` at 2b55dbf, on the detailed-routed
+database against the views and GDS of the branch after its second ECO, took 52 minutes, 51 of
+them in DRC. Lock, design, size, bench, structure, crossings, placement, equivalence, grid,
+parasitics, corners, coverage, macros, exceptions, constrained, sdc, gate simulation, power
+(167.4 mW), IR drop, rtl and goals pass. Routing, DRC and LVS fail on the patch over branch 1's
+pin row (137 shorts and 43 spacing markers, 35 spacing errors, 5 shorts). Open, with their rows
+in the pending list: antenna (3 nets), electrical (128 slew and 164 capacitance pins at slow,
+296 ports without a buffer), slack, clocks (2 pins at typical), mutants (25 of 30) and levels
+(the branch's run is OPEN). The worst setup path runs from the register file's tap write
+through two fanout buffers of drive 1 and 2 carrying 273 and 261 fF of strip wire::
+
+     7  273.2211    1.7175    1.2846    5.9336 ^ fanout2145/X (sg13g2_buf_1)
+     6  260.8512    0.8336    1.1353    7.0689 ^ u_tap_store/fanout2144/X (sg13g2_buf_2)
+                                      -1.1248   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 5 (branch's first ECO)
+     - Rebuild 4 (branch's second ECO)
+   * - setup at slow (ns), failing endpoints
+     - -1.403, 133
+     - -1.125, 74
+   * - hold at fast (ns), failing endpoints
+     - -0.141, 37
+     - -0.058, 1
+   * - slew and capacitance pins over at slow
+     - 408, 229
+     - 128, 164
+   * - nets over the antenna ratio
+     - 1
+     - 3
+   * - routing, DRC, LVS
+     - pass
+     - fail (one patch)
+   * - clk_dsp skew and insertion at slow, flat (ns)
+     - 1.177, 5.162
+     - 0.582, 4.517
+
+The flat check of both netlists (``make flat-timing clock-skew``) on these sign-off runs reads
+the same setup and hold misses as the top alone, meets every other check in both modes at
+both corners, and puts clk_dsp's skew and insertion within their targets. Branch 3's clock
+no longer enters late: its net from the top's tree no longer leaves the strip. The rows for
+routing, DRC and LVS were written after the run began, so its verdict is SIGNOFF FAIL. A run of
+antenna, electrical, slack, clocks, routing and LVS alone afterwards, with the new rows, reads
+each of those six as OPEN. DRC, at 51 minutes, was not run again.

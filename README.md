@@ -22,18 +22,18 @@ The design is not signed off. `make layout` takes both levels to GDS, and `make 
 adds a full `signoff run` of each level and the project's own checks. The figures below come
 from those stages and checks, run one by one with the committed scripts. `make signoff` has
 not run end to end. The branch was rebuilt through its second ECO at 5e15a88 and signed off
-again. The top's last complete run and sign-off (run 5) are against the branch's first ECO.
-Its rebuild against the current branch has not passed the global-route stage, so `make
-layout` has not completed at the top; see "Open items". Every miss stands in `signoff/pending` with its figure
-and cause. `runs/signoff.csv` is written by `signoff run --record`.
+again. The top was rebuilt against it at 2b55dbf (rebuild 4 in the run record "plumet_tnc
+clock tree and routing") and signed off on its detailed-routed database. Its router left a
+patch of shorts over branch 1's pin row, so the top's routing, DRC and LVS fail; see "Open
+items". Every miss stands in `signoff/pending` with its figure and cause. `runs/signoff.csv`
+is written by `signoff run --record`.
 
 ## Targets and results
 
-Figures are from the run named beside them, made at commit 3382042 unless another commit is
+Figures are from the run named beside them, made at commit 2b55dbf unless another commit is
 named. "signoff" means a full `signoff run` of that level's configuration, which the runs
 record in `runs/signoff.csv`; the project's own checks are the make targets named, run on the
-final netlists and databases. The top's own checks ran on its netlist after global routing,
-which differs from the routed one only by antenna diodes and fill.
+final netlists and databases of the branch at 5e15a88 and the top at 2b55dbf.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -44,21 +44,22 @@ which differs from the routed one only by antenna diodes and fill.
 | mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open) | `--only coverage,mutants`, dcc6b1d |
 | line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% | signoff, both levels |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
-| global-route overflow | 0 | tnc_branch 0, plumet_tnc 1 gcell | run records of the branch and the top |
+| global-route overflow | 0 | tnc_branch 0, plumet_tnc 0 | run records of the branch and the top |
 | router violations, antenna, tnc_branch | 0 | 0, 0 | signoff, tnc_branch, 5e15a88 |
-| router violations, antenna, plumet_tnc | 0 | 0, 1 net at ratio 216 (open) | signoff, plumet_tnc |
+| router violations, antenna, plumet_tnc | 0 | 514 router markers in one patch over branch 1's pin row, which sign-off reads as 137 shorts and 43 spacing markers; 3 nets over the antenna ratio, worst 309 (open) | finish stage, and signoff, plumet_tnc |
 | setup at slow, tnc_branch | met | +0.306 ns | signoff, tnc_branch, 5e15a88 |
 | hold, recovery, removal, gating, tnc_branch, both modes | met | met (hold +0.010 ns) | signoff, tnc_branch, 5e15a88 |
-| setup and hold, plumet_tnc | met | setup -1.403 ns, 133 endpoints; hold -0.141 ns at fast on rx ports (open) | signoff, plumet_tnc |
-| slew and capacitance | within Liberty's limits | tnc_branch 37 and 5 pins over at slow (5e15a88), plumet_tnc 408 and 229 (open) | signoff, both levels |
-| flat timing, both levels, both modes, slow and fast | met | setup -1.403 ns; hold -0.077 ns at fast on branch 3's rx port registers, +0.061 ns at slow; shift recovery +26.899 ns at slow (open) | flat timing sessions at b8d50f8 on the top of run 5 and the branch after its first ECO; the shift fast session not rerun |
-| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 1.177 ns, 5.162 ns at slow, set by branch 3's late clock entry; 0.616 ns, 2.386 ns at fast (open) | `make clock-skew`, top of run 5 and the branch after its first ECO |
-| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.184 ns at slow | same |
-| starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 67.1% routed | `make utilization` |
-| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.053% VDD, 0.096% VSS; top 0.879%, 0.774%; both 0.931%, 0.870% (activity 0.2, supply at the top's strap ends) | `make ir-drop` |
+| setup and hold, plumet_tnc | met | setup -1.125 ns, 74 endpoints; hold -0.058 ns at fast on one scan input (open) | signoff, plumet_tnc |
+| slew and capacitance | within Liberty's limits | tnc_branch 37 and 5 pins over at slow (5e15a88), plumet_tnc 128 and 164 (open) | signoff, both levels |
+| flat timing, both levels, both modes, slow and fast | met | setup -1.125 ns at slow on the top's paths; hold -0.058 ns at fast on one scan input, +0.033 ns at slow; removal +0.315 ns at fast; shift recovery +27.261 ns at slow, +35.471 ns at fast (open) | `make flat-timing` |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.582 ns, 4.517 ns at slow; 0.318 ns, 2.063 ns at fast | `make clock-skew` |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.188 ns at slow | same |
+| starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 67.0% routed | `make utilization` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.052% VDD, 0.096% VSS; top 0.879%, 0.773%; both 0.932%, 0.870% (activity 0.2, supply at the top's strap ends) | `make ir-drop` |
 | LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch, 5e15a88 |
-| LVS, DRC (partitions as checked blocks), grid, IR drop, routing, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN, electrical alone open (5e15a88); plumet_tnc FAIL with antenna, slack, clocks and electrical listed after its run began, which a run of those four alone reads as OPEN, and levels and mutants OPEN (3382042, against the branch's first ECO) | signoff, both levels |
+| grid, IR drop, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
+| LVS, DRC (partitions as checked blocks), routing, plumet_tnc | pass | LVS 5 shorts, DRC 35 spacing errors, all in the patch over branch 1's pin row (open) | signoff, plumet_tnc |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN, electrical alone open (5e15a88); plumet_tnc FAIL on routing, DRC and LVS, whose rows were listed after its run began, with antenna, slack, clocks, electrical, levels and mutants OPEN | signoff, both levels |
 | power at the bench workload | | tnc_branch 32.98 mW (5e15a88), plumet_tnc 167.4 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
@@ -74,29 +75,28 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   cell count and the choice of TAPS". No function was padded or cut.
 - **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
   no port output under any legal input.
-- **Top rebuild.** Against the branch's second ECO, the top's global route ends with an
-  overflow of 2. The incremental routes after repair stopped the stage with GRT-0116 until
-  they were made to allow congestion, as the first route does (9914c62). With that, repair
-  reached setup -0.011 ns and hold -1.063 ns at fast on the dcd solver's registers. The
-  stage's antenna repair was still rerouting after 24 minutes and was stopped, so `make
-  layout` has not completed at the top. An earlier attempt that held the clock nets to Metal4
-  and Metal5 stalled in hold repair. The branch's routed database predates the change to the
-  route stage, which its own routes never needed, so make would route the branch again too.
-- **Top timing.** The strip's wires run long: setup -1.403 ns on the tap store's write paths,
-  and hold -0.141 ns at fast on the rx ports (run 5). The ECO stage that closed the branch has
-  not been run at the top.
-- **Clock skew across the levels** is 1.177 ns at slow against 0.7 ns, and insertion 5.162 ns
-  against 5.1 ns. Both are set by branch 3, whose clock net from the top's tree to its root gate
-  is routed 4,016 um for a 1,250 um span and arrives 0.6 ns late. Without branch 3 they would
-  be 0.666 ns and 4.651 ns.
+- **Top routing.** The top's detailed route stops after six passes (`DROUTE_END_ITER`) and
+  left 514 markers, nearly all in a patch of about 40 x 50 um over branch 1's pin row, where
+  the strip's cells cover 79% of the rows. Sign-off reads them as shorts and spacing errors,
+  so the top's routing, DRC and LVS fail. A continuation of the router took them only to
+  199 in seven passes. The top's ECO stage, whose router has no bound on its passes, routed
+  every net again and was stopped after 57 minutes. Keeping logic off the partitions' pin
+  rows from placement on is the next step.
+- **Top timing.** Setup misses by 1.125 ns on 74 endpoints, through weak fanout buffers that
+  drive long strip wires, and hold by 0.058 ns at fast on one scan input. The ECO stage that
+  closed the branch would repair both on extracted parasitics but has not finished at the top.
+- **Top antennas and clock slew.** Three nets stay over the antenna ratio after the finish
+  stage's single repair round (worst 309 against 200), and two register clock pins behind the
+  tap store's branch 3 pending-clock gate see 443 ps of slew at typical against 150 ps.
 - **Slew and capacitance** are over their limits at both levels. At the branch, 37 slew and
   5 capacitance pins remain at slow, which the ECO's repair on extracted parasitics cannot
   rebuffer. The SRAMs' typical-corner slew limit is not repaired by the flow. The branch's 122
   ports have no port buffers, because buffers added in the ECO congested the pin rows. At the
-  top, `test_mode` and `scan_en` are held by case analysis and reach the partitions, so no
-  repair buffers them; the top's ECO stage now does, but has not run.
-- **Flat timing** misses hold by 0.077 ns at fast on branch 3's rx port registers, from the same
-  late clock, and setup in the top's tap store as at the top alone.
+  top, 128 slew and 164 capacitance pins remain on the strip's long wires, and 296 ports
+  have no port buffer.
+- **Flat timing** misses setup in the top's paths and hold on the same scan input, as at the
+  top alone. Clock skew and insertion across the levels now meet their targets, since the
+  top's clock nets no longer leave the strip.
 - **The partition floorplan** differs from the plan (review finding R-15) and has not had a
   review of its own.
 - **TAPS = 13** would take the solver 23 cycles over its budget of 1,800; the design is
