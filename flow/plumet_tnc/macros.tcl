@@ -32,12 +32,45 @@ for {set index 0} {$index < 3} {incr index} {
 }
 blockage $margin_x $branch_top [expr {$margin_x + $core_width}] [expr {$branch_top + $::env(MACRO_HALO)}]
 
+# pin rows
+# A partition's north pins stand one track apart, alternately on Metal2 and Metal4, so their nets
+# take every other vertical track above the row until they turn. Cells there need the same Metal2
+# tracks to reach their pins, and the detailed router left about 500 markers over branch 1's row,
+# where the strip's cells covered 79% of the band. The strip keeps no cell within 40 um above the
+# halo over each row, widened by 12 um at either end, so that the nets fan out over it.
+set row_keepout 40
+set row_margin 12
+set pins_left 1e9
+set pins_right -1e9
+foreach mterm [$branch_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box yMax] == [$branch_master getHeight]} {
+                set pins_left [expr {min($pins_left, [ord::dbu_to_microns [$box xMin]])}]
+                set pins_right [expr {max($pins_right, [ord::dbu_to_microns [$box xMax]])}]
+            }
+        }
+    }
+}
+if {$pins_right < $pins_left} {
+    error "the partition has no pins on its north edge"
+}
+set keepout_bottom [expr {$branch_top + $::env(MACRO_HALO)}]
+set keepout_top [expr {$keepout_bottom + $row_keepout}]
+for {set index 0} {$index < 4} {incr index} {
+    set origin [expr {$margin_x + $index * $pitch}]
+    blockage [expr {$origin + $pins_left - $row_margin}] $keepout_bottom [expr {$origin + $pins_right + $row_margin}] $keepout_top
+}
+puts [format "pin rows kept clear from %.2f to %.2f um of each partition, %.2f to %.2f um high" \
+    [expr {$pins_left - $row_margin}] [expr {$pins_right + $row_margin}] $keepout_bottom $keepout_top]
+
 # root gates
-# Each branch's root gate stands in the strip straight above the partition's clk_dsp pin, with its
-# enable flop and its restart-hold flop beside it, all fixed, so that the gate drives one short wire
-# and the enable reaches the gate well within the gating check.
+# Each branch's root gate stands in the strip straight above the partition's clk_dsp pin, on the
+# first row clear of the pin row's keep-out, with its enable flop and its restart-hold flop beside
+# it, all fixed, so that the gate drives one short wire and the enable reaches the gate well within
+# the gating check.
 set row_orient R0
-set gate_y [expr {$margin_y + ceil(($branch_height + $::env(MACRO_HALO)) / $row_height) * $row_height}]
+set gate_y [expr {$margin_y + ceil(($keepout_top - $margin_y) / $row_height) * $row_height}]
 foreach row [[ord::get_db_block] getRows] {
     if {[lindex [$row getOrigin] 1] == [ord::microns_to_dbu $gate_y]} {
         set row_orient [$row getOrient]

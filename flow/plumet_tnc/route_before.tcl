@@ -30,9 +30,22 @@ foreach inst [$block getInsts] {
         lassign [$iterm getAvgXY] found x y
         if {[$iterm isInputSignal]} {
             # The south edge's inputs come straight from the die's pins a few microns away and
-            # need none.
+            # need none. A north input's diode stands on the first rows clear of the halo and the
+            # pin row's keep-out above it.
             if {$y > [[$inst getBBox] yMin] + 10000} {
-                add_diode $net $x [expr {$partition_top + 20000}]
+                set diode_y $partition_top
+                set moved 1
+                while {$moved} {
+                    set moved 0
+                    foreach blockage [$block getBlockages] {
+                        set box [$blockage getBBox]
+                        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $diode_y && $diode_y < [$box yMax]} {
+                            set diode_y [$box yMax]
+                            set moved 1
+                        }
+                    }
+                }
+                add_diode $net $x [expr {$diode_y + 2000}]
             }
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
