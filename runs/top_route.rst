@@ -427,3 +427,138 @@ no longer enters late: its net from the top's tree no longer leaves the strip. T
 routing, DRC and LVS were written after the run began, so its verdict is SIGNOFF FAIL. A run of
 antenna, electrical, slack, clocks, routing and LVS alone afterwards, with the new rows, reads
 each of those six as OPEN. DRC, at 51 minutes, was not run again.
+
+Rebuild 5: keep-outs over the pin rows
+--------------------------------------
+
+A partition's 196 north pins stand in a row 94 um long, one track apart, alternately on Metal2
+and Metal4. Their nets take every other vertical track of both layers above the row until they
+turn, and the strip's cells need the same Metal2 tracks to reach their pins. In rebuild 4 the
+cells covered 42 to 62% of the first 40 um above the halo over the four rows, and the router
+left its patch over branch 1's. The top's floorplan now puts a hard keep-out 40 um high over
+each row, from 12 um west of its first pin to 12 um east of its last, above the 10 um halo.
+The root gates and their flops move to the first row clear of it, 43 um above the halo, and
+the diodes of the partitions' inputs to just above it. The strip loses 18,854 um2 of rows.
+
+Placement (2 min), the clock tree (2 min) and global routing (4 min) ran from the floorplan
+on 8 threads, against the same branch views. Cell cover of the bands, from the placed
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band over each pin row
+     - Rebuild 4 (branches 0 to 3)
+     - Rebuild 5 (branches 0 to 3)
+   * - 0 to 40 um above the halo
+     - 42, 62, 43, 58%
+     - 1, 7, 4, 5% (the band is 12 um wider than the keep-out)
+   * - 40 to 90 um above
+     - 47, 59, 50, 63%
+     - 19, 65, 62, 65%
+   * - 90 to 140 um above
+     - 49, 54, 59, 61%
+     - 36, 57, 67, 59%
+
+Global routing ended without overflow after 11 extra iterations, with setup at +0.020 ns and
+hold at +0.032 ns after repair (-0.054 ns and +0.016 ns in rebuild 4), and one slew pin::
+
+    plumet_tnc at global route, global-route parasitics
+    overflow 0 in 0 congested gcells
+    setup at slow -0.752 ns (tns -12.940 ns), hold at fast -0.071 ns
+    after repair: setup at slow 0.020 ns (tns 0.000 ns), hold at fast 0.032 ns (tns 0.000 ns)
+    slew and capacitance violations: 1, 0
+
+The finish stage took 96 minutes on 12 threads. Its first detailed route went 24,510, 10,601,
+10,455, 1,038, 192, 78 and 66 markers (rebuild 4: 25,059 down to 238). Antenna repair then
+added 129 diodes on 61 nets, and the second route went 4,346, 505, 425, 80, 70 and 70, of
+which its report lists 66::
+
+    plumet_tnc after detailed route and fill, extracted parasitics
+    setup at slow -0.517 ns (tns -4.566 ns), hold at fast 0.027 ns (tns 0.000 ns)
+    slew and capacitance violations: 27, 77
+    router violations: 66, antenna violations: 7
+
+No marker is left over a pin row. All 66 lie in one patch of about 40 x 30 um at x = 2,098 to
+2,135 um and y = 1,557 to 1,583 um, where branch 2's aux bus runs down from the die's north
+edge through the tap store: its 34 port nets stand one track apart, like the pin rows, and
+cross the whole strip straight down to the partition. The other three aux buses routed clean.
+A keep-out over each aux bus's column is the next step, and has not been tried.
+
+Sign-off of rebuild 5
+---------------------
+
+``signoff run signoff/plumet_tnc.toml -j 4 --out build/signoff/plumet_tnc.rebuild5`` at
+1c7dbfe, on the detailed-routed database against the views and GDS of the branch after its
+second ECO, took 63 minutes while the ECO stage shared the machine. Routing, DRC and LVS now
+pass: the router's 66 markers over branch 2's aux bus are not read as shorts or spacing errors
+by sign-off's own checks, and the run says to remove their pending rows. Lock, design, size,
+structure, crossings, equivalence, bench, grid, placement, coverage, parasitics, corners,
+macros, exceptions, constrained, sdc, rtl, power, IR drop, gate simulation and goals pass as
+well. The run was made without ``--record``, and its record check fails on the figures that
+rebuild 5 changed (cell area 609,127 um2 against 626,505, wire length 3,054,900 um against
+3,146,600 and 18,556 excepted endpoints against 18,568), so its verdict is SIGNOFF FAIL.
+
+Open, with their rows in the pending list: setup at slow -1.125 ns on 76 endpoints (30.84 ns
+in all), hold met everywhere; 133 slew and 148 capacitance pins at slow and 297 ports without
+a buffer; 7 nets over the antenna ratio, worst 622; one register clock pin at 169 ps of slew
+at typical; mutants (25 of 30); and levels. The worst setup path starts at a scan flop of
+drive 1 in the solver that carries 350 fF of routed strip wire::
+
+     3  349.5910    2.2004    1.7626    6.0666 ^ u_dcd_solver/older[13]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     4  122.4030    1.5643    1.3477    9.8468 ^ u_dcd_solver/_06617_/Y (sg13g2_nor2_1)
+     8  257.7888    1.3225    1.1238   12.3461 v u_dcd_solver/fanout190/X (sg13g2_buf_1)
+                                       -1.1253   slack (VIOLATED)
+
+Global routing with repair had read +0.020 ns on the same netlist, so the miss comes from the
+difference between the global router's wires and the detailed router's, which only repair on
+extracted parasitics sees. The top's ECO stage does that repair.
+
+The project's checks on this pair (``make flat-timing clock-skew`` with the sign-off run's
+netlist and parasitics named on the command line, then ``make scan-shift reset-xprop
+utilization restart-sim ir-drop``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rebuild 4 (2b55dbf)
+     - Rebuild 5 (1c7dbfe)
+   * - flat setup at slow (ns), endpoints
+     - -1.125, 74
+     - -1.125, 76
+   * - flat hold at fast (ns)
+     - -0.058
+     - +0.010
+   * - clk_dsp skew and insertion at slow, flat (ns)
+     - 0.582, 4.517
+     - 0.495, 4.560
+   * - clk_dsp skew and insertion at fast, flat (ns)
+     - 0.318, 2.063
+     - 0.225, 1.942
+   * - scan shift, the top with its branches
+     - 67,145 shifts, 0 errors
+     - 67,145 shifts, 0 errors
+   * - restart simulation on the netlists
+     - 9,183 samples, 12 restarts, excess 0
+     - 9,183 samples, 12 restarts, excess 0
+   * - strip utilization
+     - 67.0%
+     - 66.5%
+   * - IR drop of the top
+     - 0.879% VDD, 0.773% VSS
+     - not rerun
+
+The ECO stage, run on rebuild 5's detailed-routed database on 11 threads while sign-off
+shared the machine, added 35 wire buffers, 131 repair buffers on 162 nets and 2 hold buffers,
+and routed 455 nets again. Its router went 32,487, 7,993, 6,726, 3,332 and 2,249 markers over
+its first five passes and was stopped unfinished with the session, without a database, so
+rebuild 5 takes its final netlist and GDS from the finish stage. The router's markers grow
+with the nets that the repair touches: a detailed route of the unchanged database, with or
+without its fill, keeps every wire and starts from the router's own count. An ECO that
+rebuffers fewer nets, or one net group at a time, has not been tried.
+
+The ECO stage's router now takes the same bound on its passes as the finish stage when one is
+set, so the stage's input hash changed at both levels. At the branch, where no bound is set,
+the ECO's commands are unchanged, so its stage was marked up to date rather than run again,
+and its figures stand from the run at 5e15a88.
