@@ -270,3 +270,33 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - routing, DRC and LVS fail in one patch
      - 626,505 um2 of cells
+   * - plumet_tnc clock tree and routing, rebuild 5
+     - plumet_tnc
+     - 1c7dbfe
+     - global route, after repair
+     - +0.020
+     - 0.000
+     - +0.032
+     - 0
+     - not routed
+     - 
+   * - plumet_tnc clock tree and routing, rebuild 5
+     - plumet_tnc
+     - 1c7dbfe
+     - detailed route, extracted
+     - -0.517
+     - -4.566
+     - +0.027
+     - 0
+     - 66 router, 7 antenna
+     - 
+   * - plumet_tnc clock tree and routing, rebuild 5, sign-off
+     - plumet_tnc
+     - 1c7dbfe
+     - sign-off
+     - -1.125
+     - -30.839
+     - met
+     - 0
+     - routing, DRC and LVS pass
+     - 609,127 um2 of cells

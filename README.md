@@ -22,18 +22,17 @@ The design is not signed off. `make layout` takes both levels to GDS, and `make 
 adds a full `signoff run` of each level and the project's own checks. The figures below come
 from those stages and checks, run one by one with the committed scripts. `make signoff` has
 not run end to end. The branch was rebuilt through its second ECO at 5e15a88 and signed off
-again. The top was rebuilt against it at 2b55dbf (rebuild 4 in the run record "plumet_tnc
-clock tree and routing") and signed off on its detailed-routed database. Its router left a
-patch of shorts over branch 1's pin row, so the top's routing, DRC and LVS fail; see "Open
-items". Every miss stands in `signoff/pending` with its figure and cause. `runs/signoff.csv`
+again. The top was rebuilt against it at 1c7dbfe (rebuild 5 in the run record "plumet_tnc
+clock tree and routing") and signed off on its detailed-routed database. Its routing, DRC and
+LVS pass, and its setup, slew, capacitance and antenna misses stay open; see "Open items". Every miss stands in `signoff/pending` with its figure and cause. `runs/signoff.csv`
 is written by `signoff run --record`.
 
 ## Targets and results
 
-Figures are from the run named beside them, made at commit 2b55dbf unless another commit is
+Figures are from the run named beside them, made at commit 1c7dbfe unless another commit is
 named. "signoff" means a full `signoff run` of that level's configuration, which the runs
 record in `runs/signoff.csv`; the project's own checks are the make targets named, run on the
-final netlists and databases of the branch at 5e15a88 and the top at 2b55dbf.
+final netlists and databases of the branch at 5e15a88 and the top at 1c7dbfe.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -46,21 +45,21 @@ final netlists and databases of the branch at 5e15a88 and the top at 2b55dbf.
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
 | global-route overflow | 0 | tnc_branch 0, plumet_tnc 0 | run records of the branch and the top |
 | router violations, antenna, tnc_branch | 0 | 0, 0 | signoff, tnc_branch, 5e15a88 |
-| router violations, antenna, plumet_tnc | 0 | 514 router markers in one patch over branch 1's pin row, which sign-off reads as 137 shorts and 43 spacing markers; 3 nets over the antenna ratio, worst 309 (open) | finish stage, and signoff, plumet_tnc |
+| router violations, antenna, plumet_tnc | 0 | 66 router markers in one patch over branch 2's aux bus, which sign-off's routing, DRC and LVS do not read as errors; 7 nets over the antenna ratio, worst 622 (open) | finish stage, and signoff, plumet_tnc |
 | setup at slow, tnc_branch | met | +0.306 ns | signoff, tnc_branch, 5e15a88 |
 | hold, recovery, removal, gating, tnc_branch, both modes | met | met (hold +0.010 ns) | signoff, tnc_branch, 5e15a88 |
-| setup and hold, plumet_tnc | met | setup -1.125 ns, 74 endpoints; hold -0.058 ns at fast on one scan input (open) | signoff, plumet_tnc |
-| slew and capacitance | within Liberty's limits | tnc_branch 37 and 5 pins over at slow (5e15a88), plumet_tnc 128 and 164 (open) | signoff, both levels |
-| flat timing, both levels, both modes, slow and fast | met | setup -1.125 ns at slow on the top's paths; hold -0.058 ns at fast on one scan input, +0.033 ns at slow; removal +0.315 ns at fast; shift recovery +27.261 ns at slow, +35.471 ns at fast (open) | `make flat-timing` |
-| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.582 ns, 4.517 ns at slow; 0.318 ns, 2.063 ns at fast | `make clock-skew` |
-| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.188 ns at slow | same |
-| starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 67.0% routed | `make utilization` |
-| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.052% VDD, 0.096% VSS; top 0.879%, 0.773%; both 0.932%, 0.870% (activity 0.2, supply at the top's strap ends) | `make ir-drop` |
+| setup and hold, plumet_tnc | met | setup -1.125 ns, 76 endpoints (open); hold met | signoff, plumet_tnc |
+| slew and capacitance | within Liberty's limits | tnc_branch 37 and 5 pins over at slow (5e15a88), plumet_tnc 133 and 148 (open) | signoff, both levels |
+| flat timing, both levels, both modes, slow and fast | met | setup -1.125 ns at slow on the top's paths (open); hold +0.010 ns at fast; removal +0.314 ns at fast; shift recovery +28.751 ns at slow, +35.830 ns at fast | `make flat-timing` |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.495 ns, 4.560 ns at slow; 0.225 ns, 1.942 ns at fast | `make clock-skew` |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.188 ns at slow (2b55dbf); skew 0.202 ns at slow, 0.110 ns at fast | same |
+| starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 66.5% routed | `make utilization` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.052% VDD, 0.096% VSS; top 0.879%, 0.773%; both 0.932%, 0.870% (activity 0.2, supply at the top's strap ends), at 2b55dbf | `make ir-drop` |
 | LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch, 5e15a88 |
 | grid, IR drop, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
-| LVS, DRC (partitions as checked blocks), routing, plumet_tnc | pass | LVS 5 shorts, DRC 35 spacing errors, all in the patch over branch 1's pin row (open) | signoff, plumet_tnc |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN, electrical alone open (5e15a88); plumet_tnc FAIL on routing, DRC and LVS, whose rows were listed after its run began, with antenna, slack, clocks, electrical, levels and mutants OPEN | signoff, both levels |
-| power at the bench workload | | tnc_branch 32.98 mW (5e15a88), plumet_tnc 167.4 mW | signoff, both levels |
+| LVS, DRC (partitions as checked blocks), routing, plumet_tnc | pass | pass | signoff, plumet_tnc |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN, electrical alone open (5e15a88); plumet_tnc FAIL, since the run was made without `--record` and the record of the figures that rebuild 5 changed fails, with antenna, slack, clocks, electrical, levels and mutants OPEN | signoff, both levels |
+| power at the bench workload | | tnc_branch 32.98 mW (5e15a88), plumet_tnc 167.4 mW (2b55dbf) | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
 | 40,000-cycle random restart on the netlists | exact, within D + 32 | 9,183 samples exact over 12 restarts, excess 0 | `make restart-sim` |
@@ -75,28 +74,25 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   cell count and the choice of TAPS". No function was padded or cut.
 - **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
   no port output under any legal input.
-- **Top routing.** The top's detailed route stops after six passes (`DROUTE_END_ITER`) and
-  left 514 markers, nearly all in a patch of about 40 x 50 um over branch 1's pin row, where
-  the strip's cells cover 79% of the rows. Sign-off reads them as shorts and spacing errors,
-  so the top's routing, DRC and LVS fail. A continuation of the router took them only to
-  199 in seven passes. The top's ECO stage, whose router has no bound on its passes, routed
-  every net again and was stopped after 57 minutes. Keeping logic off the partitions' pin
-  rows from placement on is the next step.
-- **Top timing.** Setup misses by 1.125 ns on 74 endpoints, through weak fanout buffers that
-  drive long strip wires, and hold by 0.058 ns at fast on one scan input. The ECO stage that
-  closed the branch would repair both on extracted parasitics but has not finished at the top.
-- **Top antennas and clock slew.** Three nets stay over the antenna ratio after the finish
-  stage's single repair round (worst 309 against 200), and two register clock pins behind the
-  tap store's branch 3 pending-clock gate see 443 ps of slew at typical against 150 ps.
+- **Top routing.** The top's detailed route stops after six passes (`DROUTE_END_ITER`). With
+  the strip's cells kept off the partitions' pin rows it left 66 markers, all in one patch
+  of about 40 x 30 um where branch 2's aux bus crosses the tap store. Sign-off's routing,
+  DRC and LVS pass on that database. The top's ECO stage, which would repair timing on
+  extracted parasitics, routed 455 touched nets again, did not converge in five passes and
+  was stopped, so the top's GDS and netlist come from the finish stage.
+- **Top timing.** Setup misses by 1.125 ns on 76 endpoints, through scan flops and fanout
+  buffers of drive 1 that carry up to 350 fF of routed strip wire. Hold is met.
+- **Top antennas and clock slew.** Seven nets stay over the antenna ratio after the finish
+  stage's single repair round (worst 622 against 200), and one register clock pin behind the
+  tap store's branch 1 pending-clock gate sees 169 ps of slew at typical against 150 ps.
 - **Slew and capacitance** are over their limits at both levels. At the branch, 37 slew and
   5 capacitance pins remain at slow, which the ECO's repair on extracted parasitics cannot
   rebuffer. The SRAMs' typical-corner slew limit is not repaired by the flow. The branch's 122
   ports have no port buffers, because buffers added in the ECO congested the pin rows. At the
-  top, 128 slew and 164 capacitance pins remain on the strip's long wires, and 296 ports
+  top, 133 slew and 148 capacitance pins remain on the strip's long wires, and 297 ports
   have no port buffer.
-- **Flat timing** misses setup in the top's paths and hold on the same scan input, as at the
-  top alone. Clock skew and insertion across the levels now meet their targets, since the
-  top's clock nets no longer leave the strip.
+- **Flat timing** misses setup in the top's paths, as at the top alone. Clock skew and
+  insertion across the levels meet their targets.
 - **The partition floorplan** differs from the plan (review finding R-15) and has not had a
   review of its own.
 - **TAPS = 13** would take the solver 23 cycles over its budget of 1,800; the design is
