@@ -562,3 +562,60 @@ The ECO stage's router now takes the same bound on its passes as the finish stag
 set, so the stage's input hash changed at both levels. At the branch, where no bound is set,
 the ECO's commands are unchanged, so its stage was marked up to date rather than run again,
 and its figures stand from the run at 5e15a88.
+
+Rebuild 6: repair limits on the strip's long wires
+--------------------------------------------------
+
+Both levels were built again from the committed files on a new machine, the branch at the
+thread counts of its records. Its finish stage, ECO and sign-off gave the same figures as at
+5e15a88 (setup +0.458 ns and hold +0.037 ns after the ECO on the flow's extraction, sign-off
+setup +0.306 ns and hold +0.010 ns, 32.98 mW), and its sign-off record was written again
+unchanged. The top's global route with the committed scripts read the same slack as
+rebuild 5.
+
+A keep-out column over each aux bus was tried first, 6 um wider than the bus on either side,
+from the pin row's keep-out to the core's north edge. Placement kept the columns clear, but
+the clock stage then stopped in the legalizer: the tree builder had put four long-wire
+buffers and two tree buffers of the solver's ring clock over partitions 1 and 2, down to
+y = 462 um, beyond the legalizer's range. With the columns taken away for the tree builder
+and put back ahead of the legalizer the stage passed, but the tree builder no longer split
+the ring-clock gate's 1,536 registers, as it had in rebuild 5 (384 and 1,152), and that tree
+came out 16 buffers deep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock stage, placed on 4 threads
+     - Without columns
+     - With columns
+   * - ring clock, registers per tree
+     - 384 and 1,152
+     - 1,536
+   * - ring clock, tree depth
+     - 4, and 8 to 9
+     - 16
+   * - top clk_dsp skew at slow and fast (ns)
+     - 0.507, 0.333
+     - 0.775, 0.742
+
+A skew of 0.775 ns at the top alone cannot meet the flat target of 0.7 ns, so the columns
+were dropped. The router's markers over branch 2's aux bus were not read as errors by
+sign-off's routing, DRC and LVS in rebuild 5, so they cost less than the clock tree.
+
+The change kept is in the route stage. Global-route parasitics read the strip's long wires
+light: rebuild 5's repair left one slew pin and no capacitance pin over the Liberty limits,
+and sign-off's extraction of the routed strip found 133 and 148, the worst 1.31 and 1.45
+times the limits. The top's route stage now repairs to 1.9 ns and 0.2 pF, the limits
+divided by those factors. Later stages read the constraints afresh and judge against the
+Liberty limits. Repair added 49 and then 56 buffers, and global routing read::
+
+    plumet_tnc at global route, global-route parasitics
+    overflow 0 in 0 congested gcells
+    setup at slow -0.752 ns (tns -12.940 ns), hold at fast -0.071 ns
+    after repair: setup at slow 0.020 ns (tns 0.000 ns), hold at fast 0.032 ns (tns 0.000 ns)
+    slew and capacitance violations: 6, 61
+
+Of the 61 pins over 0.2 pF, 51 are on nets that repair leaves alone: scan ports, partition
+outputs such as ``sol_rd_data`` and ``scan_out``, and the tree nets of the tap store's gated
+clocks. Seven are over 0.3 pF, five of them scan nets of branches 2 and 3, with the register
+behind ``aux2_valid`` and one repair buffer. The six slew pins are on the same scan nets.
