@@ -602,12 +602,12 @@ A skew of 0.775 ns at the top alone cannot meet the flat target of 0.7 ns, so th
 were dropped. The router's markers over branch 2's aux bus were not read as errors by
 sign-off's routing, DRC and LVS in rebuild 5, so they cost less than the clock tree.
 
-The change kept is in the route stage. Global-route parasitics read the strip's long wires
-light: rebuild 5's repair left one slew pin and no capacitance pin over the Liberty limits,
-and sign-off's extraction of the routed strip found 133 and 148, the worst 1.31 and 1.45
-times the limits. The top's route stage now repairs to 1.9 ns and 0.2 pF, the limits
-divided by those factors. Later stages read the constraints afresh and judge against the
-Liberty limits. Repair added 49 and then 56 buffers, and global routing read::
+The change tried next was in the route stage. Global-route parasitics read the strip's long
+wires light: rebuild 5's repair left one slew pin and no capacitance pin over the Liberty
+limits, and sign-off's extraction of the routed strip found 133 and 148, the worst 1.31 and
+1.45 times the limits. The top's route stage repaired to 1.9 ns and 0.2 pF, the limits
+divided by those factors, while later stages read the constraints afresh and judged against
+the Liberty limits. Repair added 49 and then 56 buffers, and global routing read::
 
     plumet_tnc at global route, global-route parasitics
     overflow 0 in 0 congested gcells
@@ -619,3 +619,61 @@ Of the 61 pins over 0.2 pF, 51 are on nets that repair leaves alone: scan ports,
 outputs such as ``sol_rd_data`` and ``scan_out``, and the tree nets of the tap store's gated
 clocks. Seven are over 0.3 pF, five of them scan nets of branches 2 and 3, with the register
 behind ``aux2_valid`` and one repair buffer. The six slew pins are on the same scan nets.
+
+The finish stage took 33 minutes on 12 threads. Its first detailed route went 24,666 to 72
+markers in seven passes, antenna repair added 102 diodes, and the second route went 5,551 to
+127::
+
+    plumet_tnc after detailed route and fill, extracted parasitics
+    setup at slow -0.540 ns (tns -4.184 ns), hold at fast 0.022 ns (tns 0.000 ns)
+    slew and capacitance violations: 20, 70
+    router violations: 127, antenna violations: 6
+
+The markers stand in two patches of the tap store, about 70 over branch 2's aux bus at
+x = 2,080 to 2,140 um and y = 1,540 to 1,590 um, as in rebuild 5, and about 50 at x = 2,320
+to 2,340 um and y = 1,480 to 1,520 um. This time sign-off read them as errors.
+``signoff run signoff/plumet_tnc.toml -j 8 --record`` at 54443bb (29 minutes) failed on
+routing (21 shorts between nets, among them ``aux2_data[11]`` with the aux clock's leaf net),
+DRC (M2.b 6, M3.b 1) and LVS (5 shorts), all in the first patch. The rest moved little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Rebuild 5 (1c7dbfe)
+     - Rebuild 6 (54443bb)
+   * - setup at slow (ns), endpoints, total (ns)
+     - -1.125, 76, 30.84
+     - -1.144, 64, 28.27
+   * - slew and capacitance pins over at slow
+     - 133, 148
+     - 115, 126
+   * - nets over the antenna ratio, worst
+     - 7, 622
+     - 6, 257
+   * - routing, DRC, LVS
+     - pass
+     - fail, one patch
+   * - power (mW)
+     - 
+     - 165.76
+
+The worst setup path is the same, from ``u_dcd_solver/older[13]``, so the tighter limits did
+not reach it. Global routing's own parasitics of rebuild 6, written beside the database, show
+why. Over the 10,938 nets above 10 fF the extracted capacitance is a median 1.03 times the
+global-route estimate, but over the 281 nets that extract above 250 fF it is 2.43 times, and
+``older[13]``'s net reads 112 fF at global route against 305 fF extracted. A limit of 0.2 pF
+at global route therefore lets these long nets through, and a fixed limit tight enough to
+catch them (0.12 pF) would buffer nearly every net of the strip. Where the extra capacitance
+comes from, detours in the detailed route or coupling on crowded Metal2 and Metal3, has not
+been measured.
+
+A second trial from the same placement, built on 3 threads as far as global routing only,
+let repair buffer the scan ports' nets, which the clock stage keeps from repair with the
+other port nets into the partitions. ``scan_in[7]`` crosses 3 mm of strip to branch 3 and
+read 0.645 pF and 2.9 ns of slew at global route. With them repaired, global routing read no
+slew pin over 1.9 ns and 57 capacitance pins over 0.2 pF, with setup +0.030 ns and hold
++0.024 ns after antenna repair. It was not taken further.
+
+The repair limits were taken out again, since they bought 18 slew and 22 capacitance pins
+for a route that sign-off fails, and the top was rebuilt at 1c7dbfe's scripts.

@@ -91,13 +91,3 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
-
-# repair limits on global-route parasitics
-# Global-route parasitics read the strip's long wires light. In rebuild 5 this stage's repair left
-# one slew pin and no capacitance pin over the Liberty limits, while sign-off's extraction of the
-# routed strip found 133 and 148, the worst at 3.288 ns against 2.507 ns and 434.5 fF against
-# 300 fF, 1.31 and 1.45 times the limits. This stage therefore repairs to 1.9 ns and 0.2 pF, the
-# limits divided by those factors. The constraints are read afresh in every later stage, so the
-# finish stage and sign-off judge against the Liberty limits.
-set_max_transition 1.9 [current_design]
-set_max_capacitance 0.2 [current_design]
