@@ -300,3 +300,33 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - routing, DRC and LVS pass
      - 609,127 um2 of cells
+   * - plumet_tnc clock tree and routing, rebuild 6
+     - plumet_tnc
+     - 54443bb
+     - global route, after repair
+     - +0.020
+     - 0.000
+     - +0.032
+     - 0
+     - not routed
+     - 
+   * - plumet_tnc clock tree and routing, rebuild 6
+     - plumet_tnc
+     - 54443bb
+     - detailed route, extracted
+     - -0.540
+     - -4.184
+     - +0.022
+     - 0
+     - 127 router, 6 antenna
+     - 
+   * - plumet_tnc clock tree and routing, rebuild 6, sign-off
+     - plumet_tnc
+     - 54443bb
+     - sign-off
+     - -1.144
+     - -28.270
+     - met
+     - 0
+     - routing, DRC and LVS fail in one patch
+     - 610,320 um2 of cells
