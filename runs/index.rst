@@ -330,3 +330,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - routing, DRC and LVS fail in one patch
      - 610,320 um2 of cells
+   * - plumet_tnc clock tree and routing, rebuild 5 built again, sign-off
+     - plumet_tnc
+     - 14c64bd
+     - sign-off
+     - -1.125
+     - -30.839
+     - +0.016
+     - 0
+     - routing, DRC and LVS pass
+     - 609,127 um2 of cells

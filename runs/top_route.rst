@@ -677,3 +677,30 @@ slew pin over 1.9 ns and 57 capacitance pins over 0.2 pF, with setup +0.030 ns a
 
 The repair limits were taken out again, since they bought 18 slew and 22 capacitance pins
 for a route that sign-off fails, and the top was rebuilt at 1c7dbfe's scripts.
+
+Rebuild 5 built again
+---------------------
+
+With the route stage back at 1c7dbfe's scripts, the top's route (8 threads) and finish stage
+(12 threads, 54 minutes while other runs shared the machine) were run again from rebuild 6's
+clock-tree database at 14c64bd. Every figure came back as in rebuild 5: global routing at
++0.020 ns and +0.032 ns with one slew pin, the same router passes down to 66 markers, 129
+diodes, and the same extracted report (setup -0.517 ns, tns -4.566 ns, hold +0.027 ns, 27
+slew and 77 capacitance pins, 7 antenna nets). The placement picture is byte for byte the
+committed one.
+
+``signoff run signoff/plumet_tnc.toml -j 8 --record`` (28 minutes) gave SIGNOFF OPEN, the
+first verdict of the top in which every failure is a listed item: routing, DRC and LVS pass,
+and mutants, antenna, slack, clocks, electrical and levels are open with the figures of their
+rows (setup -1.1253 ns on 76 endpoints, 30.84 ns in all, hold +0.016 ns, 7 antenna nets,
+one clock pin at 168.91 ps). Power at the bench workload is 165.74 mW, and the record in
+``runs/signoff.csv`` now holds rebuild 5's cell area of 609,127 um2 and wire length of
+3,054,930 um.
+
+The project's checks on these builds (``make flat-timing clock-skew scan-shift reset-xprop
+utilization ir-drop restart-sim``) read the figures of rebuild 5's table above: flat setup
+-1.125 ns on 76 endpoints at slow and every other check met, clk_dsp skew 0.495 ns and
+insertion 4.560 ns at slow, 67,145 scan shifts without error, 9,183 samples exact over 12
+restarts, and a strip at 66.5%. Static IR drop, not run on rebuild 5 before, is 0.893% on VDD
+and 0.776% on VSS for the top's own share of 1.0%, and 0.945% and 0.872% for both levels
+against 3.0%.

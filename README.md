@@ -21,18 +21,21 @@ in `doc/`, the run records in `runs/`. The bit-exact reference model is
 The design is not signed off. `make layout` takes both levels to GDS, and `make signoff`
 adds a full `signoff run` of each level and the project's own checks. The figures below come
 from those stages and checks, run one by one with the committed scripts. `make signoff` has
-not run end to end. The branch was rebuilt through its second ECO at 5e15a88 and signed off
-again. The top was rebuilt against it at 1c7dbfe (rebuild 5 in the run record "plumet_tnc
-clock tree and routing") and signed off on its detailed-routed database. Its routing, DRC and
-LVS pass, and its setup, slew, capacitance and antenna misses stay open; see "Open items". Every miss stands in `signoff/pending` with its figure and cause. `runs/signoff.csv`
-is written by `signoff run --record`.
+not run end to end. The branch's flow has not changed since its second ECO at 5e15a88, and
+the top's since 1c7dbfe (rebuild 5 in the run record "plumet_tnc clock tree and routing").
+Both levels were built again from these files on a new machine, the branch at 1c7dbfe and the
+top at 14c64bd, with the same figures, and signed off. The branch's verdict is SIGNOFF OPEN on electrical alone. The top's is SIGNOFF OPEN:
+its routing, DRC and LVS pass, and its setup, slew, capacitance, antenna and clock-slew misses
+stay open; see "Open items". Every miss stands in `signoff/pending` with its figure and
+cause. `runs/signoff.csv` is written by `signoff run --record`.
 
 ## Targets and results
 
-Figures are from the run named beside them, made at commit 1c7dbfe unless another commit is
-named. "signoff" means a full `signoff run` of that level's configuration, which the runs
-record in `runs/signoff.csv`; the project's own checks are the make targets named, run on the
-final netlists and databases of the branch at 5e15a88 and the top at 1c7dbfe.
+Figures are from the run named beside them, made at commit 14c64bd unless another commit is
+named; the branch's figures came back unchanged in its run at 1c7dbfe. "signoff" means a
+full `signoff run` of that level's configuration, which the runs record in
+`runs/signoff.csv`; the project's own checks are the make targets named, run on the final
+netlists and databases of both levels from those builds.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -48,18 +51,18 @@ final netlists and databases of the branch at 5e15a88 and the top at 1c7dbfe.
 | router violations, antenna, plumet_tnc | 0 | 66 router markers in one patch over branch 2's aux bus, which sign-off's routing, DRC and LVS do not read as errors; 7 nets over the antenna ratio, worst 622 (open) | finish stage, and signoff, plumet_tnc |
 | setup at slow, tnc_branch | met | +0.306 ns | signoff, tnc_branch, 5e15a88 |
 | hold, recovery, removal, gating, tnc_branch, both modes | met | met (hold +0.010 ns) | signoff, tnc_branch, 5e15a88 |
-| setup and hold, plumet_tnc | met | setup -1.125 ns, 76 endpoints (open); hold met | signoff, plumet_tnc |
+| setup and hold, plumet_tnc | met | setup -1.125 ns, 76 endpoints (open); hold +0.016 ns | signoff, plumet_tnc |
 | slew and capacitance | within Liberty's limits | tnc_branch 37 and 5 pins over at slow (5e15a88), plumet_tnc 133 and 148 (open) | signoff, both levels |
 | flat timing, both levels, both modes, slow and fast | met | setup -1.125 ns at slow on the top's paths (open); hold +0.010 ns at fast; removal +0.314 ns at fast; shift recovery +28.751 ns at slow, +35.830 ns at fast | `make flat-timing` |
 | clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.495 ns, 4.560 ns at slow; 0.225 ns, 1.942 ns at fast | `make clock-skew` |
-| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.188 ns at slow (2b55dbf); skew 0.202 ns at slow, 0.110 ns at fast | same |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.168 ns at slow; 0.110 ns, 0.536 ns at fast | same |
 | starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 66.5% routed | `make utilization` |
-| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.052% VDD, 0.096% VSS; top 0.879%, 0.773%; both 0.932%, 0.870% (activity 0.2, supply at the top's strap ends), at 2b55dbf | `make ir-drop` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.052% VDD, 0.096% VSS; top 0.893%, 0.776%; both 0.945%, 0.872% (activity 0.2, supply at the top's strap ends) | `make ir-drop` |
 | LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch, 5e15a88 |
 | grid, IR drop, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
 | LVS, DRC (partitions as checked blocks), routing, plumet_tnc | pass | pass | signoff, plumet_tnc |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN, electrical alone open (5e15a88); plumet_tnc FAIL, since the run was made without `--record` and the record of the figures that rebuild 5 changed fails, with antenna, slack, clocks, electrical, levels and mutants OPEN | signoff, both levels |
-| power at the bench workload | | tnc_branch 32.98 mW (5e15a88), plumet_tnc 167.4 mW (2b55dbf) | signoff, both levels |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch OPEN, electrical alone open (5e15a88); plumet_tnc OPEN, with antenna, slack, clocks, electrical, levels and mutants open | signoff, both levels |
+| power at the bench workload | | tnc_branch 32.98 mW (5e15a88), plumet_tnc 165.74 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
 | 40,000-cycle random restart on the netlists | exact, within D + 32 | 9,183 samples exact over 12 restarts, excess 0 | `make restart-sim` |
@@ -75,13 +78,18 @@ Every miss below stands in `signoff/pending` with its figure and cause.
 - **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
   no port output under any legal input.
 - **Top routing.** The top's detailed route stops after six passes (`DROUTE_END_ITER`). With
-  the strip's cells kept off the partitions' pin rows it left 66 markers, all in one patch
-  of about 40 x 30 um where branch 2's aux bus crosses the tap store. Sign-off's routing,
-  DRC and LVS pass on that database. The top's ECO stage, which would repair timing on
-  extracted parasitics, routed 455 touched nets again, did not converge in five passes and
-  was stopped, so the top's GDS and netlist come from the finish stage.
+  the strip's cells kept off the partitions' pin rows it leaves 66 markers, all in one patch
+  of about 40 x 30 um where branch 2's aux bus crosses the tap store, and sign-off's routing,
+  DRC and LVS pass on that database. The patch is fragile: rebuild 6, with tighter repair
+  limits at global routing, left 127 markers there that sign-off read as 21 shorts. A
+  keep-out column over each aux bus upset the solver's ring-clock tree and was dropped. The
+  top's ECO stage, which would repair timing on extracted parasitics, routed 455 touched
+  nets again, did not converge in five passes and was stopped, so the top's GDS and netlist
+  come from the finish stage.
 - **Top timing.** Setup misses by 1.125 ns on 76 endpoints, through scan flops and fanout
-  buffers of drive 1 that carry up to 350 fF of routed strip wire. Hold is met.
+  buffers of drive 1 that carry up to 350 fF of routed strip wire. Nets that extract above
+  250 fF read a median 2.4 times less at global routing, so repair before detailed routing
+  does not see them. Hold is met.
 - **Top antennas and clock slew.** Seven nets stay over the antenna ratio after the finish
   stage's single repair round (worst 622 against 200), and one register clock pin behind the
   tap store's branch 1 pending-clock gate sees 169 ps of slew at typical against 150 ps.
