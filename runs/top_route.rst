@@ -704,3 +704,14 @@ insertion 4.560 ns at slow, 67,145 scan shifts without error, 9,183 samples exac
 restarts, and a strip at 66.5%. Static IR drop, not run on rebuild 5 before, is 0.893% on VDD
 and 0.776% on VSS for the top's own share of 1.0%, and 0.945% and 0.872% for both levels
 against 3.0%.
+
+The ECO stage, now bounded like the finish stage, was run once more on this database in a
+separate build folder on 8 threads. Its repair matched the earlier attempt (35 wire buffers,
+131 buffers on 162 nets, 8 cells resized, 2 hold buffers) and read setup +0.045 ns and hold
++0.030 ns at its end, on the extracted parasitics of the unchanged nets. The nets that its
+buffers create have none, and the tool times them with wire-load models (EST-0027), so that
+figure is optimistic. The router, with 455 nets to route again, went 32,487, 7,993, 6,726,
+3,332, 2,249, 1,405 and 1,116 markers over its seven passes, and antenna repair added 135
+diodes. The run was stopped in the route after antenna repair, after 43 minutes, for want of
+time, so the ECO's database was neither written nor signed off. With about 1,100 markers after
+its bounded passes it could not replace the finish stage's database.

@@ -83,9 +83,9 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   DRC and LVS pass on that database. The patch is fragile: rebuild 6, with tighter repair
   limits at global routing, left 127 markers there that sign-off read as 21 shorts. A
   keep-out column over each aux bus upset the solver's ring-clock tree and was dropped. The
-  top's ECO stage, which would repair timing on extracted parasitics, routed 455 touched
-  nets again, did not converge in five passes and was stopped, so the top's GDS and netlist
-  come from the finish stage.
+  top's ECO stage repairs setup on extracted parasitics to +0.045 ns by its own reckoning,
+  but routes its 455 touched nets again and still had 1,116 markers after its seven bounded
+  passes, so the top's GDS and netlist come from the finish stage.
 - **Top timing.** Setup misses by 1.125 ns on 76 endpoints, through scan flops and fanout
   buffers of drive 1 that carry up to 350 fF of routed strip wire. Nets that extract above
   250 fF read a median 2.4 times less at global routing, so repair before detailed routing
