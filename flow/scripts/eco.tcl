@@ -1,7 +1,7 @@
 set clock_tree_built 1
 source flow/scripts/load.tcl
 load_stage 9_final.odb
-read_spef $out/9_final.spef
+read_corner_parasitics $out/9_final.spef
 level_hook eco_constraints
 set block [ord::get_db_block]
 set setup_before [sta::worst_slack -max -corner slow]
@@ -157,10 +157,7 @@ report_design_area
 save_stage 10_eco.odb
 write_def $out/10_eco.def
 write_verilog $out/10_eco.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/10_eco.spef
-read_spef $out/10_eco.spef
+read_extracted_parasitics $out/10_eco.spef
 
 # report
 set markers 0

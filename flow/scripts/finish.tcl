@@ -48,10 +48,7 @@ write_def $out/9_final.def
 write_verilog $out/9_final.v
 
 # extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/9_final.spef
-read_spef $out/9_final.spef
+read_extracted_parasitics $out/9_final.spef
 
 # report
 set markers 0

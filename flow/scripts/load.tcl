@@ -28,6 +28,37 @@ proc load_stage {odb} {
     read_constraints
 }
 
+# Sign-off extracts with the kit's via resistances, which setRC.tcl's set_layer_rc -via sets ten times
+# lower, and reads capacitance 12% high at slow and 12% low at fast ("signoff help timing", corners and
+# parasitics). The extraction is written once at nominal and read with its capacitance unit scaled for
+# each loaded corner.
+proc read_extracted_parasitics {spef} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_corner_parasitics $spef
+}
+
+proc read_corner_parasitics {spef} {
+    set scales {slow 1.12 fast 0.88 typ 1}
+    set input [open $spef]
+    set text [read $input]
+    close $input
+    foreach corner $::corners {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scales $corner] PF" corner_text]} {
+            error "$spef has no capacitance unit of 1 PF to scale"
+        }
+        set scaled [file rootname $spef].$corner.spef
+        set output [open $scaled w]
+        puts -nonewline $output $corner_text
+        close $output
+        read_spef -corner $corner $scaled
+    }
+}
+
 proc save_stage {odb} {
     write_db $::out/$odb
 }
