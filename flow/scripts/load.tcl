@@ -30,8 +30,9 @@ proc load_stage {odb} {
 
 # Sign-off extracts with the kit's via resistances, which setRC.tcl's set_layer_rc -via sets ten times
 # lower, and reads capacitance 12% high at slow and 12% low at fast ("signoff help timing", corners and
-# parasitics). The extraction is written once at nominal and read with its capacitance unit scaled for
-# each loaded corner.
+# parasitics). The via resistances do not change this kit's extraction and are set only to extract as
+# sign-off does. The extraction is written once at nominal and read with its capacitance unit scaled
+# for each loaded corner.
 proc read_extracted_parasitics {spef} {
     foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -57,6 +58,10 @@ proc read_corner_parasitics {spef} {
         close $output
         read_spef -corner $corner $scaled
     }
+
+    # The port budgets count from the mean clock arrival as the SDC finds it when read, so it is read
+    # again on the extracted wires, as sign-off reads it.
+    read_constraints
 }
 
 proc save_stage {odb} {
