@@ -340,3 +340,23 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - routing, DRC and LVS pass
      - 609,127 um2 of cells
+   * - Post-route timing against sign-off
+     - plumet_tnc
+     - 14c64bd
+     - detailed route, extracted, read at f73a37f
+     - -1.125
+     - -30.988
+     - +0.016
+     - 0
+     - 66 router, 7 antenna
+     - 
+   * - Post-route timing against sign-off
+     - tnc_branch
+     - 1c7dbfe
+     - ECO, extracted, read at f73a37f
+     - +0.306
+     - 0.000
+     - +0.010
+     - 0
+     - 0 router, 0 antenna
+     - 
