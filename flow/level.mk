@@ -51,14 +51,14 @@ $(OUT)/1_synth.v: $(OUT)/synth.inputs
 	env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
 	    PYTHON_EXE="$(PYTHON_EXE)" FLOW_ROOT="$(FLOW_ROOT)" FLOW_BUILD="$(FLOW_BUILD)" TAPS_INCLUDE="$(TAPS_INCLUDE)" \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LEVEL)/config.mk \
-	    WORK_HOME=$(OUT)/orfs NUM_CORES=$(NUM_CORES) do-yosys-canonicalize do-yosys > $(OUT)/logs/synth.log 2>&1 \
+	    WORK_HOME=$(OUT)/orfs NUM_CORES=$(NUM_CORES) ABC_AREA=$(ABC_AREA) do-yosys-canonicalize do-yosys > $(OUT)/logs/synth.log 2>&1 \
 	    || { tail -n 30 $(OUT)/logs/synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(OUT)/orfs/reports/ihp-sg13g2/$(DESIGN_NICKNAME)/base/synth_stat.txt $(OUT)/reports/synth_stat.txt
 
 # floorplan, pins, scan, power grid, global placement (own stages)
 $(OUT)/floorplan.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(LEVEL)/floorplan.tcl $(LEVEL)/macros.tcl $(FLOW_ROOT)/constraints/$(LEVEL).func.sdc $(FLOW_ROOT)/constraints/environment.sdc $(FLOW_ROOT)/constraints/$(LEVEL).ports.sdc $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS),$(REMOVE_ABC_BUFFERS) $(CORE_UTILIZATION) $(CORE_MARGIN) $(DIE_ASPECT) $(STRIP_HEIGHT) $(BRANCH_CHANNEL) $(WEST_GAP) $(EAST_GAP) $(MACRO_HALO))
+	$(call inputs_hash,$(SCRIPTS)/load.tcl $(LEVEL)/layer_rc.tcl $(SCRIPTS)/floorplan.tcl $(LEVEL)/floorplan.tcl $(LEVEL)/macros.tcl $(FLOW_ROOT)/constraints/$(LEVEL).func.sdc $(FLOW_ROOT)/constraints/environment.sdc $(FLOW_ROOT)/constraints/$(LEVEL).ports.sdc $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS),$(REMOVE_ABC_BUFFERS) $(CORE_UTILIZATION) $(STRIP_UTILIZATION) $(CORE_MARGIN) $(DIE_ASPECT) $(STRIP_HEIGHT) $(BRANCH_CHANNEL) $(WEST_GAP) $(EAST_GAP) $(MACRO_HALO))
 $(OUT)/2_floorplan.odb: $(OUT)/floorplan.inputs $(OUT)/1_synth.v
 	$(call openroad,floorplan)
 

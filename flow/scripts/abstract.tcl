@@ -11,7 +11,7 @@ set corner [lindex $corners 0]
 # parasitics
 # A routed block is read with its extracted wires, an unrouted one with estimates.
 if {[file exists $out/$stage.spef]} {
-    read_spef $out/$stage.spef
+    read_corner_parasitics $out/$stage.spef
 } else {
     estimate_parasitics -placement
 }
