@@ -34,11 +34,12 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export CORE_UTILIZATION = 0.56
+export STRIP_UTILIZATION = 0.57
 export CORE_MARGIN = 4.8
 export DIE_ASPECT = 2.5
-export BRANCH_CHANNEL = 40
+export BRANCH_CHANNEL = 18
 export BRANCH_CHANNEL_MAX = 50
-export MACRO_HALO = 10
+export MACRO_HALO = 6
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

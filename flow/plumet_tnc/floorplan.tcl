@@ -22,12 +22,16 @@ set core_height [expr {round(($die_width / $aspect - 2 * $margin_y) / $row_heigh
 set die_height [expr {$core_height + 2 * $margin_y}]
 set branch_rows [expr {ceil(($branch_height + $::env(MACRO_HALO)) / $row_height) * $row_height}]
 set strip_height [expr {$core_height - $branch_rows}]
-set strip_needed [expr {$cell_area / $util / $core_width}]
-puts [format "die %.2f x %.2f um (%.2f:1), strip %.1f um for %.1f um at %.0f%%" $die_width $die_height \
-    [expr {$die_width / $die_height}] $strip_height $strip_needed [expr {100 * $util}]]
+# The strip may stand a little above the starting utilization (STRIP_UTILIZATION), because the
+# die's rows round its height down and the die-area goal leaves no row to spare.
+set strip_util $::env(STRIP_UTILIZATION)
+set strip_needed [expr {$cell_area / $strip_util / $core_width}]
+puts [format "die %.2f x %.2f um (%.2f:1, %.0f um2), strip %.1f um for the top's cells at %.1f%%" $die_width $die_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] $strip_height \
+    [expr {100 * $cell_area / $core_width / $strip_height}]]
 if {$strip_height < $strip_needed} {
     error [format "the strip is %.1f um but the top's cells need %.1f um at %.0f%%: raise STRIP_HEIGHT of the branch" \
-        $strip_height $strip_needed [expr {100 * $util}]]
+        $strip_height $strip_needed [expr {100 * $strip_util}]]
 }
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

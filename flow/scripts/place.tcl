@@ -164,6 +164,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     puts "[$bterm getName]: [$flop getName] moved to the end of the chain, after [[lindex $walked 0] getName]"
 }
 
+level_hook place_ports
+level_hook reset_tree
+
 # placement with the chains
 global_placement -density $density -routability_driven -skip_initial_place {*}$timing_driven
 
@@ -177,8 +180,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         $blockage setSoft
     }
 }
+# A buffer of drive 4 meets the kit's 300 fF limit with about 1,270 um of wire at slow (0.235 fF/um
+# fitted), so no wire is left longer than 1,000 um, which keeps room for the loads' pins.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 1000
 detailed_placement
 
 # setup repair

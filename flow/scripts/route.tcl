@@ -61,8 +61,9 @@ if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
 
 # repair on global-route parasitics
 # Long wires read worse here than the placement estimate, so slew, setup and hold are repaired
-# again, and the nets that the legalizer moves are routed once more.
-repair_design
+# again, and the nets that the legalizer moves are routed once more. The slew margin covers the
+# SRAM data pins, whose limit is judged at the far end of the wire and not at the driver.
+repair_design -max_wire_length 1000 -slew_margin 20
 global_route -start_incremental
 detailed_placement {*}$legal_range
 global_route -end_incremental

@@ -29,8 +29,8 @@ export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 0.56
 export CORE_MARGIN = 4.8
 # the top strip: its synthesized cells after scan at 56% over the die width, plus the halo
-export STRIP_HEIGHT = 251
-export BRANCH_CHANNEL = 40
+export STRIP_HEIGHT = 242
+export BRANCH_CHANNEL = 18
 export DIE_ASPECT = 2.5
 export WEST_GAP = 110
 export EAST_GAP = 0
