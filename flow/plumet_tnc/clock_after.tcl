@@ -73,3 +73,18 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# clone names
+# The tree builder names a cloned clock gate and its net after the original's full path, slashes
+# included, and the SPEF reader then takes the slashes for hierarchy and leaves that clock net
+# without its wire. Such names lose their slashes here.
+foreach inst [$block getInsts] {
+    if {[string match clone* [$inst getName]] && [string first / [$inst getName]] >= 0} {
+        $inst rename [string map {/ _} [$inst getName]]
+    }
+}
+foreach net [$block getNets] {
+    if {[string match clone* [$net getName]] && [string first / [$net getName]] >= 0} {
+        $net rename [string map {/ _} [$net getName]]
+    }
+}

@@ -28,13 +28,16 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA = 1
+# ABC's speed script: with the area script the solver's 56-bit residual adders and magnitudes
+# came out as ripple chains of about 50 gates, and global routing on fitted parasitics left them at
+# -0.346 ns after repair; the speed script read +0.047 ns there for 0.8% more cell area.
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export CORE_UTILIZATION = 0.56
-export STRIP_UTILIZATION = 0.57
+export STRIP_UTILIZATION = 0.58
 export CORE_MARGIN = 4.8
 export DIE_ASPECT = 2.5
 export BRANCH_CHANNEL = 18
@@ -75,7 +78,8 @@ export ROUTE_ADJUSTMENTS = 0.3 0.1 0.0
 export ROUTE_OVERFLOW_LIMIT = 20
 export DPL_MAX_DISPLACEMENT = 600 1400
 
-# finish
-# The top's GDS and sign-off take the detailed-routed database; its ECO stage runs on request.
-export FINAL_STAGE = 9_final
+# finish and ECO
+# The finish stage's router stops after six passes, and the ECO, the top's final stage, repairs on
+# the extracted wires and routes on until no marker is left, within 20 passes.
 export DROUTE_END_ITER = 6
+export ECO_DROUTE_END_ITER = 20

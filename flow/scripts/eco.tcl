@@ -122,10 +122,10 @@ foreach net [$block getNets] {
 puts "nets to route again: $touched"
 global_route -end_incremental
 set route_arguments [list -output_drc $out/reports/eco_drc.rpt -verbose 1]
-# The router routes every net again after the repairs, so the passes take the level's bound as in
-# the finish stage.
-if {$::env(DROUTE_END_ITER) ne ""} {
-    lappend route_arguments -droute_end_iter $::env(DROUTE_END_ITER)
+# ECO_DROUTE_END_ITER bounds the router's passes, which here work on the rerouted nets and on the
+# markers that the finish stage left.
+if {$::env(ECO_DROUTE_END_ITER) ne ""} {
+    lappend route_arguments -droute_end_iter $::env(ECO_DROUTE_END_ITER)
 }
 detailed_route {*}$route_arguments
 

@@ -13,8 +13,10 @@ if {$::env(DROUTE_END_ITER) ne ""} {
 detailed_route {*}$route_arguments
 
 # antennas
-# Where routed wires still break a ratio, diodes go in and the router runs once more.
-if {[repair_antennas sg13g2_antennanp]} {
+# Where routed wires still break a ratio, diodes go in and the router runs once more. A rerouted
+# net can break the rule again, so this repeats up to three times; one round left seven of the
+# top's nets over the ratio in rebuild 5.
+for {set round 0} {$round < 3 && [repair_antennas sg13g2_antennanp]} {incr round} {
     detailed_route {*}$route_arguments
 }
 set antenna_violations [check_antennas -report_file $out/reports/antennas_route.txt]
