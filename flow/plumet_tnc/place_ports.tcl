@@ -7,8 +7,8 @@ set port_buffers 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    if {[string match clk_* $name] || [string match rx* $name] || [string match cor* $name]
-        || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0
+        || [string match clk_* $name] || [string match rx* $name] || [string match cor* $name]} {
         continue
     }
     insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
