@@ -376,6 +376,11 @@ With test_mode at 1 the root gates are open, every reset synchronizer passes rst
 and a branch's rst_n equals the pin, so a restart-hold flop on a chain cannot reset a
 branch during shift.
 
+test_mode and scan_en stay at 0 for as long as the block is in functional use. After a
+scan test, functional use begins with an rst_n pulse applied with both at 0, as at
+power-up, because the chains leave every flop holding shifted data and only a reset in
+functional mode releases each domain through its synchronizer.
+
 
 Ring
 ----

@@ -43,7 +43,7 @@ netlists and databases of both levels from those builds.
 | main path latency, rx valid to cor valid | at most 20 cycles | 8 | same |
 | restarted branch exact within its integer delay plus | 32 samples | 0 | same |
 | mutants caught, tnc_branch (all, control) | 85%, 70% | 96.7%, 80% | `--only coverage,mutants`, d81353f |
-| mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open) | `--only coverage,mutants`, dcc6b1d |
+| mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open) | `--only coverage,mutants`, 3c9b055 |
 | line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% | signoff, both levels |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
 | global-route overflow | 0 | tnc_branch 0, plumet_tnc 0 | run records of the branch and the top |
@@ -75,8 +75,10 @@ Every miss below stands in `signoff/pending` with its figure and cause.
 - **Cell count.** The design synthesizes to 141,368 cells at TAPS = 8, the value nearest the
   requirements' 83,000 (155,689 at 12). The breakdown by unit is in the run record "First
   cell count and the choice of TAPS". No function was padded or cut.
-- **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26; its five survivors change
-  no port output under any legal input.
+- **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26 (run at 3c9b055). Its
+  five survivors change no port output under any legal input: one is equivalent, one needs two
+  ring accesses closer than the ring's frame spacing allows, and three lose a reset that only
+  test_mode at 1 can bypass. The reasoning for each stands in `signoff/pending`.
 - **Top routing.** The top's detailed route stops after six passes (`DROUTE_END_ITER`). With
   the strip's cells kept off the partitions' pin rows it leaves 66 markers, all in one patch
   of about 40 x 30 um where branch 2's aux bus crosses the tap store, and sign-off's routing,
