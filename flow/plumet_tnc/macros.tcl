@@ -96,3 +96,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $fixed] != 12} {
     error "expected four root gates with their enable and restart-hold flops, fixed [llength $fixed]"
 }
+
+# dsp reset synchronizer
+# The top's dsp reset tree reaches the solver, the tap store and the tracker in the middle of the
+# strip and the root gates' restart-hold flops above every partition, so its synchronizer stands
+# fixed at the strip's centre, where the tree's longest branch is half the strip.
+set center_x [expr {$margin_x + floor($core_width / 2 / $site_width) * $site_width}]
+set center_y [expr {$margin_y + round(($core_height + $keepout_top - $margin_y) / 2 / $row_height) * $row_height}]
+set row_orient R0
+foreach row [[ord::get_db_block] getRows] {
+    if {[lindex [$row getOrigin] 1] == [ord::microns_to_dbu $center_y]} {
+        set row_orient [$row getOrient]
+    }
+}
+set synchronizer {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_clk_rst_ctrl/u_dsp_reset/*} [$inst getName]]
+        && [string match {sg13g2_*dfrbp*} [[$inst getMaster] getName]]} {
+        lappend synchronizer $inst
+    }
+}
+if {[llength $synchronizer] != 2} {
+    error "expected the top's two dsp reset synchronizer flops, found [llength $synchronizer]"
+}
+set offset 0.0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $synchronizer] {
+    $inst setOrient $row_orient
+    $inst setLocation [ord::microns_to_dbu [expr {$center_x + $offset}]] [ord::microns_to_dbu $center_y]
+    $inst setPlacementStatus FIRM
+    puts [format "%s fixed at %.2f %.2f" [$inst getName] [expr {$center_x + $offset}] $center_y]
+    # room for the scan flop that replaces it
+    set offset [expr {$offset + 40 * $site_width}]
+}
