@@ -18,3 +18,34 @@ source constraints/environment.sdc
 set hop_outside 5.2
 set scan_share 0.5
 source constraints/tnc_branch.ports.sdc
+
+# reset in shift
+# In shift every asynchronous reset follows rst_n through the synchronizers' bypass, and the
+# tester drives rst_n as a scan input, in step with the shift clocks. The functional bound from the
+# port constraints is lifted, and rst_n is timed against each shift clock, so recovery and removal
+# are checked at every flop against the propagated clocks.
+unset_path_exceptions -setup -from [get_ports rst_n]
+unset_path_exceptions -hold -from [get_ports rst_n]
+
+# The tester changes rst_n 10 to 20 ns after the shift clocks' rising edge at the registers, as the
+# top's shift constraints state. The top's wire and its AND gate to this port are given up to 6 ns
+# of the rest of the cycle, so the port sees rst_n 10 to 26 ns after the edge.
+set reset_shift_clocks {clk_dsp clk_aux}
+set reset_add {}
+foreach clock $reset_shift_clocks {
+    set reset_edge [at_mean_arrival $clock]
+    set_input_delay {*}$reset_edge -max 26.0 {*}$reset_add [get_ports rst_n]
+    set_input_delay {*}$reset_edge -min 10.0 -add_delay [get_ports rst_n]
+    set reset_add -add_delay
+}
+
+# rst_n seen from another shift clock
+# Each flop's reset is timed against rst_n's delay for the flop's own clock above. The same change
+# counted from another shift clock is a crossing between the clocks, which keeps the bound of one
+# shift period, and hold has no meaning for it.
+foreach clock $reset_shift_clocks {
+    set others [lsearch -all -inline -not -exact $reset_shift_clocks $clock]
+    set reset_pins [all_registers -async_pins -clock [get_clocks $others]]
+    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $clock] -to $reset_pins
+    set_false_path -hold -from [get_clocks $clock] -to $reset_pins
+}

@@ -81,6 +81,12 @@ modes = ["shift"]
 input_ns = [0.0, 14.0]
 output_ns = [0.0, 14.0]
 
+# In shift the tester changes rst_n 10 to 20 ns after the shift clocks' edge at the registers.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [10.0, 20.0]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 3.9]

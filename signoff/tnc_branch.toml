@@ -127,6 +127,13 @@ output_ns = [0.0, 5.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# In shift the tester changes rst_n 10 to 20 ns after the shift clocks' edge at the registers, and
+# the top takes up to 6 ns to this port.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [10.0, 26.0]
+
 # rx and cor go straight to the die's south pins and keep the chip's budgets
 [[timing.port]]
 name = "*"
