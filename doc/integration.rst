@@ -150,8 +150,8 @@ Minimum external delays are 0 unless the latency rule above asks for more.
      - input and output 14 ns in shift
    * - rst_n
      - west
-     - asynchronous
-     - none (see Resets)
+     - asynchronous in func, every shift clock in shift
+     - none in func, input 10 to 20 ns in shift (see Resets)
    * - test_mode, scan_en
      - west
      - static in each mode
@@ -173,8 +173,10 @@ clk_dsp domain is out of reset, and the ring master repeats them. clk_ring must 
 the ring to pass frames at all. The reset scheme is described in the Plumet-TNC reset
 scheme.
 
-The bounds that the block's SDC sets on rst_n in each mode are given in the Plumet-TNC
-reset scheme, section Timing targets.
+In shift mode the tester changes rst_n only between 10 ns and 20 ns after the shift clocks'
+rising edge, counted from the mean clock arrival at the registers, so that its release meets
+recovery and removal at every flop. The bounds that the block's SDC sets on rst_n in each mode
+are given in the Plumet-TNC reset scheme, sections Timing targets and Reset in shift mode.
 
 
 Scan
@@ -184,7 +186,7 @@ The block has 14 scan chains at its west edge, each on one clock domain. Shift r
 25 MHz with ``test_mode`` and ``scan_en`` at 1 and every clock pin toggling. No chain mixes
 domains, so the tester may shift the domains on their own clock pins without lockup
 latches. In test mode every asynchronous reset follows the ``rst_n`` pin alone, and the
-tester holds rst_n high while it shifts.
+tester holds rst_n high while it shifts and changes it only in the window given under Resets.
 
 .. list-table::
    :header-rows: 1

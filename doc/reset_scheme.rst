@@ -76,7 +76,8 @@ Timing targets
 --------------
 
 Recovery at the slow corner and removal at the fast corner close with slack of at least 0
-in both modes, at the 56% starting utilization, for every flop released by a synchronizer.
+in both modes, at the 56% starting utilization, for every flop released by a synchronizer
+and, in shift mode, for every flop that ``rst_n`` resets.
 
 The recovery path is the synchronizer's clock-to-output and the reset tree. It has
 8.68 - 0.26 - 0.7 = 7.72 ns after the setup uncertainty and the clk_dsp skew. With about
@@ -90,28 +91,10 @@ uncertainty. Because the synchronizer is a leaf of the same tree, that skew is b
 the 0.7 ns target and not by the insertion. The flow's hold repair treats the reset nets
 like any other, and sign-off measures both checks after extraction.
 
-``rst_n`` is an asynchronous input at both levels. Its paths keep a bound in each mode,
-set by ``set_max_delay`` with clock latency ignored and with the hold check removed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 26 30 30
-
-   * - Mode
-     - Path
-     - plumet_tnc
-     - tnc_branch
-   * - func
-     - Pin or port to every synchronizer's reset pins
-     - 8.68 ns
-     - 8.68 ns
-   * - shift
-     - Pin or port to every flop's reset pin, through the bypass
-     - 20 ns
-     - 10 ns
-
-In shift mode the tester holds rst_n high while it shifts, so these bounds serve only the
-pulses it applies between loads.
+In functional mode ``rst_n`` is an asynchronous input at both levels. Its paths keep a
+bound of one clk_dsp period, 8.68 ns from the pin or port to every synchronizer's reset
+pins, set by ``set_max_delay`` with clock latency ignored and with the hold check removed.
+In shift mode it is timed as a clocked input (section Reset in shift mode).
 
 
 Restart hold and ready
@@ -152,6 +135,98 @@ Without the OR term, a 0 shifted through a restart-hold flop on a scan chain wou
 branch's reset low in the middle of a shift, and the bypass would clear every flop of that
 branch (Plumet-TNC design review, DR-4). With it, the branch's reset in test mode follows
 the pin whatever the chains hold. No scan chain ends on the first stage of a synchronizer.
+
+
+Reset in shift mode
+-------------------
+
+With ``test_mode`` at 1 every synchronizer passes ``rst_n`` through, so a release of the pin
+reaches the reset pin of every flop of both levels directly, 18,576 flops in the flat design.
+Recovery and removal are then timed at every flop against its own shift clock, with the
+reset trees of both levels in the path.
+
+The tester drives ``rst_n`` in step with the shift clocks, as it drives the scan inputs. It
+changes the pin only between 10 ns and 20 ns after the shift clocks' rising edge, counted as
+every port budget is, from the mean clock arrival at the registers. The lower limit keeps each
+change 10 ns clear of the edge that it is removed against, so removal does not rest on the
+shortest path through the reset tree. The upper limit is the scan inputs' half period. The
+partition's port sees the pin through the top's strip and the AND gate in ``clk_rst_ctrl``,
+which are given 6 ns, so the partition's window ends at 26 ns. The shift constraints of both
+levels set these windows as input delays of ``rst_n`` against every shift clock.
+
+.. list-table:: rst_n in shift mode (40 ns period)
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - Level
+     - Clocks
+     - Input delay, min and max
+     - Left for the reset tree at recovery
+   * - plumet_tnc
+     - clk_dsp, clk_ring, clk_aux0 to clk_aux3
+     - 10 ns, 20 ns
+     - 40 - 20 - 0.26 = 19.74 ns from the pin to every flop of both levels
+   * - tnc_branch
+     - clk_dsp, clk_aux
+     - 10 ns, 26 ns
+     - 40 - 26 - 0.26 = 13.74 ns from the port to every flop of the partition
+
+The figures left for the tree also hold the flop's recovery time and its clock's offset from
+the mean arrival. Each flop is timed against the input delay of its own clock. The same change
+counted from another shift clock is a crossing between the clocks, which keeps a bound of one
+shift period (``set_max_delay`` of 40 ns with clock latency ignored) and no hold check. The
+functional bound, which the port constraints set for both modes, is lifted in shift before the
+input delays are set. At the top's own sign-off the partitions are timed by their models, whose
+``rst_n`` ports have setup arcs alone, so removal at the partitions' flops is checked by the
+flat timing of both levels.
+
+With the change allowed at the clock edge itself (a minimum of 0 ns), removal at the fast
+corner failed by 0.028 ns at four of the top's synchronizer flops near the ``rst_n`` pin in
+flat timing (run record "Reset timing in shift mode").
+
+.. list-table:: Recovery at slow and removal at fast, worst slack over every flop
+   :header-rows: 1
+   :widths: 22 10 17 17 34
+
+   * - Level
+     - Mode
+     - Recovery (ns)
+     - Removal (ns)
+     - Run
+   * - tnc_branch
+     - func
+     - +1.772
+     - +0.313
+     - ``signoff run signoff/tnc_branch.toml --only timing``
+   * - tnc_branch
+     - shift
+     - +5.728
+     - +10.203
+     - same
+   * - plumet_tnc
+     - func
+     - +2.226
+     - +0.561
+     - ``signoff run signoff/plumet_tnc.toml --only timing``
+   * - plumet_tnc
+     - shift
+     - +11.397
+     - +9.965
+     - same
+   * - both, flat
+     - func
+     - +1.772
+     - +0.314
+     - ``make flat-timing``, 18,576 recovery and 18,540 removal endpoints
+   * - both, flat
+     - shift
+     - +7.501
+     - +9.972
+     - ``make flat-timing``, 18,576 endpoints each
+
+The databases are the branch after its second ECO (5e15a88) and the top of rebuild 5 (built
+again at 14c64bd), with the constraints of this section. The partition's figures are its own,
+from its port, and the top's are its own flops with the partitions timed by their models.
 
 
 Reset of one domain alone
@@ -214,6 +289,7 @@ Verification
      - Scan shift simulation through every chain, loading 0 and 1 into every
        restart-hold flop
    * - Recovery and removal in both modes
-     - Sign-off timing at the slow and fast corners after extraction
+     - Sign-off timing of each level and flat timing of both levels (``make flat-timing``),
+       at the slow and fast corners after extraction
    * - Reset crossings
      - Sign-off clock-domain crossing check

@@ -340,3 +340,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - routing, DRC and LVS pass
      - 609,127 um2 of cells
+   * - Reset timing in shift mode
+     - both, flat
+     - 14c64bd
+     - sign-off timing, shift mode
+     - +4.607
+     - 0.000
+     - +0.010
+     - 
+     - 
+     - 
