@@ -179,3 +179,38 @@ margins, the root-gate enable, the solver's share of a block, the bank port at 1
 the IR split and the branch's north-edge pins, and found them sufficient. The solver's
 budget was later cut from 1,900 to 1,800 cycles per branch, because taps must reach the
 branch before the last 16 samples of a block (Plumet-TNC specification, section Solver).
+
+
+Review of the floorplan as built
+--------------------------------
+
+After the first full pass the partition's banks stood along its north and south edges and
+the top had its strip and channels. This floorplan was reviewed against the Plumet-TNC
+requirements and the budgets by reading and arithmetic, in the same way as the plan.
+Findings R-16 to R-19 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-17
+     - medium
+     - The clk_dsp skew and insertion and the functional ``rst_n`` bound were given in full
+       to both levels. Four copies of one partition give a flat skew of the partition's own
+       skew plus the spread of their arrivals (0.11 ns measured then), so a partition closed
+       at 0.7 ns gives at least 0.81 ns flat. The top's trunk sits inside the same 5.1 ns of
+       insertion, and ``rst_n`` to branch 3 runs about 3.4 mm along the strip, about 3.5 ns,
+       inside the 8.68 ns that the partition also takes whole.
+     - Each figure is split between the levels at the partition's ports (Plumet-TNC
+       specification, section Budgets between the levels): skew 0.25 ns to the partition
+       and a 0.45 ns window to the top, insertion 2.0 ns and 3.1 ns, and the functional
+       ``rst_n`` bound 2.2 ns and 6.0 ns. The flat checks report every share and fail on one
+       exceeded. The functional constraints of both levels still bound ``rst_n`` by the
+       whole 8.68 ns.
+     - ``make clock-skew`` and ``make flat-timing``: on the present databases 0.248 and
+       0.435 ns, 1.721 and 2.842 ns, 1.629 and 3.614 ns at slow

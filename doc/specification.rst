@@ -550,7 +550,8 @@ Clocks and modes
      - Control processor, asynchronous
 
 Insertion and skew are targets across both levels together, from the top's clock pin to
-every leaf. Uncertainty is 260 ps for setup and 50 ps for hold in every mode.
+every leaf, and each level closes the share of them given in section Budgets between the
+levels. Uncertainty is 260 ps for setup and 50 ps for hold in every mode.
 
 Two modes are timed. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``
 (full scan at 25 MHz), case analysis sets both to 1. Every domain then shifts on its own
@@ -562,6 +563,109 @@ The clock domains meet at four kinds of crossing, all through ``sync_2ff``: the 
 pointers of ``aux_fifo``, the request and acknowledge of ``ring_node``, the release of each
 domain's reset as seen by another domain (``ready``, the ring node's view of the top dsp
 domain), and the overflow pulse from the aux side of the FIFO.
+
+
+Budgets between the levels
+--------------------------
+
+The clk_dsp skew and insertion and the functional bound on ``rst_n`` are targets across
+both levels together, and the one partition is placed four times. Each level closes its own
+share of them, counted at the partition's ports: the partition from its clk_dsp and
+``rst_n`` ports to its registers, and the top from its pins to those ports and to its own
+registers. The flat timing of both levels (``make clock-skew`` and ``make flat-timing``)
+measures every share and the whole, and fails when either is exceeded.
+
+.. list-table:: Shares at the slow corner
+   :header-rows: 1
+   :widths: 18 30 34 18
+
+   * - Figure
+     - tnc_branch
+     - plumet_tnc
+     - Whole
+   * - clk_dsp skew
+     - 0.25 ns among the partition's registers
+     - 0.45 ns, the window that holds the top's own registers and the mean arrival of each
+       partition's registers
+     - 0.7 ns
+   * - clk_dsp insertion
+     - 2.0 ns from the clk_dsp port to the partition's latest register
+     - 3.1 ns from the clk_dsp pin to each partition's clk_dsp port
+     - 5.1 ns
+   * - ``rst_n`` in func
+     - 2.2 ns from the ``rst_n`` port to the reset pins of the partition's synchronizers
+     - 6.0 ns from the ``rst_n`` pin to each partition's ``rst_n`` port, through the AND gate
+       with the restart hold
+     - 8.68 ns, less the recovery time
+   * - ``rst_n`` in shift
+     - 10 ns to 26 ns after the shift clocks' edge at the port
+     - 6.0 ns from the pin to each partition's port
+     - 40 ns (Plumet-TNC reset scheme, section Reset in shift mode)
+
+Each partition register arrives within the partition's skew of that partition's mean
+arrival, and the top keeps every mean and its own registers inside its window, so the flat
+skew is at most 0.25 + 0.45 = 0.7 ns. The window also holds the spread of the clock's
+arrival at the four partitions (0.161 ns at slow) and any difference between the copies. The
+partition takes the smaller part because its tree spans 978 x 1,361 um and 2,814 registers,
+while the top's spans the 4 mm strip and balances its own 5,869 registers against four
+partitions. An even split, or 0.45 ns to the partition, would leave the top less than its own
+registers' spread. The functional ``rst_n`` shares leave 8.68 - 6.0 - 2.2 = 0.48 ns for the
+synchronizers' recovery time. Branch 3 is the farthest from the ``rst_n`` pin, about 3.4 mm
+along the strip.
+
+The shares of ``rst_n`` in shift are in the shift constraints of both levels. The functional
+constraints still give both levels the whole 8.68 ns from ``rst_n``. To carry the shares,
+the partition's bound would become 8.68 - 6.0 = 2.68 ns, which holds its 2.2 ns and the
+recovery time, and the top would bound the path from the pin to the partitions' ``rst_n``
+ports by 6.0 ns. Until then the flat timing judges both shares. The skew and insertion
+shares are targets for each level's clock tree.
+
+The figures below are from the flat timing of the branch after its second ECO (5e15a88) and
+the top of rebuild 5 (built again at 14c64bd), with each level's extracted parasitics
+(``make flat-timing clock-skew``, run record "Reset timing in shift mode"). Where the four
+partitions differ, the worst is given.
+
+.. list-table:: Shares as measured
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Share
+     - Limit
+     - Slow
+     - Fast
+   * - Partition's clk_dsp skew
+     - 0.25 ns
+     - 0.248 ns
+     - 0.133 ns
+   * - Top's window
+     - 0.45 ns
+     - 0.435 ns
+     - 0.181 ns
+   * - Partition's clk_dsp insertion
+     - 2.0 ns
+     - 1.721 ns
+     - 0.744 ns
+   * - Top's clk_dsp insertion to a partition
+     - 3.1 ns
+     - 2.842 ns (branch 2)
+     - 1.152 ns
+   * - Partition's ``rst_n`` path in func
+     - 2.2 ns
+     - 1.629 ns (branch 3)
+     - 0.581 ns
+   * - Top's ``rst_n`` path in func
+     - 6.0 ns
+     - 3.614 ns (branch 3)
+     - 1.416 ns
+   * - Flat clk_dsp skew and insertion
+     - 0.7 ns, 5.1 ns
+     - 0.495 ns, 4.560 ns
+     - 0.225 ns, 1.942 ns
+
+Every share is met. The partition's skew is 2 ps inside its share, so a rebuild of the
+partition must hold its tree's skew, and the top's window is 15 ps inside its own, set by
+the top's own registers, the earliest of which are clocked 0.28 ns before the earliest
+partition's mean arrival.
 
 
 Stop, drain and restart

@@ -182,7 +182,8 @@ if {$mode eq "func"} {
             lappend memories [get_name $cell]
         }
     }
-    dict for {clock pins} [::clock_arrival::latencies {}] {
+    set latencies [::clock_arrival::latencies {}]
+    dict for {clock pins} $latencies {
         set registers {}
         set macros {}
         dict for {pin corners} $pins {
@@ -203,6 +204,84 @@ if {$mode eq "func"} {
             puts $channel [format "ARRIVAL %s srams %d %.4f %.4f - -" $clock [llength $macros] \
                 [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
         }
+    }
+}
+
+# clk_dsp and the functional rst_n bound by level
+# Each partition's registers count from the arrival at its clk_dsp pin, and rst_n from the arrival
+# at its rst_n pin, so that each level's share of the flat figures can be read.
+if {$mode eq "func"} {
+    set levels [dict create top {}]
+    dict for {pin corners} [dict get $latencies clk_dsp] {
+        if {[get_property [$pin instance] ref_name] in $memories} {
+            continue
+        }
+        set level top
+        regexp {^(u_branch\d)/} [get_full_name $pin] -> level
+        dict lappend levels $level [expr {[lindex [dict values $corners] 0] * 1e9}]
+    }
+    dict for {level arrivals} $levels {
+        set entry -
+        if {$level ne "top"} {
+            set entries {}
+            foreach pin [get_pins -quiet -of_objects [get_nets $level/clk_dsp] -filter "direction == input"] {
+                if {[$pin is_hierarchical]} {
+                    continue
+                }
+                set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                if {[dict exists $times clk_dsp]} {
+                    lappend entries [expr {[lindex [dict values [dict get $times clk_dsp]] 0] * 1e9}]
+                }
+            }
+            if {![llength $entries]} {
+                error "no clk_dsp arrival inside $level"
+            }
+            set entry [format %.4f [tcl::mathfunc::max {*}$entries]]
+        }
+        puts $channel [format "LEVEL clk_dsp %s %d %.4f %.4f %.4f %s" $level [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $entry]
+    }
+
+    set reset [dict create]
+    foreach end [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set level top
+        regexp {^(u_branch\d)/} [get_full_name [$end pin]] -> level
+        set arrival [expr {[$end data_arrival_time] * 1e9}]
+        if {![dict exists $reset $level] || $arrival > [dict get $reset $level]} {
+            dict set reset $level $arrival
+        }
+    }
+    foreach level [concat top $branches] {
+        if {![dict exists $reset $level]} {
+            error "rst_n reaches no reset pin in $level"
+        }
+        set port -
+        if {$level ne "top"} {
+            # The partition's rst_n is the pin ANDed with a restart hold, so only the arrivals
+            # that the rst_n bound tags count.
+            set ports {}
+            foreach pin [get_pins -quiet -of_objects [get_nets $level/rst_n] -filter "direction == input"] {
+                if {[$pin is_hierarchical]} {
+                    continue
+                }
+                foreach edge {rise fall} {
+                    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+                    while {[$paths has_next]} {
+                        set path [$paths next]
+                        if {[string match "*-from {rst_n}*" [$path tag]]} {
+                            lappend ports [expr {[$path arrival] * 1e9}]
+                        }
+                    }
+                    $paths finish
+                }
+            }
+            if {![llength $ports]} {
+                error "no rst_n load inside $level"
+            }
+            set port [format %.4f [tcl::mathfunc::max {*}$ports]]
+        }
+        puts $channel [format "RESET %s %s %.4f" $level $port [dict get $reset $level]]
     }
 }
 

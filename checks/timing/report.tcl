@@ -75,6 +75,10 @@ foreach path $results {
             dict set sessions $session slack $check [list $count $worst $total $failing $at]
         } elseif {[regexp {^ARRIVAL (\S+) (registers|srams) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> clock what count early late first last]} {
             dict set sessions $session $what $clock [list $count $early $late $first $last]
+        } elseif {[regexp {^LEVEL (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> clock level count early late mean entry]} {
+            dict set sessions $session levels $level [list $count $early $late $mean $entry]
+        } elseif {[regexp {^RESET (\S+) (\S+) (\S+)$} $line -> level port total]} {
+            dict set sessions $session reset $level [list $port $total]
         } else {
             fail "$path: unparsed line '$line'"
         }
@@ -136,9 +140,15 @@ if {$kind eq "slack"} {
         }
     }
 } elseif {$kind eq "clocks"} {
-    # targets: CLOCK:SKEW:INSERTION in ns, the clock name a pattern
+    # targets: CLOCK:SKEW:INSERTION in ns, the clock name a pattern, and split:SHARE:LIMIT for
+    # each level's share of clk_dsp and of the functional rst_n bound
     set bars {}
+    set shares [dict create]
     foreach target [split $targets] {
+        if {[regexp {^split:(\w+):([\d.]+)$} $target -> share limit]} {
+            dict set shares $share $limit
+            continue
+        }
         if {![regexp {^([^:]+):([\d.]+):([\d.]+)$} $target -> pattern skew insertion]} {
             puts stderr "FAIL unreadable clock target '$target'"
             exit 1
@@ -183,6 +193,65 @@ if {$kind eq "slack"} {
                     set reason [known $key]
                     if {$reason eq ""} {
                         fail [format "%s: %.3f ns over the target of %s ns" $key $value $bar]
+                    } else {
+                        puts "  known miss $key: $reason"
+                    }
+                }
+            }
+        }
+    }
+    # shares of the levels
+    # Each partition counts from the arrival at its own clk_dsp and rst_n pins. The top's window
+    # holds its own registers and the mean arrival of each partition's registers.
+    if {[dict size $shares]} {
+        puts ""
+        puts [format "%-6s %-10s %-22s %9s %9s" corner level share ns limit]
+        dict for {session facts} $sessions {
+            lassign [split $session /] mode corner
+            set levels [section $session levels]
+            set reset [section $session reset]
+            if {![dict exists $levels top] || ![dict exists $reset top]} {
+                fail "$session has no line for the top's own registers"
+                continue
+            }
+            set figures {}
+            lassign [dict get $levels top] count window_early window_late
+            dict for {level facts} $levels {
+                if {$level eq "top"} {
+                    continue
+                }
+                lassign $facts count early late mean entry
+                lappend figures $level partition_skew [expr {$late - $early}]
+                lappend figures $level partition_insertion [expr {$late - $entry}]
+                lappend figures $level top_entry $entry
+                set window_early [expr {min($window_early, $mean)}]
+                set window_late [expr {max($window_late, $mean)}]
+                if {![dict exists $reset $level]} {
+                    fail "$session has no rst_n line for $level"
+                    continue
+                }
+                lassign [dict get $reset $level] port total
+                lappend figures $level reset_top $port
+                lappend figures $level reset_partition [expr {$total - $port}]
+            }
+            lappend figures top top_window [expr {$window_late - $window_early}]
+            foreach share [dict keys $shares] {
+                if {[lsearch -exact $figures $share] < 0} {
+                    fail "$session gives no figure for the share $share"
+                }
+            }
+            foreach {level share value} $figures {
+                set limit [expr {[dict exists $shares $share] ? [dict get $shares $share] : "-"}]
+                puts [format "%-6s %-10s %-22s %9.3f %9s" $corner $level $share $value $limit]
+                if {$limit eq "-"} {
+                    continue
+                }
+                set key split/$corner/$share
+                lappend examined $key
+                if {$value > $limit} {
+                    set reason [known $key]
+                    if {$reason eq ""} {
+                        fail [format "%s at %s: %.3f ns over the share of %s ns" $key $level $value $limit]
                     } else {
                         puts "  known miss $key: $reason"
                     }

@@ -15,8 +15,11 @@ TIMING_TIMEOUT ?= 3600
 TIMING_MODES = func shift
 TIMING_CORNERS = slow fast
 
-# skew and insertion targets in ns: CLOCK:SKEW:INSERTION
+# skew and insertion targets in ns: CLOCK:SKEW:INSERTION, then each level's share of clk_dsp and
+# of the functional rst_n bound as the specification splits them: split:SHARE:LIMIT
 CLOCK_TARGETS ?= clk_dsp:0.7:5.1 clk_aux?:0.5:4.6
+LEVEL_SHARES ?= split:partition_skew:0.25 split:top_window:0.45 split:partition_insertion:2.0 split:top_entry:3.1 \
+    split:reset_partition:2.2 split:reset_top:6.0
 
 .PHONY: flat-timing clock-skew timing-rerun
 timing-rerun:
@@ -42,5 +45,5 @@ flat-timing: $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$
 	    status=$$?; cat $(TIMING_BUILD)/flat_timing.txt; exit $$status
 
 clock-skew: $(foreach corner,$(TIMING_CORNERS),$(TIMING_BUILD)/func_$(corner).txt)
-	@tclsh $(TIMING_CHECKS)/report.tcl clocks $(TIMING_KNOWN_MISSES) "$(CLOCK_TARGETS)" $^ > $(TIMING_BUILD)/clock_skew.txt; \
+	@tclsh $(TIMING_CHECKS)/report.tcl clocks $(TIMING_KNOWN_MISSES) "$(CLOCK_TARGETS) $(LEVEL_SHARES)" $^ > $(TIMING_BUILD)/clock_skew.txt; \
 	    status=$$?; cat $(TIMING_BUILD)/clock_skew.txt; exit $$status

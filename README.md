@@ -53,7 +53,7 @@ netlists and databases of both levels from those builds.
 | hold, recovery, removal, gating, tnc_branch, both modes | met | met (hold +0.010 ns) | signoff, tnc_branch, 5e15a88 |
 | setup and hold, plumet_tnc | met | setup -1.125 ns, 76 endpoints (open); hold +0.016 ns | signoff, plumet_tnc |
 | slew and capacitance | within Liberty's limits | tnc_branch 37 and 5 pins over at slow (5e15a88), plumet_tnc 133 and 148 (open) | signoff, both levels |
-| flat timing, both levels, both modes, slow and fast | met | setup -1.125 ns at slow on the top's paths (open); hold +0.010 ns at fast; removal +0.314 ns at fast; shift recovery +28.751 ns at slow, +35.830 ns at fast | `make flat-timing` |
+| flat timing, both levels, both modes, slow and fast | met | setup -1.125 ns at slow on the top's paths (open); hold +0.010 ns at fast; removal +0.314 ns at fast; in shift, recovery +7.501 ns at slow and removal +9.972 ns at fast on all 18,576 reset pins | `make flat-timing` |
 | clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.495 ns, 4.560 ns at slow; 0.225 ns, 1.942 ns at fast | `make clock-skew` |
 | clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.168 ns at slow; 0.110 ns, 0.536 ns at fast | same |
 | starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 66.5% routed | `make utilization` |
@@ -152,7 +152,7 @@ to a cache folder.
 | `make -C flow tnc_branch-picture` | the layout picture of the placed branch |
 | `make layout` | both levels to GDS: the branch through its ECO and abstract, then the top against its views |
 | `make signoff` | `make layout`, a full `signoff run` of each level, then every check below; it fails at the end if any did |
-| `make flat-timing clock-skew` | flat timing of both netlists with each level's parasitics in both modes at slow and fast, and clk_dsp and clk_aux skew and insertion over all registers |
+| `make flat-timing clock-skew` | flat timing of both netlists with each level's parasitics in both modes at slow and fast, clk_dsp and clk_aux skew and insertion over all registers, and each level's share of clk_dsp and of the rst_n bound |
 | `make scan-shift reset-xprop` | shift through every scan chain with the DR-4 patterns, and the four-state reset simulation in Icarus |
 | `make restart-sim` | 40,000 cycles of random stops and restarts under traffic on the final netlists, against the reference model |
 | `make utilization ir-drop` | utilization of each level, and static IR drop per rail against each level's share |
