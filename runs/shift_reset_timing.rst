@@ -87,7 +87,11 @@ parasitics of those sign-off runs. Functional mode is unchanged: flat recovery +
 slow and removal +0.314 ns at fast, setup -1.125 ns at slow on the top's known paths. The same
 run measures each level's share of clk_dsp and of the functional ``rst_n`` bound (Plumet-TNC
 specification, section Budgets between the levels), and ``make clock-skew`` passes with every
-share met.
+share met. The share check failed as it should on two bad inputs: with the partition's skew
+share set to 0.2 ns it failed on all four partitions at slow (``split/slow/partition_skew at
+u_branch0: 0.248 ns over the share of 0.2 ns``), and on a result without the level lines it
+failed for the missing sections. ``signoff run --early`` passes sdc, constrained and exceptions
+at both levels, as CI runs it, on the base6 placement and synthesis.
 
 Not run: a full sign-off of either level, so the check ``record`` has not compared the new
 exception figures (excepted endpoints 18,964 at the branch and 85,316 at the top, the longest
