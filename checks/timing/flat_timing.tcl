@@ -245,6 +245,9 @@ if {$mode eq "func"} {
 
     set reset [dict create]
     foreach end [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$end check_role] ne "recovery"} {
+            continue
+        }
         set level top
         regexp {^(u_branch\d)/} [get_full_name [$end pin]] -> level
         set arrival [expr {[$end data_arrival_time] * 1e9}]
