@@ -91,7 +91,8 @@ share met. The share check failed as it should on two bad inputs: with the parti
 share set to 0.2 ns it failed on all four partitions at slow (``split/slow/partition_skew at
 u_branch0: 0.248 ns over the share of 0.2 ns``), and on a result without the level lines it
 failed for the missing sections. ``signoff run --early`` passes sdc, constrained and exceptions
-at both levels, as CI runs it, on the base6 placement and synthesis.
+at both levels, as CI runs it, on the base6 placement and synthesis, and ``--only crossings``
+passes at both levels (sign-off does not search shift mode for crossings).
 
 Not run: a full sign-off of either level, so the check ``record`` has not compared the new
 exception figures (excepted endpoints 18,964 at the branch and 85,316 at the top, the longest
