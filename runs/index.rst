@@ -360,3 +360,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 0 router, 0 antenna
      - 
+   * - Reset timing in shift mode
+     - both, flat
+     - 14c64bd
+     - sign-off timing, shift mode
+     - +4.607
+     - 0.000
+     - +0.010
+     - 
+     - 
+     - 
