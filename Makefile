@@ -51,7 +51,7 @@ check-floorplan: flow-ci
 # both levels to GDS, the full sign-off of each and the project's own checks, outside CI
 # Every step runs even when an earlier one fails, so that one run lists every miss; the target fails
 # at the end if any did.
-SIGNOFF_CHECKS = flat-timing clock-skew utilization ir-drop scan-shift reset-xprop restart-sim
+SIGNOFF_CHECKS = flat-timing clock-skew utilization ir-drop scan-shift reset-xprop restart-sim handoff
 
 layout:
 	$(MAKE) -C flow tnc_branch-finish tnc_branch-abstract plumet_tnc-finish
@@ -72,7 +72,7 @@ PLUMET_TNC_NETLIST = build/flow/plumet_tnc/9_final.v
 POWER_BRANCH_DATABASE = build/flow/tnc_branch/10_eco.odb
 POWER_TOP_DATABASE = build/flow/plumet_tnc/9_final.odb
 include checks/cells/rules.mk checks/scan_shift/rules.mk checks/reset_xprop/rules.mk checks/restart/rules.mk
-include checks/timing/rules.mk checks/power/rules.mk
+include checks/timing/rules.mk checks/power/rules.mk checks/handoff/rules.mk
 
 clean:
 	rm -rf build/*

@@ -2,13 +2,14 @@ set level $::env(POWER_LEVEL)
 set database $::env(POWER_DATABASE)
 set top_database $::env(POWER_TOP_DATABASE)
 set result $::env(POWER_RESULT)
-set activity $::env(IR_ACTIVITY)
+set activity_file $::env(IR_ACTIVITY_FILE)
+set parasitics $::env(IR_PARASITICS)
 set nets {VDD VSS}
 set branches {u_branch0 u_branch1 u_branch2 u_branch3}
 
-foreach path [list $database $top_database] {
+foreach path [list $database $top_database $activity_file $parasitics] {
     if {![file readable $path]} {
-        error "no database $path"
+        error "no file $path"
     }
 }
 read_db $database
@@ -28,12 +29,43 @@ foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 regexp {_(\d+)p(\d+)V_} [file tail $cells] -> whole fraction
 set volts [expr {double("$whole.$fraction")}]
 
+# extracted wires at the typical corner
+read_spef $parasitics
+
 # clocks and ports of the functional mode
+set ::clock_tree_built 1
 source constraints/$level.func.sdc
 
-# power estimate
-# No workload activity is read here: every net that is not a clock toggles in the given share of cycles.
-set_power_activity -global -activity $activity -duty 0.5
+# switching activity of the bench's sustained workload
+# The sign-off run's power check simulates the workload on the final netlist and writes each pin's
+# toggle rate and duty as a Tcl file, which sets them when sourced. Pins that it does not name would
+# keep the timer's default activity, so the check fails when fewer than 95% of them are named. The
+# file keeps its table in the namespace ::so, which must exist first.
+namespace eval ::so {}
+source $activity_file
+set pins 0
+set annotated 0
+foreach inst [get_cells *] {
+    if {[$inst liberty_cell] eq "NULL"} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+            continue
+        }
+        incr pins
+        if {[lindex [get_property $pin activity] 2] eq "user"} {
+            incr annotated
+        }
+    }
+}
+if {!$pins} {
+    error "no pin of a cell with Liberty in $database"
+}
+set coverage [expr {100.0 * $annotated / $pins}]
+if {$coverage < 95} {
+    error [format "%s names %d of %d pins (%.1f%%), fewer than 95%%" $activity_file $annotated $pins $coverage]
+}
 sta::redirect_string_begin
 report_power
 set text [sta::redirect_string_end]
@@ -275,7 +307,7 @@ proc onto_nodes {feeds wires segments unit} {
 }
 
 set channel [open $result.part w]
-puts $channel [format "POWER %s %.6e %.6e %s %s" $level $total $watts $activity $volts]
+puts $channel [format "POWER %s %.6e %.6e workload:%.2f%% %s" $level $total $watts $coverage $volts]
 
 # static drop of each rail at its worst instance
 set folder [file dirname $result]

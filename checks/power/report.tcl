@@ -85,7 +85,11 @@ if {$kind eq "utilization" && [llength $argv] >= 4} {
         foreach line [result_lines $path] {
             if {[regexp {^POWER (\w+) (\S+) (\S+) (\S+) (\S+)$} $line -> level own total activity volts]} {
                 set power [expr {$total * 1e3}]
-                set note [format "%.1f mW of its own, activity %s, %s V" [expr {$own * 1e3}] $activity $volts]
+                if {![regexp {^workload:([\d.]+)%$} $activity -> named]} {
+                    fail "$path: no workload activity in '$line'"
+                    continue
+                }
+                set note [format "%.1f mW of its own, %s V, the workload's activity on %s%% of its pins" [expr {$own * 1e3}] $volts $named]
             } elseif {$level ne "" && [regexp {^DROP (\w+) ([\d.]+) ([\d.]+) (\d+) (\d+) (\S+) (\S+) (\S+)$} $line -> rail millivolts percent count feeds x y instance]} {
                 if {![dict exists $limits $level]} {
                     fail "$level has no limits file"

@@ -9,8 +9,10 @@ POWER_BRANCH_DATABASE ?= build/flow/tnc_branch/10_eco.odb
 UTILIZATION_TARGET ?= 56
 UTILIZATION_TOLERANCE ?= 3
 
-# Every net that is not a clock toggles in this share of cycles; no workload activity is read.
-IR_ACTIVITY ?= 0.2
+# switching activity of the bench's workload and typical-corner parasitics, from each level's sign-off run
+IR_SIGNOFF ?= build/signoff
+IR_ACTIVITY_FILE = $(IR_SIGNOFF)/$(1)/activity/activity.tcl
+IR_PARASITICS = $(IR_SIGNOFF)/$(1)/parasitics/typ_1p20V_25C.spef
 # strap_ends: the chip's grid joins the top's TopMetal2 straps at their ends; pins: over their whole length
 IR_TOP_FEED ?= strap_ends
 IR_LIMITS = signoff/tnc_branch.limits.toml signoff/plumet_tnc.limits.toml
@@ -42,12 +44,14 @@ utilization: $(POWER_BUILD)/utilization_tnc_branch.txt $(POWER_BUILD)/utilizatio
 	@tclsh $(POWER_CHECKS)/report.tcl utilization $(UTILIZATION_TARGET) $(UTILIZATION_TOLERANCE) $^ > $(POWER_BUILD)/utilization.txt; \
 	    status=$$?; cat $(POWER_BUILD)/utilization.txt; exit $$status
 
+ir_inputs = IR_ACTIVITY_FILE=$(call IR_ACTIVITY_FILE,$(1)) IR_PARASITICS=$(call IR_PARASITICS,$(1)) IR_TOP_FEED=$(IR_TOP_FEED)
+
 # The top draws the partitions' power as the branch's own session estimated it, so the branch goes first.
 $(POWER_BUILD)/ir_tnc_branch.txt: power-rerun
-	$(call power_session,ir_drop,tnc_branch,IR_ACTIVITY=$(IR_ACTIVITY) IR_TOP_FEED=$(IR_TOP_FEED))
+	$(call power_session,ir_drop,tnc_branch,$(call ir_inputs,tnc_branch))
 
 $(POWER_BUILD)/ir_plumet_tnc.txt: $(POWER_BUILD)/ir_tnc_branch.txt
-	$(call power_session,ir_drop,plumet_tnc,IR_ACTIVITY=$(IR_ACTIVITY) IR_TOP_FEED=$(IR_TOP_FEED) IR_BRANCH_RESULT=$<)
+	$(call power_session,ir_drop,plumet_tnc,$(call ir_inputs,plumet_tnc) IR_BRANCH_RESULT=$<)
 
 ir-drop: $(POWER_BUILD)/ir_tnc_branch.txt $(POWER_BUILD)/ir_plumet_tnc.txt
 	@tclsh $(POWER_CHECKS)/report.tcl ir $(IR_LIMITS) -- $^ > $(POWER_BUILD)/ir_drop.txt; \
