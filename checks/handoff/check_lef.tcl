@@ -134,6 +134,7 @@ if {![llength $failures]} {
 }
 close $channel
 file rename -force $result.part $result
+puts [exec cat $result]
 if {[llength $failures]} {
     exit 1
 }

@@ -34,12 +34,13 @@ foreach branch $branches {
 set spef_report [sta::redirect_string_end]
 
 # constraints, every query watched
-# A query that finds nothing is a constraint on nothing, whether or not the timer warns of it.
+# A query that finds nothing is a constraint on nothing, whether or not the timer warns of it. The
+# timer's warning reads the calling command as a list, so the wrapper calls through a plain list.
 set empty_queries {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     rename $query checked_$query
     proc $query {args} [string map [list QUERY $query] {
-        set found [checked_QUERY {*}$args]
+        set found [uplevel 1 [linsert $args 0 checked_QUERY]]
         if {![llength $found]} {
             lappend ::empty_queries "QUERY $args"
         }
@@ -94,6 +95,7 @@ if {![llength $failures]} {
 }
 close $channel
 file rename -force $result.part $result
+puts [exec cat $result]
 if {[llength $failures]} {
     exit 1
 }

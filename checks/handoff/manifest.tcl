@@ -14,6 +14,8 @@ foreach level {tnc_branch plumet_tnc} {
         lappend views $level.lef $level LEF - "handoff export, write_abstract_lef on the final database"
         lappend views $level.v $level Verilog "partitions included" "handoff export, write_verilog without fill cells, and the partition's netlist"
         lappend views ${level}_blackbox.v $level Verilog "partition as a black box" "handoff export, write_verilog without fill cells"
+        lappend views ${level}_pins.txt $level report - "handoff pins, every port shape with its edge and layer"
+        lappend views ${level}_clock_latency.txt $level report "slow, typ, fast; func" "handoff latency, clock arrival at the port registers"
     } else {
         lappend views $level.lef $level LEF - "abstract, the view that the top was built and signed off on"
         lappend views $level.v $level Verilog - "handoff export, write_verilog without fill cells"
@@ -39,7 +41,7 @@ foreach {file level kind label stage} $views {
         lappend failures "no view $path"
         continue
     }
-    lappend lines [format "%-32s %-10s %-8s %-26s %s" $level/$file $level $kind $label $stage]
+    lappend lines [format "%-40s %-10s %-8s %-22s %s" $level/$file $level $kind $label $stage]
 }
 
 # the checks of the top's views
@@ -57,7 +59,7 @@ foreach path [lrange $argv 1 end] {
 }
 
 set channel [open $handoff/manifest.txt.part w]
-puts $channel [format "%-32s %-10s %-8s %-26s %s" file level view "corner or mode" stage]
+puts $channel [format "%-40s %-10s %-8s %-22s %s" file level view "corner or mode" stage]
 puts $channel [join $lines \n]
 puts $channel ""
 puts $channel "SDC: set timing_corner to slow, typ or fast before reading it."

@@ -64,7 +64,6 @@ $(HANDOFF)/plumet_tnc/plumet_tnc.gds: $(HANDOFF_FLOW)/plumet_tnc/$(call final_st
 	@mkdir -p $(HANDOFF_WORK) $(@D)
 	$(PYTHON_EXE) $(HANDOFF_CHECKS)/gds.py $< plumet_tnc $(word 2,$^) tnc_branch > $(HANDOFF_WORK)/gds_plumet_tnc.txt 2>&1; \
 	    status=$$?; cat $(HANDOFF_WORK)/gds_plumet_tnc.txt; exit $$status
-	@mkdir -p $(@D)
 	cp $< $@
 
 # SDC: each mode's committed constraints, resolved for a receiver
@@ -79,28 +78,45 @@ $(HANDOFF)/$(level)/$(level).$(mode).sdc: $(foreach corner,$(HANDOFF_CORNERS),$(
 	tclsh $(HANDOFF_CHECKS)/sdc.tcl constraints/$(level).$(mode).sdc $$@ \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/reference_$(level)_$(mode)_$(corner).txt))))
 
+# pin map of the top: every port shape with its edge and layer
+$(HANDOFF)/plumet_tnc/plumet_tnc_pins.txt: $(call handoff_database,plumet_tnc) $(HANDOFF_CHECKS)/pins.tcl $(HANDOFF_CHECKS)/database.tcl
+	$(call handoff_session,$(call openroad_script,pins),pins_plumet_tnc,$(call level_environment,plumet_tnc) HANDOFF_RESULT=$@)
+
+# clock arrival at the top's registers and at every port group's registers, one corner a session
+$(HANDOFF_WORK)/latency_%.txt: $(HANDOFF)/plumet_tnc/plumet_tnc.v $(HANDOFF)/plumet_tnc/plumet_tnc_%.spef \
+    $(HANDOFF)/tnc_branch/tnc_branch_%.spef $(HANDOFF_CHECKS)/latency.tcl $(HANDOFF_CHECKS)/libraries.tcl
+	$(call handoff_session,sta -no_init -no_splash -threads 1 -exit $(HANDOFF_CHECKS)/latency.tcl,latency_$*,\
+	    HANDOFF_NETLIST=$< HANDOFF_TOP_SPEF=$(word 2,$^) HANDOFF_BRANCH_SPEF=$(word 3,$^) HANDOFF_CORNER=$* HANDOFF_RESULT=$@)
+$(HANDOFF)/plumet_tnc/plumet_tnc_clock_latency.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/reference_plumet_tnc_func_$(corner).txt) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency_$(corner).txt) $(HANDOFF_CHECKS)/latency_report.tcl
+	tclsh $(HANDOFF_CHECKS)/latency_report.tcl $@ $(filter %.txt,$^)
+
 HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),\
     .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))) \
-    $(HANDOFF)/plumet_tnc/plumet_tnc_blackbox.v
+    $(HANDOFF)/plumet_tnc/plumet_tnc_blackbox.v $(HANDOFF)/plumet_tnc/plumet_tnc_clock_latency.txt \
+    $(HANDOFF)/plumet_tnc/plumet_tnc_pins.txt
 
 # checks of the top's own views
 $(HANDOFF_WORK)/check_lef.txt: $(HANDOFF)/plumet_tnc/plumet_tnc.lef $(call handoff_database,plumet_tnc) $(HANDOFF_CHECKS)/check_lef.tcl
 	$(call handoff_session,$(call openroad_script,check_lef),check_lef,$(call level_environment,plumet_tnc) \
 	    HANDOFF_LEF=$< HANDOFF_RESULT=$@)
 	@cat $@
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
-$(HANDOFF_WORK)/check_sdc_$(mode)_$(corner).txt: $(HANDOFF)/plumet_tnc/plumet_tnc.$(mode).sdc $(HANDOFF)/plumet_tnc/plumet_tnc.v \
-    $(HANDOFF)/plumet_tnc/plumet_tnc_$(corner).spef $(HANDOFF)/tnc_branch/tnc_branch_$(corner).spef $(HANDOFF_CHECKS)/check_sdc.tcl ; \
-	$$(call handoff_session,sta -no_init -no_splash -threads 1 -exit $(HANDOFF_CHECKS)/check_sdc.tcl,check_sdc_$(mode)_$(corner),\
-	    HANDOFF_SDC=$(HANDOFF)/plumet_tnc/plumet_tnc.$(mode).sdc HANDOFF_NETLIST=$(HANDOFF)/plumet_tnc/plumet_tnc.v \
-	    HANDOFF_TOP_SPEF=$(HANDOFF)/plumet_tnc/plumet_tnc_$(corner).spef HANDOFF_BRANCH_SPEF=$(HANDOFF)/tnc_branch/tnc_branch_$(corner).spef \
-	    HANDOFF_CORNER=$(corner) HANDOFF_RESULT=$$@) ; \
-	@cat $$@)))
+# $* is MODE_CORNER
+$(HANDOFF_WORK)/check_sdc_%.txt: $(HANDOFF)/plumet_tnc/plumet_tnc.v $(HANDOFF_CHECKS)/check_sdc.tcl $(HANDOFF_CHECKS)/libraries.tcl \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/plumet_tnc/plumet_tnc.$(mode).sdc) \
+    $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef))
+	$(call handoff_session,sta -no_init -no_splash -threads 1 -exit $(HANDOFF_CHECKS)/check_sdc.tcl,check_sdc_$*,\
+	    HANDOFF_SDC=$(HANDOFF)/plumet_tnc/plumet_tnc.$(word 1,$(subst _, ,$*)).sdc HANDOFF_NETLIST=$(HANDOFF)/plumet_tnc/plumet_tnc.v \
+	    HANDOFF_TOP_SPEF=$(HANDOFF)/plumet_tnc/plumet_tnc_$(word 2,$(subst _, ,$*)).spef \
+	    HANDOFF_BRANCH_SPEF=$(HANDOFF)/tnc_branch/tnc_branch_$(word 2,$(subst _, ,$*)).spef \
+	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_RESULT=$@)
+	@cat $@
+
 HANDOFF_RESULTS = $(HANDOFF_WORK)/check_lef.txt \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_sdc_$(mode)_$(corner).txt))
 
 handoff-check: $(HANDOFF_RESULTS)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS) $(HANDOFF_CHECKS)/manifest.tcl
-	tclsh $(HANDOFF_CHECKS)/manifest.tcl $(HANDOFF) $(HANDOFF_RESULTS) > $(HANDOFF_WORK)/manifest.log 2>&1; \
+	tclsh $(HANDOFF_CHECKS)/manifest.tcl $(HANDOFF) $(HANDOFF_WORK)/gds_plumet_tnc.txt $(HANDOFF_RESULTS) > $(HANDOFF_WORK)/manifest.log 2>&1; \
 	    status=$$?; cat $(HANDOFF_WORK)/manifest.log; exit $$status

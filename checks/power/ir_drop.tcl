@@ -30,11 +30,32 @@ regexp {_(\d+)p(\d+)V_} [file tail $cells] -> whole fraction
 set volts [expr {double("$whole.$fraction")}]
 
 # extracted wires at the typical corner
+# Sign-off extracts after making every escaped slash in the flat names plain, and its SPEF divides
+# paths with '|'. The names here are made plain alike, and the timer takes the file's divider while
+# it reads the file, since it splits the names it looks up at its own.
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+        $object rename [string map [list "\\/" /] $name]
+    }
+}
+if {![regexp -line {^\*DIVIDER (\S)} [exec head -n 20 $parasitics] -> divider]} {
+    error "$parasitics has no DIVIDER line in its header"
+}
+sta::set_path_divider $divider
 read_spef $parasitics
+sta::set_path_divider /
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found 0 unannotated drivers} $annotation]} {
+    error "$parasitics leaves drivers unannotated: [string trim $annotation]"
+}
 
-# clocks and ports of the functional mode
-set ::clock_tree_built 1
-source constraints/$level.func.sdc
+# port loads and drivers of the constraints, without their clocks
+# A clock defined here would give its network the ideal toggle rate in place of the workload's,
+# which counts the gated and stopped cycles; sign-off's power check defines none either.
+source constraints/environment.sdc
 
 # switching activity of the bench's sustained workload
 # The sign-off run's power check simulates the workload on the final netlist and writes each pin's
