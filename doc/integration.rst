@@ -3,46 +3,167 @@ Plumet-TNC integration notes
 
 Plumet-TNC is handed to chip integration as one hardened block, ``plumet_tnc``, which holds
 four placements of the hardened partition ``tnc_branch``. These notes give what the chip
-team needs to place, clock, reset, test and power it. The function, floorplan and the
-derivation of every budget are in the Plumet-TNC specification, and the ports and
+team needs to place, power, clock, reset, test and time it. The function, the floorplan and
+the derivation of every budget are in the Plumet-TNC specification, and the ports and
 registers in the Plumet-TNC interface.
+
+Every figure below was measured on the databases of rebuild 5 built again (the top at
+14c64bd, the branch at 1c7dbfe, run record "plumet_tnc clock tree and routing") or read from
+their sign-off runs, unless another run is named. The block is not signed off, and the
+misses that concern integration are listed at the end.
 
 
 Views
 -----
 
-The repository's Makefile builds every view of both levels from a clean checkout.
+``make handoff`` writes the views of both levels from their final databases and the
+committed constraints into ``build/handoff/<level>/``, with a manifest
+(``build/handoff/manifest.txt``) that lists each file, its corner or mode and the stage that
+wrote it. ``make signoff`` builds them as its last step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 14 43 43
 
    * - View
-     - tnc_branch
      - plumet_tnc
+     - tnc_branch
    * - GDS
-     - Partition layout, merged into the top's
-     - Whole block, partitions included
+     - ``plumet_tnc.gds``, the whole block, with the partition's GDS merged into it
+     - ``tnc_branch.gds``, for reference only
    * - LEF
-     - Abstract used by the top
-     - Abstract for the chip
+     - ``plumet_tnc.lef``, abstract with pins and obstructions
+     - ``tnc_branch.lef``, the abstract that the top was built and signed off on
    * - Liberty
-     - Slow (1.08 V, 125 C), fast and typical, used by the top
-     - Slow, fast and typical, for the chip
-   * - Netlist
-     - Final routed netlist
-     - Final routed netlist, partitions as instances
+     - ``plumet_tnc_<corner>.lib`` for slow, typ and fast
+     - ``tnc_branch_<corner>.lib``, as for the LEF
+   * - Verilog
+     - ``plumet_tnc.v`` with the partition's netlist, ``plumet_tnc_blackbox.v`` with the
+       partition as a black box
+     - ``tnc_branch.v``
    * - SPEF
-     - One extraction per corner
-     - One extraction per corner
+     - ``plumet_tnc_<corner>.spef``
+     - ``tnc_branch_<corner>.spef``, once for each of the four instances
    * - SDC
-     - func and shift
-     - func and shift
+     - ``plumet_tnc.func.sdc``, ``plumet_tnc.shift.sdc``
+     - ``tnc_branch.func.sdc``, ``tnc_branch.shift.sdc``
+   * - Reports
+     - ``plumet_tnc_pins.txt`` (every pin shape), ``plumet_tnc_clock_latency.txt``
+     -
 
-Each Liberty view is written in a session with one corner loaded. With several corners
-loaded the fast view would carry the slow corner's clock-to-output and hide hold misses.
-The partition's views are consumed by the top's flow and are handed over for flat timing
-only.
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit
+has no SRAM view at -40 C, so the fast views take the SRAMs' -55 C view. Each Liberty view
+is written in a session with only its own corner loaded, because with several corners
+loaded the fast view would carry the slow corner's delays and hide hold misses. The
+partition's Liberty views model it for the top and serve flat timing only.
+
+The SPEF files are sign-off's extraction: the kit's openrcx rules with via resistances of
+22 ohm for Cont, 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2, and
+capacitance scaled by 1.12 at slow, 1 at typ and 0.88 at fast through the header's C_UNIT.
+The flat names hold plain slashes, so the files divide paths with ``|``. A reader that
+splits names at its own divider must take the file's.
+
+Each SDC is the committed constraint file of its mode with the files it sources written in
+place, so it stands alone. The committed files count every port budget from the register
+nearest the mean clock arrival, with a helper of the sign-off tool. The hand-off SDC names
+those registers instead, for each corner, as measured on the final layout. The reader sets
+the Tcl variable ``timing_corner`` to slow, typ or fast before it reads the file, and the
+file stops with an error otherwise. The netlists leave out fill cells, and the top's
+netlist uses the same flat names as its SPEF and SDC.
+
+Before hand-off, the top's LEF is checked against the database (outline and every pin's
+direction, use and shapes), the top's GDS is checked to hold the partition's cell as the
+partition's own GDS has it, placed four times, and each SDC is read in OpenSTA at each
+corner on the top's netlist with both levels' SPEF. A name that matches nothing, or a
+warning from reading the SDC or the SPEF, fails the check.
+
+
+Outline and pins
+----------------
+
+The block is 4,041.6 x 1,617.84 um with its origin at the lower left corner. The four
+partitions (977.76 x 1,360.8 um each) stand at x = 4.8, 1,022.88, 2,040.96 and 3,059.04 um
+and y = 7.56 um, with channels of 40.32 um between them. The strip of the top's own cells
+lies above them. Signal pins are 0.24 x 1.0 um rectangles at the die edge, and the east edge
+has none. ``plumet_tnc_pins.txt`` lists every pin shape with its layer and centre.
+
+.. list-table:: Signal pins by edge and layer
+   :header-rows: 1
+   :widths: 10 36 24 30
+
+   * - Edge
+     - Pins
+     - Layers
+     - Position
+   * - West
+     - clk_ring, ring_in[7:0], ring_in_frame, ring_out[7:0], ring_out_frame, rst_n,
+       clk_dsp, test_mode, scan_en, scan_in[13:0], scan_out[13:0], 51 pins in this order
+       from south to north
+     - Metal3 (25) and Metal5 (26), mostly alternating
+     - y = 1,546.86 to 1,568.70 um at a 0.42 um pitch
+   * - North
+     - aux<b>_data[0] to aux<b>_data[31], aux<b>_valid and clk_aux<b> from west to east, 34
+       pins for each branch, 136 in all
+     - Metal2 (68) and Metal4 (68), alternating
+     - above branch b: x = 54.24 to 70.08, 1,072.32 to 1,088.16, 2,090.40 to 2,106.24 and
+       3,108.48 to 3,124.32 um for b = 0 to 3, at a 0.48 um pitch
+   * - South
+     - rx<b>_valid, cor<b>_valid, then rx<b>_data[i] and cor<b>_data[i] in turn for i = 0
+       to 31 from west to east, 66 pins for each branch, 264 in all
+     - Metal2
+     - under branch b: x = 33.12 to 157.92, 1,051.20 to 1,176.00, 2,069.28 to 2,194.08
+       and 3,087.36 to 3,212.16 um for b = 0 to 3, at a 1.92 um pitch
+
+The south pins lie a few microns from the partitions' own pins, and the top places no cell
+on the rx and cor nets. The chip's drivers and loads therefore meet the partition's port
+logic directly (see Known misses).
+
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS, with no power domains. Its supply pins
+are its TopMetal2 straps, 10 um wide, running east to west from x = 4.8 um to x = 4,036.8 um.
+The 21 VDD straps are centred at y = 58.96 + 75.6 k um (k = 0 to 20) and the 22 VSS straps
+at y = 21.16 + 75.6 k um (k = 0 to 21), so the two nets alternate every 37.8 um. TopMetal2
+is the kit's top layer, so the chip's grid can join the straps only at their ends, at the
+block's west and east edges. Inside the block the straps join, through TopVia2, the
+partitions' TopMetal1 supply pins and the strip's TopMetal1 straps, which feed its Metal1
+rails.
+
+The static IR-drop limit of 3% per rail is counted from the block's supply pins and shared
+as 1.0% for the top's grid and 2.0% for the partition's, because their drops add. The
+drop of the chip's own grid up to these pins is outside that limit and is the chip's to
+budget. ``make ir-drop`` solves each level's grid at the power of the bench's sustained
+workload, with the supply entering at the straps' ends.
+
+.. list-table:: Static IR drop at the workload's power (run record "Static IR drop from the workload's activity")
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Power
+     - VDD
+     - VSS
+     - Share
+   * - tnc_branch
+     - 32.9 mW
+     - 0.052%
+     - 0.034%
+     - 2.0%
+   * - plumet_tnc, own grid
+     - 165.3 mW in all
+     - 0.436%
+     - 0.380%
+     - 1.0%
+   * - Both levels
+     -
+     - 0.488%
+     - 0.414%
+     - 3.0%
+
+Sign-off's power check reports 165.74 mW for the whole block at the typical corner on that
+workload, about 138 mA from the 1.2 V supply.
 
 
 Clocks
@@ -50,7 +171,7 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 16 50
+   :widths: 18 12 12 58
 
    * - Clock pin
      - Period
@@ -59,106 +180,144 @@ Clocks
    * - clk_dsp
      - 8.68 ns
      - 40 ns
-     - Chip clock generator, 115.2 MHz
+     - Chip clock generator, 115.2 MHz. Runs whenever the block is in use.
    * - clk_aux0 to clk_aux3
      - 32.55 ns
      - 40 ns
-     - Decimator of aux receiver b, asynchronous to every other clock, may stop while its
-       branch is stopped
+     - Decimator of aux receiver b, 30.72 MHz, asynchronous to every other clock. May stop
+       while branch b is stopped.
    * - clk_ring
      - 40 ns
      - 40 ns
-     - Control processor, asynchronous
+     - Control processor, 25 MHz, asynchronous to every other clock. Runs whenever the
+       ring is used.
 
-The block has no divided or generated clock at its pins. Inside it, clk_dsp passes one
-root gate per branch, which is open in shift mode. The insertion targets are 5.1 ns with
-0.7 ns skew for clk_dsp and 4.6 ns with 0.5 ns skew for clk_aux, across both levels.
+The block has no divided or generated clock at its pins. Inside it, clk_dsp passes one root
+gate per branch, which the block closes while the branch is stopped and which is open in
+shift mode. Every crossing between the clocks is synchronized inside the block, so the chip
+gives the clocks no phase relation. A clk_aux<b> may stop only after the STATE register shows
+branch b stopped, and must run from the wake of branch b until STATE shows it running; the
+rules are in the Plumet-TNC interface, section Obligations of the radio. clk_ring may be held
+through an rst_n pulse and started after the release, and ring_out and ring_out_frame stay
+0 until it runs, as the bench checks. A stop of clk_ring at any other time, and any stop of
+clk_dsp while the block is out of reset, has not been verified. The SDC's uncertainty
+is 260 ps for setup and 50 ps for hold in every mode, with 5% derates.
 
-Every port budget counts from the mean clock arrival at the block's own port registers.
-The chip's registers that launch an input or capture an output must therefore be clocked
-at that instant, with a latency from the block's clock pin equal to the block's mean
-insertion to its port registers. A chip register clocked Δ earlier loses Δ of the output's
-setup budget and of the input's hold margin. One clocked Δ later loses Δ of the input's
-setup budget and of the output's hold margin. The south ports have about 4 ns left each
-side, so for them this balancing is a requirement.
+Every port budget counts from the mean clock arrival at the block's own registers, which
+the SDC gives as the register nearest that mean. The chip's registers that launch an input
+or capture an output must therefore be clocked at that instant, that is with a latency from
+the block's clock pin equal to the mean below. A chip register clocked D earlier loses D of
+the output's setup budget and of the input's hold margin, and one clocked D later loses D
+of the input's setup budget and of the output's hold margin. The south ports have about
+4 ns left on each side, so for them this balancing is a requirement (Plumet-TNC design
+review, R-11). A chip tree that balances to the block's clk_dsp pin as a sink with this
+much insertion of its own meets it.
 
-.. list-table:: Clock latency the chip gives its port registers
+.. list-table:: Clock latency the chip gives its port registers, in ns from the block's clock pin
    :header-rows: 1
-   :widths: 16 34 28 22
+   :widths: 16 42 14 14 14
 
    * - Clock
      - Chip registers
-     - Latency from the block's clock pin
-     - Status
+     - slow
+     - typ
+     - fast
    * - clk_dsp
      - Launching rx<b>_data and rx<b>_valid, capturing cor<b>_data and cor<b>_valid
-     - The mean arrival at the partitions' registers, 4.11 to 4.22 ns at the slow corner and
-       2.19 to 2.35 ns at the fast one
-     - Measured on the top's placement parasitics after its clock tree (run record
-       "plumet_tnc clock tree and routing", run 5)
+     - 4.189
+     - 2.652
+     - 1.817
    * - clk_aux<b>
-     - Launching aux<b>_data and aux<b>_valid
-     - About 1.18 ns at slow and 0.53 ns at fast, or a minimum external delay that covers
-       the difference
-     - Measured flat over the routed netlists (``make clock-skew``)
+     - Launching aux<b>_data and aux<b>_valid (b = 0 to 3)
+     - 1.063 to 1.121
+     - 0.677 to 0.710
+     - 0.468 to 0.484
    * - clk_ring
-     - Launching ring_in, capturing ring_out
-     - About 1.38 ns at slow and 0.59 ns at fast, or a minimum external delay that covers it
-     - Measured as above
+     - Launching ring_in and ring_in_frame, capturing ring_out and ring_out_frame
+     - 1.191
+     - 0.748
+     - 0.503
 
-The aux and ring budgets leave 19.29 ns and 25.74 ns inside the block, so an unbalanced
-chip clock costs them only hold margin, which a minimum external delay restores.
+The partitions' own rx and cor registers see clk_dsp later than that mean. Measured flat
+through both levels, their mean arrival is 4.366 to 4.530 ns at slow, 2.748 to 2.836 ns at
+typ and 1.825 to 1.874 ns at fast across the four branches, with branch 2 the latest, and
+the 66 registers of one branch lie within 0.13 ns of each other. Sign-off timed the port
+budgets with these arrivals against the means in the table, so the chip keeps to the table.
+The aux and ring budgets leave 19.29 ns and 25.74 ns inside the block, so for them an
+unbalanced chip clock costs only hold margin, which a minimum external delay of the
+difference restores. ``plumet_tnc_clock_latency.txt`` holds every figure of this section.
 
 
 Port budgets
 ------------
 
-The chip meets these external delays, measured as above, at the slow corner with OCV.
-Minimum external delays are 0 unless the latency rule above asks for more.
+The chip meets these external delays at the slow corner with OCV. Inputs are timed with a
+``sg13g2_buf_4`` driving them and every output with a load of 10 fF. Minimum external
+delays are 0 unless the latency rule above asks for more.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 20 28
+   :widths: 34 10 18 20 18
 
    * - Ports
      - Edge
      - Clock
-     - External delay, max
-   * - rx<b>_data, rx<b>_valid
+     - func, max
+     - shift, max
+   * - rx<b>_data[31:0], rx<b>_valid
      - south
      - clk_dsp
      - input 3.9 ns
-   * - cor<b>_data, cor<b>_valid
+     - input 3.9 ns
+   * - cor<b>_data[31:0], cor<b>_valid
      - south
      - clk_dsp
      - output 4.3 ns
-   * - aux<b>_data, aux<b>_valid
+     - output 4.3 ns
+   * - aux<b>_data[31:0], aux<b>_valid
      - north
      - clk_aux<b>
      - input 13 ns
-   * - ring_in, ring_in_frame
+     - input 13 ns
+   * - ring_in[7:0], ring_in_frame
      - west
      - clk_ring
      - input 14 ns
-   * - ring_out, ring_out_frame
+     - input 14 ns
+   * - ring_out[7:0], ring_out_frame
      - west
      - clk_ring
      - output 14 ns
-   * - scan_in, scan_out
+     - output 14 ns
+   * - scan_in[k], scan_out[k] on clk_dsp (k = 0, 2, 4, 6, 8)
      - west
-     - the chain's shift clock
-     - input and output 14 ns in shift
+     - clk_dsp
+     - 4.34 ns each way
+     - 20 ns each way
+   * - scan_in[k], scan_out[k] on clk_aux (k = 1, 3, 5, 7, 10 to 13)
+     - west
+     - clk_aux<b> of the chain
+     - 16.275 ns each way
+     - 20 ns each way
+   * - scan_in[9], scan_out[9]
+     - west
+     - clk_ring
+     - 20 ns each way
+     - 20 ns each way
    * - rst_n
      - west
      - asynchronous
-     - none (see Resets)
+     - 8.68 ns from the pin to every synchronizer
+     - 40 ns from the pin to every flop
    * - test_mode, scan_en
      - west
-     - static in each mode
-     - none
+     - static
+     - held at 0
+     - held at 1
 
-Pins lie on the edges given in the Plumet-TNC specification, section Floorplan. Ports
-with branch index b lie above or under branch b, and branch 0 is at the west.
+Scan ports are budgeted at half their chain clock's period in either mode. rst_n has no hold
+check, and its bounds ignore clock latency (Plumet-TNC reset scheme, section Timing
+targets).
 
 
 Resets
@@ -173,79 +332,105 @@ clk_dsp domain is out of reset, and the ring master repeats them. clk_ring must 
 the ring to pass frames at all. The reset scheme is described in the Plumet-TNC reset
 scheme.
 
-The bounds that the block's SDC sets on rst_n in each mode are given in the Plumet-TNC
-reset scheme, section Timing targets.
+
+Stopping and restarting a branch
+--------------------------------
+
+The chip stops and restarts a branch only through the RUN register, written over the ring.
+Clearing RUN bit b stops branch b: the block drains it, closes its root gate, holds it in
+reset and sets its stopped bit in STATE. Setting the bit restarts it: the block opens the
+root gate, holds the branch in reset for 31 clk_dsp cycles, waits for its ready, restores
+its taps and delay and sets its running bit in STATE. While the branch is neither running
+nor stopped, both of its sample streams stay idle, and after the restart both streams start
+on the same sample instant. The chip polls STATE for each transition. The sequence, its
+bounds and the rules that the radio and the ring master keep are given in the Plumet-TNC
+interface, sections Control ports, Registers and Obligations of the radio, and the states
+in the Plumet-TNC specification, section Stop, drain and restart.
 
 
 Scan
 ----
 
-The block has 14 scan chains at its west edge, each on one clock domain. Shift runs at
-25 MHz with ``test_mode`` and ``scan_en`` at 1 and every clock pin toggling. No chain mixes
-domains, so the tester may shift the domains on their own clock pins without lockup
-latches. In test mode every asynchronous reset follows the ``rst_n`` pin alone, and the
-tester holds rst_n high while it shifts.
+The block has 14 scan chains at its west edge, each on one clock domain, and 18,708 scan
+flops in all. Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` at 1 and every clock
+pin toggling. No chain mixes domains, so the tester may shift the domains on their own
+clock pins without lockup latches. In test mode every asynchronous reset follows the
+``rst_n`` pin alone and every root gate is open, and the tester holds rst_n high while it
+shifts. In functional use test_mode and scan_en are held at 0.
 
-.. list-table::
+.. list-table:: Scan chains (``make scan-shift`` on the same databases)
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 22 22 40 16
 
    * - scan_in, scan_out bit
      - Shift clock
      - Flops
-   * - 2b
+     - Length
+   * - 2b (b = 0 to 3)
      - clk_dsp
-     - Branch b, clk_dsp domain, 3,454 flops
-   * - 2b + 1
+     - Branch b, clk_dsp domain
+     - 2,814
+   * - 2b + 1 (b = 0 to 3)
      - clk_aux<b>
-     - Branch b, clk_aux domain, 314 flops
+     - Branch b, clk_aux domain
+     - 314
    * - 8
      - clk_dsp
-     - Top, clk_dsp domain, 7,472 flops
+     - Top, clk_dsp domain, with the four restart-hold flops
+     - 5,869
    * - 9
      - clk_ring
-     - Top, clk_ring domain, 195 flops
+     - Top, clk_ring domain
+     - 195
    * - 10 to 13
      - clk_aux0 to clk_aux3
-     - Top, aux port registers of branch 0 to 3, 33 flops each
+     - Top, aux port registers of branch 0 to 3
+     - 33
 
-The chain lengths were measured by scan insertion at TAPS = 12 and will be measured again
-at 8.
+The longest chain takes 5,869 shift cycles, 234.8 us at 25 MHz. The scan shift simulation
+passed through every chain with patterns that load 0 and 1 into every restart-hold flop.
 
 
-Power
------
+Known misses
+------------
 
-The block has one supply, VDD, and one ground, VSS, with no power domains. Its supply
-pins are its TopMetal2 straps, which the chip's grid joins. Inside, the top's TopMetal2
-straps join the partitions' TopMetal1 pins. Each partition's core grid is on TopMetal1, and
-its Metal5 straps run only over its SRAMs, where they cross the macros' Metal4 supply pins
-(the array supply is joined to VDD).
+The block is not signed off. The misses below stand in the project's pending list with
+their figures, and those that reach the chip are these.
 
-The static IR-drop limit of 3% per rail is counted from the block's supply pins. It is
-shared as 1.0% for the top and 2.0% for the partition, because their drops add. The
-chip's own drop up to the block's pins is outside this limit and is the chip's to budget.
-TopMetal2 is the kit's top layer, so the chip can join the straps only at their ends, at the
-block's west and east edges. The top's drop is computed with the supply entering there, and
-its 10 um straps at a 75.6 um pitch keep it within the top's share.
+* Setup at the slow corner misses by 1.125 ns on 76 of 12,957 endpoints, all inside the
+  top's strip (worst from the solver's ``older[13]`` to ``waiting[0]``). No port budget is
+  among them, and hold is met in both modes at every corner.
+* Slew and capacitance exceed Liberty's limits on 133 and 148 pins of the top at slow, on
+  the strip's long wires, and on 37 and 5 pins of each partition.
+* 297 ports of the top and 122 of each partition meet logic with no port buffer, so the
+  chip's drivers see the inner gates' input capacitance and its loads hang on inner drivers.
+* Seven of the top's nets exceed the antenna ratio of 200 (worst 622), and the LEF carries
+  no antenna figures for the pins, so the chip's router cannot check the block's side of an
+  antenna.
+* One register clock pin behind branch 1's pending-clock gate in the tap store sees 169 ps
+  of clock slew at typical against 150 ps.
+* The top catches 25 of 30 mutants against 26.
+* The LEF obstructs every layer over the block's outline up to x = 4,036.8 um, which covers
+  the TopMetal2 supply pins too, and leaves a strip of 4.8 um free at the east edge where the
+  straps end.
 
 
 What the integrator must do
 ---------------------------
 
-1. Clock the chip registers on the south ports with the clk_dsp latency given above, and
-   replace the estimate of 5.1 ns by the measured mean insertion once the block's clock
-   tree is built. Give the aux and ring registers the stated latency or the equivalent
-   minimum external delay.
-2. Meet the external delays of section Port budgets, with minimum delays of at least 0.
-3. Drive clk_aux<b> from aux receiver b only, and keep it running from a wake of branch b
+1. Place the block with its origin at the lower left and keep the chip's routing off the
+   block, except to its pins and to the ends of its TopMetal2 straps.
+2. Clock the chip registers on the south ports with the clk_dsp latency of the table in
+   section Clocks at each corner, and give the aux and ring registers their latency or the
+   equivalent minimum external delay.
+3. Meet the external delays of section Port budgets, with minimum delays of at least 0.
+4. Drive clk_aux<b> from aux receiver b only, and keep it running from a wake of branch b
    until the branch reports running, and until it reports stopped after a stop.
-4. Drive rst_n low at power-up, for 20 clk_dsp cycles or longer as tested.
-5. Keep to the obligations of the radio in the Plumet-TNC interface, section Obligations
-   of the radio, in particular idle streams while a branch is not running and the start of
-   both streams of a restarted branch on the same sample instant.
-6. Connect the 14 scan chains and hold test_mode and scan_en at 0 in functional use.
-7. Join VDD and VSS on TopMetal2 and keep the chip's drop to the block's pins within the
-   chip's own budget.
-8. Time the block with one corner loaded per session, using the Liberty view of that
-   corner.
+5. Drive rst_n low at power-up, for 20 clk_dsp cycles or longer as tested.
+6. Keep to the obligations of the radio in the Plumet-TNC interface, section Obligations
+   of the radio.
+7. Connect the 14 scan chains and hold test_mode and scan_en at 0 in functional use.
+8. Join VDD and VSS at the ends of the TopMetal2 straps and keep the chip's drop to the
+   block's pins within the chip's own budget.
+9. Time the block with one corner loaded per session, using the Liberty view, SPEF and
+   ``timing_corner`` of that corner.

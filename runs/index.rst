@@ -340,3 +340,23 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - routing, DRC and LVS pass
      - 609,127 um2 of cells
+   * - Static IR drop from the workload's activity
+     - both
+     - 14c64bd, 1c7dbfe
+     - sign-off databases, static IR drop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop of both levels 0.488% VDD, 0.414% VSS of 3.0%
+   * - Hand-off views of rebuild 5 built again
+     - both
+     - 14c64bd, 1c7dbfe
+     - sign-off databases, hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,041.6 x 1,617.84 um, 453 pins

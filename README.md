@@ -57,7 +57,7 @@ netlists and databases of both levels from those builds.
 | clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.495 ns, 4.560 ns at slow; 0.225 ns, 1.942 ns at fast | `make clock-skew` |
 | clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.202 ns, 1.168 ns at slow; 0.110 ns, 0.536 ns at fast | same |
 | starting utilization | 56% | tnc_branch 61.0% routed, plumet_tnc strip 66.5% routed | `make utilization` |
-| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.052% VDD, 0.096% VSS; top 0.893%, 0.776%; both 0.945%, 0.872% (activity 0.2, supply at the top's strap ends) | `make ir-drop` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.052% VDD, 0.034% VSS; top 0.436%, 0.380%; both 0.488%, 0.414% (the workload's activity, supply at the top's strap ends) | `make ir-drop` |
 | LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch, 5e15a88 |
 | grid, IR drop, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
 | LVS, DRC (partitions as checked blocks), routing, plumet_tnc | pass | pass | signoff, plumet_tnc |
@@ -155,4 +155,5 @@ to a cache folder.
 | `make flat-timing clock-skew` | flat timing of both netlists with each level's parasitics in both modes at slow and fast, and clk_dsp and clk_aux skew and insertion over all registers |
 | `make scan-shift reset-xprop` | shift through every scan chain with the DR-4 patterns, and the four-state reset simulation in Icarus |
 | `make restart-sim` | 40,000 cycles of random stops and restarts under traffic on the final netlists, against the reference model |
-| `make utilization ir-drop` | utilization of each level, and static IR drop per rail against each level's share |
+| `make utilization ir-drop` | utilization of each level, and static IR drop per rail against each level's share, at the power of the bench's workload |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) with a manifest, and the checks of the top's LEF, GDS and SDC |
