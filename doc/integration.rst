@@ -196,8 +196,8 @@ The block has no divided or generated clock at its pins. Inside it, clk_dsp pass
 gate per branch, which the block closes while the branch is stopped and which is open in
 shift mode. Every crossing between the clocks is synchronized inside the block, so the chip
 gives the clocks no phase relation. A clk_aux<b> may stop only after the STATE register shows
-branch b stopped, and must run from the wake of branch b until STATE shows it running; the
-rules are in the Plumet-TNC interface, section Obligations of the radio. clk_ring may be held
+branch b stopped, and must run from the wake of branch b until STATE shows it running, as
+the Plumet-TNC interface gives in section Obligations of the radio. clk_ring may be held
 through an rst_n pulse and started after the release, and ring_out and ring_out_frame stay
 0 until it runs, as the bench checks. A stop of clk_ring at any other time, and any stop of
 clk_dsp while the block is out of reset, has not been verified. The SDC's uncertainty

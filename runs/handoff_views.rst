@@ -55,7 +55,7 @@ Each check was seen to fail once on a bad input:
   ``FAIL outline: LEF 4041.6 1600.0, database 4041.6 1617.84 um`` and ``FAIL pin rx0_valid
   of the database is missing from the LEF``.
 * GDS: the branch's GDS with one shape taken out of its top cell gave ``FAIL tnc_branch in
-  9_final.gds has other shapes than in tnc_branch.gds``.
+  build/flow/plumet_tnc/9_final.gds has other shapes than in`` the altered file.
 * SDC: the functional SDC with ``get_ports test_mode`` written ``get_ports test_mod`` gave
   ``FAIL matches nothing: get_ports test_mod`` and ``FAIL constraints: Warning 366:
   plumet_tnc.func.sdc line 56, port 'test_mod' not found.``

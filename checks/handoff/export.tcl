@@ -6,7 +6,7 @@ set work $::env(HANDOFF_WORK)
 source checks/handoff/database.tcl
 set block [read_final_database $database $level]
 
-# netlist without fill, tap and decap cells
+# netlist without the cells that have no signal pin (fill)
 set physical {}
 foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
     set signals [lmap term [$master getMTerms] { if {[$term getSigType] in {POWER GROUND}} continue; set term }]
