@@ -10,7 +10,7 @@ registers in the Plumet-TNC interface.
 Every figure below was measured on the databases of rebuild 5 built again (the top at
 14c64bd, the branch at 1c7dbfe, run record "plumet_tnc clock tree and routing") or read from
 their sign-off runs, unless another run is named. The block is not signed off, and the
-misses that concern integration are listed at the end.
+misses that concern integration are listed in section Known misses.
 
 
 Views
@@ -84,8 +84,8 @@ Outline and pins
 The block is 4,041.6 x 1,617.84 um with its origin at the lower left corner. The four
 partitions (977.76 x 1,360.8 um each) stand at x = 4.8, 1,022.88, 2,040.96 and 3,059.04 um
 and y = 7.56 um, with channels of 40.32 um between them. The strip of the top's own cells
-lies above them. Signal pins are 0.24 x 1.0 um rectangles at the die edge, and the east edge
-has none. ``plumet_tnc_pins.txt`` lists every pin shape with its layer and centre.
+lies above them. Signal pins are 0.24 um wide and reach 1.0 um into the block from its edge,
+and the east edge has none. ``plumet_tnc_pins.txt`` lists every pin shape with its layer and centre.
 
 .. list-table:: Signal pins by edge and layer
    :header-rows: 1
@@ -245,7 +245,8 @@ the 66 registers of one branch lie within 0.13 ns of each other. Sign-off timed 
 budgets with these arrivals against the means in the table, so the chip keeps to the table.
 The aux and ring budgets leave 19.29 ns and 25.74 ns inside the block, so for them an
 unbalanced chip clock costs only hold margin, which a minimum external delay of the
-difference restores. ``plumet_tnc_clock_latency.txt`` holds every figure of this section.
+difference restores. ``plumet_tnc_clock_latency.txt`` holds every figure of this section,
+from ``make handoff`` (run record "Hand-off views of rebuild 5 built again").
 
 
 Port budgets
@@ -340,9 +341,9 @@ The chip stops and restarts a branch only through the RUN register, written over
 Clearing RUN bit b stops branch b: the block drains it, closes its root gate, holds it in
 reset and sets its stopped bit in STATE. Setting the bit restarts it: the block opens the
 root gate, holds the branch in reset for 31 clk_dsp cycles, waits for its ready, restores
-its taps and delay and sets its running bit in STATE. While the branch is neither running
-nor stopped, both of its sample streams stay idle, and after the restart both streams start
-on the same sample instant. The chip polls STATE for each transition. The sequence, its
+its taps and delay and sets its running bit in STATE. The radio keeps both sample streams
+of the branch idle while it is stopped or waking, and starts both on the same sample instant
+after the restart. The chip polls STATE for each transition. The sequence, its
 bounds and the rules that the radio and the ring master keep are given in the Plumet-TNC
 interface, sections Control ports, Registers and Obligations of the radio, and the states
 in the Plumet-TNC specification, section Stop, drain and restart.

@@ -71,7 +71,7 @@ foreach {source text} [list parasitics $spef_report constraints $sdc_report] {
     }
 }
 
-# every clock propagated and every port constrained
+# every clock propagated and every driver annotated
 foreach clock [all_clocks] {
     if {![$clock is_propagated]} {
         lappend failures "clock [get_name $clock] is not propagated"

@@ -25,7 +25,7 @@ if {$level eq "plumet_tnc"} {
 
 # parasitics as sign-off extracts them
 # Sign-off sets these via resistances before extraction, and scales capacitance by the header's
-# C_UNIT at each corner; the copies below carry the same factors. The flat names hold plain slashes,
+# C_UNIT at each corner. The copies below carry the same factors. The flat names hold plain slashes,
 # so the copies divide paths with '|', as sign-off's do.
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms

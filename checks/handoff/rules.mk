@@ -44,7 +44,7 @@ $(HANDOFF)/plumet_tnc/plumet_tnc.v $(HANDOFF)/plumet_tnc/plumet_tnc_blackbox.v &
 	tclsh $(HANDOFF_CHECKS)/netlists.tcl $(HANDOFF_WORK)/plumet_tnc.v $(HANDOFF)/tnc_branch/tnc_branch.v \
 	    $(HANDOFF)/plumet_tnc/plumet_tnc.v $(HANDOFF)/plumet_tnc/plumet_tnc_blackbox.v
 
-# Liberty of the top, one corner a session; the partition hands over the views that the top was built on.
+# Liberty of the top, one corner a session. The partition hands over the views that the top was built on.
 $(HANDOFF)/plumet_tnc/plumet_tnc_%.lib: $(HANDOFF)/plumet_tnc/plumet_tnc_%.spef $(HANDOFF_CHECKS)/liberty.tcl \
     $(HANDOFF_CHECKS)/libraries.tcl $(HANDOFF_CHECKS)/database.tcl constraints/plumet_tnc.func.sdc
 	$(call handoff_session,$(call openroad_script,liberty),liberty_plumet_tnc_$*,$(call level_environment,plumet_tnc) HANDOFF_CORNER=$*)

@@ -54,7 +54,7 @@ if {![regexp {Found 0 unannotated drivers} $annotation]} {
 
 # port loads and drivers of the constraints, without their clocks
 # A clock defined here would give its network the ideal toggle rate in place of the workload's,
-# which counts the gated and stopped cycles; sign-off's power check defines none either.
+# which counts the gated and stopped cycles. Sign-off's power check defines no clock either.
 source constraints/environment.sdc
 
 # switching activity of the bench's sustained workload
