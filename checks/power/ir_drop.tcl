@@ -2,13 +2,14 @@ set level $::env(POWER_LEVEL)
 set database $::env(POWER_DATABASE)
 set top_database $::env(POWER_TOP_DATABASE)
 set result $::env(POWER_RESULT)
-set activity $::env(IR_ACTIVITY)
+set activity_file $::env(IR_ACTIVITY_FILE)
+set parasitics $::env(IR_PARASITICS)
 set nets {VDD VSS}
 set branches {u_branch0 u_branch1 u_branch2 u_branch3}
 
-foreach path [list $database $top_database] {
+foreach path [list $database $top_database $activity_file $parasitics] {
     if {![file readable $path]} {
-        error "no database $path"
+        error "no file $path"
     }
 }
 read_db $database
@@ -28,12 +29,64 @@ foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 regexp {_(\d+)p(\d+)V_} [file tail $cells] -> whole fraction
 set volts [expr {double("$whole.$fraction")}]
 
-# clocks and ports of the functional mode
-source constraints/$level.func.sdc
+# extracted wires at the typical corner
+# Sign-off extracts after making every escaped slash in the flat names plain, and its SPEF divides
+# paths with '|'. The names here are made plain alike, and the timer takes the file's divider while
+# it reads the file, since it splits the names it looks up at its own.
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+        $object rename [string map [list "\\/" /] $name]
+    }
+}
+if {![regexp -line {^\*DIVIDER (\S)} [exec head -n 20 $parasitics] -> divider]} {
+    error "$parasitics has no DIVIDER line in its header"
+}
+sta::set_path_divider $divider
+read_spef $parasitics
+sta::set_path_divider /
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found 0 unannotated drivers} $annotation]} {
+    error "$parasitics leaves drivers unannotated: [string trim $annotation]"
+}
 
-# power estimate
-# No workload activity is read here: every net that is not a clock toggles in the given share of cycles.
-set_power_activity -global -activity $activity -duty 0.5
+# port loads and drivers of the constraints, without their clocks
+# A clock defined here would give its network the ideal toggle rate in place of the workload's,
+# which counts the gated and stopped cycles. Sign-off's power check defines no clock either.
+source constraints/environment.sdc
+
+# switching activity of the bench's sustained workload
+# The sign-off run's power check simulates the workload on the final netlist and writes each pin's
+# toggle rate and duty as a Tcl file, which sets them when sourced. Pins that it does not name would
+# keep the timer's default activity, so the check fails when fewer than 95% of them are named. The
+# file keeps its table in the namespace ::so, which must exist first.
+namespace eval ::so {}
+source $activity_file
+set pins 0
+set annotated 0
+foreach inst [get_cells *] {
+    if {[$inst liberty_cell] eq "NULL"} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+            continue
+        }
+        incr pins
+        if {[lindex [get_property $pin activity] 2] eq "user"} {
+            incr annotated
+        }
+    }
+}
+if {!$pins} {
+    error "no pin of a cell with Liberty in $database"
+}
+set coverage [expr {100.0 * $annotated / $pins}]
+if {$coverage < 95} {
+    error [format "%s names %d of %d pins (%.1f%%), fewer than 95%%" $activity_file $annotated $pins $coverage]
+}
 sta::redirect_string_begin
 report_power
 set text [sta::redirect_string_end]
@@ -275,7 +328,7 @@ proc onto_nodes {feeds wires segments unit} {
 }
 
 set channel [open $result.part w]
-puts $channel [format "POWER %s %.6e %.6e %s %s" $level $total $watts $activity $volts]
+puts $channel [format "POWER %s %.6e %.6e workload:%.2f%% %s" $level $total $watts $coverage $volts]
 
 # static drop of each rail at its worst instance
 set folder [file dirname $result]
