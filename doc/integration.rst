@@ -308,7 +308,8 @@ delays are 0 unless the latency rule above asks for more.
    * - rst_n
      - west
      - asynchronous in func, every shift clock in shift
-     - 8.68 ns from the pin to every synchronizer in func, input 10 to 20 ns in shift (see Resets)
+     - 8.68 ns from the pin to every synchronizer
+     - input 10 to 20 ns (see Resets)
    * - test_mode, scan_en
      - west
      - static
