@@ -40,6 +40,14 @@ foreach clock [lsort -unique $chain_clocks] {
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The partitions keep 2.68 ns of the period from their rst_n ports, so the top bounds the path from
+# the pin through the restart-hold gate to each port by the rest, 6.0 ns. The partitions' pins
+# exist only while they are hardened, and flat timing checks the share on its own.
+set branch_resets [get_pins -quiet u_branch*/rst_n]
+if {[llength $branch_resets]} {
+    set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n] -to $branch_resets
+}
+
 # clk_ring and clk_dsp crossings
 # The ring node hands each register access to clk_dsp and its answer back by a request and
 # acknowledge pair through two-flop synchronizers, and the data is stable while the request is

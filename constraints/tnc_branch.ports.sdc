@@ -37,9 +37,11 @@ set_output_delay {*}$aux_edge -max $scan_outside [get_ports {scan_out[1]}]
 set_output_delay {*}$aux_edge -min 0.0 [get_ports {scan_out[1]}]
 
 # reset
-# rst_n asserts asynchronously and each domain releases it through its own synchronizer; the
-# bound keeps the assertion within one clk_dsp period of the pin, and hold has no meaning for it.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n asserts asynchronously and each domain releases it through its own synchronizer, and hold
+# has no meaning for it. The assertion must reach every flop within one clk_dsp period of the
+# chip's pin; the top takes 6.0 ns of it to the partition's port, so the partition keeps 2.68 ns,
+# its 2.2 ns share and the synchronizers' recovery time.
+set_max_delay 2.68 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk_aux and clk_dsp crossings

@@ -613,12 +613,11 @@ registers' spread. The functional ``rst_n`` shares leave 8.68 - 6.0 - 2.2 = 0.48
 synchronizers' recovery time. Branch 3 is the farthest from the ``rst_n`` pin, about 3.4 mm
 along the strip.
 
-The shares of ``rst_n`` in shift are in the shift constraints of both levels. The functional
-constraints still give both levels the whole 8.68 ns from ``rst_n``. To carry the shares,
-the partition's bound would become 8.68 - 6.0 = 2.68 ns, which holds its 2.2 ns and the
-recovery time, and the top would bound the path from the pin to the partitions' ``rst_n``
-ports by 6.0 ns. Until then the flat timing judges both shares. The skew and insertion
-shares are targets for each level's clock tree.
+The shares of ``rst_n`` are in the constraints of both levels. In func the partition bounds
+its ``rst_n`` port by 8.68 - 6.0 = 2.68 ns, which holds its 2.2 ns and the recovery time, and
+the top bounds the path from the pin to the partitions' ``rst_n`` ports by 6.0 ns. The shift
+shares are in the shift constraints. The flat timing judges both shares as well. The skew
+and insertion shares are targets for each level's clock tree.
 
 The figures below are from the flat timing of the branch after its second ECO (5e15a88) and
 the top of rebuild 5 (built again at 14c64bd), with each level's extracted parasitics
