@@ -78,7 +78,7 @@ $(OUT)/5_pdn.odb: $(OUT)/pdn.inputs $(OUT)/4_scan.odb
 	$(call openroad,pdn)
 
 $(OUT)/place.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/place.tcl $(SCRIPTS)/reset_tree.tcl $(wildcard $(LEVEL)/place_*.tcl $(LEVEL)/reset_tree.tcl $(LEVEL)/regions.tcl),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS))
+	$(call inputs_hash,$(SCRIPTS)/place.tcl $(SCRIPTS)/reset_tree.tcl $(wildcard $(LEVEL)/place_*.tcl $(LEVEL)/reset_tree.tcl),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS))
 $(OUT)/6_place.odb: $(OUT)/place.inputs $(OUT)/5_pdn.odb
 	$(call openroad,place)
 

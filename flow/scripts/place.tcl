@@ -1,6 +1,5 @@
 source flow/scripts/load.tcl
 load_stage 5_pdn.odb
-level_hook regions
 set density $::env(PLACE_DENSITY)
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 
