@@ -331,6 +331,23 @@ class Branch:
         assert (self.store.taps, self.store.delay) == (restored[0], restored[1])
 
 
+# stop at the ports: the rx samples that a branch still accepts after a RUN write clears its bit, counted in
+# clk_dsp edges from the first one after the clk_ring edge that follows the one sampling byte 5 of the write
+
+STOP_LAST_ACCEPTED = 5
+STOP_FIRST_DROPPED = 7
+
+
+def stop_accepts(sample_edge, first_edge):
+    """True when the rx sample sampled at clk_dsp edge sample_edge is accepted, False when it is dropped, and
+    None at the one edge where the ring synchronizer decides."""
+    if sample_edge <= first_edge + STOP_LAST_ACCEPTED:
+        return True
+    if sample_edge >= first_edge + STOP_FIRST_DROPPED:
+        return False
+    return None
+
+
 # plumet_tnc: registers, tap_store and the stop and restart rules
 
 class Top:

@@ -329,3 +329,11 @@ def test_tap_shift_rounds_total_delay_change():
     assert tnc.tap_shift((10, 0), (10, 127)) == 0
     assert tnc.tap_shift((10, 0), (9, 0)) == -1
     assert tnc.tap_shift((10, 0), (11, 0)) == 1
+
+
+def test_stop_accepts_a_prefix_with_one_undecided_edge():
+    decisions = [tnc.stop_accepts(edge, 100) for edge in range(95, 115)]
+    assert decisions.index(None) == 100 + tnc.STOP_LAST_ACCEPTED + 1 - 95
+    assert decisions.count(None) == 1
+    assert all(decisions[:decisions.index(None)])
+    assert not any(decisions[decisions.index(None) + 1:])

@@ -6,33 +6,28 @@ RESTART_TOP_NETLIST ?= $(PLUMET_TNC_NETLIST)
 RESTART_BRANCH_NETLIST ?= $(TNC_BRANCH_NETLIST)
 RESTART_SEED ?= 2
 RESTART_CYCLES ?= 40000
-RESTART_TIMEOUT ?= 1800
-RESTART_THREADS = 3
+RESTART_TIMEOUT ?= 3600
+RESTART_EXCESS_LIMIT = 32
 
 RESTART_DIR = checks/restart
 RESTART_OUT ?= build/checks/restart
-RESTART_CASES = $(RESTART_OUT)/cases
-RESTART_SCENARIO = $(RESTART_CASES)/random/scenario.txt
+RESTART_CASE = $(RESTART_OUT)/case
+RESTART_PLAN = $(RESTART_CASE)/plan.txt
 RESTART_RTL = $(wildcard rtl/common/*.v rtl/branch/*.v rtl/top/*.v)
-RESTART_BENCH = tb/plumet_tnc_tb.sv
+RESTART_BENCH = $(RESTART_DIR)/restart_tb.v
 
-# Every flop and memory word starts from a random value (Verilator is two-state), so a state that
-# no reset reaches shows as a difference from the model instead of an unknown. The model runs on one
-# thread, because three threads took three times the processor time on the placed netlists for the
-# same run time. Run-once code is compiled without optimisation, which cut the build from 12 to 5 minutes.
-RESTART_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --top-module plumet_tnc_tb \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-	-DFUNCTIONAL --x-assign unique --x-initial unique -Irtl \
-	--build-jobs $(RESTART_THREADS) --verilate-jobs $(RESTART_THREADS) \
-	-MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1"
-RESTART_PLUSARGS = +test=random +cases=$(RESTART_CASES) +traffic_cycles=$(RESTART_CYCLES) +trace \
-	+verilator+seed+$(RESTART_SEED) +verilator+rand+reset+2
+# four-state simulation in Icarus, with cell models from Liberty; the SRAM models and the flops of both
+# models assign their outputs with nonblocking assignments, so registers behind a deeper clock tree do not
+# see a neighbour's new value in the same time step
+RESTART_ICARUS = iverilog -g2012 -DFUNCTIONAL -Irtl -s restart_tb
+RESTART_MODELS_rtl = $(CELLS_COMPACT_MODELS) $(SRAM_MODELS) $(RESTART_RTL)
+RESTART_MODELS_netlist = $(CELLS_COMPACT_MODELS) $(SRAM_MODELS) $(RESTART_BRANCH_NETLIST) $(RESTART_TOP_NETLIST)
 
 .PHONY: restart-sim restart-sim-rtl restart-case FORCE
 
 restart-sim: $(RESTART_OUT)/netlist/run.log
 restart-sim-rtl: $(RESTART_OUT)/rtl/run.log
-restart-case: $(RESTART_SCENARIO)
+restart-case: $(RESTART_PLAN)
 
 # settings that change a product without touching a file, rewritten only when they change
 restart_settings = @mkdir -p $(dir $@); echo "$(1)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -43,46 +38,52 @@ $(RESTART_OUT)/case.settings: FORCE
 $(RESTART_OUT)/netlist.settings: FORCE
 	$(call restart_settings,$(RESTART_TOP_NETLIST) $(RESTART_BRANCH_NETLIST))
 
+$(RESTART_OUT)/rtl.settings: FORCE
+	$(call restart_settings,rtl)
+
 # case from the reference model
-$(RESTART_SCENARIO): $(RESTART_DIR)/gen_restart.py model/plumet_tnc.py model/gen_cases.py rtl/tnc_defines.vh $(RESTART_OUT)/case.settings
-	rm -rf $(RESTART_CASES)
-	python3 -B $< --out $(RESTART_CASES) --seed $(RESTART_SEED) --cycles $(RESTART_CYCLES) > $(RESTART_OUT)/case.log \
+$(RESTART_PLAN): $(RESTART_DIR)/gen_restart.py model/plumet_tnc.py model/gen_cases.py rtl/tnc_defines.vh $(RESTART_OUT)/case.settings
+	rm -rf $(RESTART_CASE)
+	python3 -B $< --out $(RESTART_CASE) --seed $(RESTART_SEED) --cycles $(RESTART_CYCLES) > $(RESTART_OUT)/case.log \
 		|| { cat $(RESTART_OUT)/case.log; exit 1; }
 	cat $(RESTART_OUT)/case.log
 
 # builds
-$(RESTART_OUT)/netlist/obj/restart: $(CELLS_MODELS) $(SRAM_MODELS) $(RESTART_BRANCH_NETLIST) $(RESTART_TOP_NETLIST) \
-		$(RESTART_BENCH) $(RESTART_OUT)/netlist.settings
-	rm -rf $(dir $@)
-	mkdir -p $(dir $@)
-	/usr/bin/time -f "restart-sim netlist build: %e s, %M kB" -o $(RESTART_OUT)/netlist/build.time \
-		$(RESTART_VERILATOR) --Mdir $(dir $@) -o restart $(filter %.v %.sv,$^) > $(RESTART_OUT)/netlist/build.log 2>&1 \
-		|| { tail -n 30 $(RESTART_OUT)/netlist/build.log; exit 1; }
-	cat $(RESTART_OUT)/netlist/build.time
+define restart_build
+$$(RESTART_OUT)/$(1)/simulation.vvp: $$(RESTART_BENCH) $$(RESTART_OUT)/$(1).settings $$(RESTART_MODELS_$(1))
+	mkdir -p $$(dir $$@)
+	rm -f $$@
+	$$(RESTART_ICARUS) -o $$@ $$(RESTART_BENCH) $$(RESTART_MODELS_$(1)) > $$(RESTART_OUT)/$(1)/build.log 2>&1 \
+		|| { grep -v 'sorry: ifnone' $$(RESTART_OUT)/$(1)/build.log | tail -n 30; echo "restart-sim $(1): the simulation did not build"; exit 1; }
+endef
 
-$(RESTART_OUT)/rtl/obj/restart: $(CELLS_MODELS) $(SRAM_MODELS) $(RESTART_RTL) $(RESTART_BENCH)
-	rm -rf $(dir $@)
-	mkdir -p $(dir $@)
-	/usr/bin/time -f "restart-sim RTL build: %e s, %M kB" -o $(RESTART_OUT)/rtl/build.time \
-		$(RESTART_VERILATOR) --assert --Mdir $(dir $@) -o restart $(filter %.v %.sv,$^) > $(RESTART_OUT)/rtl/build.log 2>&1 \
-		|| { tail -n 30 $(RESTART_OUT)/rtl/build.log; exit 1; }
-	cat $(RESTART_OUT)/rtl/build.time
+$(eval $(call restart_build,rtl))
+$(eval $(call restart_build,netlist))
 
-# runs; a run passes only with BENCH PASS as its verdict and a measured restart, so a crash, a time-out,
-# a missing file or a case with no restart fails it
-$(RESTART_OUT)/%/run.log: $(RESTART_OUT)/%/obj/restart $(RESTART_SCENARIO)
+# runs; a run passes only with BENCH PASS as its verdict, no error line, a measured restart of every branch
+# within the limit and no unknown output, so a crash, a time-out or a missing file fails it
+$(RESTART_OUT)/%/run.log: $(RESTART_OUT)/%/simulation.vvp $(RESTART_PLAN)
 	rm -f $@
 	/usr/bin/time -f "restart-sim $* run: %e s, %M kB" -o $(RESTART_OUT)/$*/run.time \
-		timeout $(RESTART_TIMEOUT) $< $(RESTART_PLUSARGS) > $@.partial 2>&1; \
+		timeout $(RESTART_TIMEOUT) vvp -n $< +case=$(RESTART_CASE) > $@.partial 2>&1; \
 		status=$$?; \
 		cat $(RESTART_OUT)/$*/run.time; \
-		grep -E '^ERROR|%Error|%Fatal' $@.partial | head -n 60; \
+		grep -E '^ERROR' $@.partial | head -n 60; \
 		grep -E '^FIGURE' $@.partial; \
 		grep -E '^BENCH' $@.partial; \
 		if [ $$status -ne 0 ]; then echo "restart-sim $*: the simulation exited with status $$status"; exit 1; fi; \
-		if ! grep -qx 'BENCH PASS' $@.partial || grep -qE 'BENCH FAIL|%Error|%Fatal' $@.partial; then \
+		if ! grep -qx 'BENCH PASS' $@.partial || grep -qE '^ERROR|BENCH FAIL' $@.partial; then \
 			echo "restart-sim $*: FAIL (log $@.partial)"; exit 1; fi; \
-		if ! grep -qE '^FIGURE restart_excess_samples [0-9]+$$' $@.partial; then \
-			echo "restart-sim $*: FAIL, no restart measured (log $@.partial)"; exit 1; fi
+		awk -v limit=$(RESTART_EXCESS_LIMIT) ' \
+			/^FIGURE restarts_b[0-3] / { restarts[$$2] = $$3 } \
+			/^FIGURE restart_excess_samples [0-9]+$$/ { excess = $$3; measured = 1 } \
+			/^FIGURE unknown_outputs_/ { if ($$3 != 0) unknown = 1 } \
+			END { \
+				for (b = 0; b < 4; b++) if (restarts["restarts_b" b] < 1) { print "no restart of branch " b; bad = 1 } \
+				if (!measured) { print "no restart measured"; bad = 1 } \
+				else if (excess > limit) { print "restart excess " excess " samples, limit " limit; bad = 1 } \
+				if (unknown) { print "unknown outputs"; bad = 1 } \
+				exit bad }' $@.partial \
+		|| { echo "restart-sim $*: FAIL (log $@.partial)"; exit 1; }
 	mv $@.partial $@
 	@echo "restart-sim $*: PASS"
