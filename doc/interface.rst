@@ -310,6 +310,49 @@ at the port, so 1 to 7 clk_aux edges never make the branch ready. ready stays hi
 the next reset. A branch whose clk_aux is stopped never becomes ready.
 
 
+Stop and wake at the top ports
+------------------------------
+
+A stop request is a ring write to RUN that clears bit b. Let r be the clk_ring edge that
+samples byte 5 of that frame, and c the first clk_dsp edge after clk_ring edge r + 1. The
+request reaches RUN at clk_dsp edge c + 3, and ``run`` falls at the port of branch b after
+edge c + 5. Which rx<b> samples the branch still accepts follows from the edge at which
+rx<b>_valid is sampled.
+
+.. list-table:: rx<b> samples around a stop request
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rx<b>_valid sampled at
+     - Outcome
+   * - c + 5 or earlier
+     - Accepted. Its cor<b> follows 8 cycles later, during the drain if need be.
+   * - c + 6
+     - Accepted when the ring synchronizer takes one clk_dsp cycle longer, else dropped
+   * - c + 7 or later
+     - Dropped. No cor<b>_valid follows.
+
+Because rx samples are at least 15 cycles apart, at most one sample of a stream is
+undecided. The accepted samples are always the first ones of the stream, so the branch
+stops in the state of the sample after its last accepted one, whatever the cycle of the
+request within the slot, the block or a solver read.
+
+Aux samples that reach the dsp side of the FIFO while run is high are written into the
+alignment buffer, and later ones are discarded. An accepted rx sample n reads aux samples
+up to n - D + 1, which the arrival window delivers before the read, so the result does not
+depend on when the aux stream stops, as long as it does not stop before the rx stream.
+
+During the drain cor<b>_valid is high once for each accepted sample and never otherwise.
+cor<b>_data holds the last corrected sample until the branch is held in reset, which
+STATE shows as STOPPED, and is 0 from then on.
+
+From the RUN write that sets bit b until STATE shows the branch running, cor<b>_valid stays
+low and cor<b>_data stays 0. rx samples presented in this time are dropped while run is
+low. An aux sample presented during the wake can still be in the FIFO when run rises and
+would then become aux index 0, so the radio keeps both streams idle until STATE shows the
+branch running.
+
+
 Solver port
 -----------
 
@@ -375,6 +418,10 @@ connects the chains.
 With test_mode at 1 the root gates are open, every reset synchronizer passes rst_n through,
 and a branch's rst_n equals the pin, so a restart-hold flop on a chain cannot reset a
 branch during shift.
+
+In func mode each scan output shows the last register of its chain and is not specified.
+That register can be one without reset, so in a four-state simulation scan_out can be
+unknown until the register is first loaded.
 
 
 Ring
@@ -506,6 +553,9 @@ Where requests meet
      - Outcome
    * - A ring write clearing a STICKY bit and a status pulse setting it, in one cycle
      - Set wins. The bit stays 1.
+   * - A stop request and rx samples of the branch in the following cycles
+     - The samples sampled up to clk_dsp edge c + 5 are accepted, those from c + 7 on are
+       dropped (section Stop and wake at the top ports).
    * - A stop request (RUN bit cleared) and the solver's write-back for that branch
      - Stop wins. Nothing is written to the branch's tap or delay port or to the pending
        set after the request, and a commit due in the same cycle is not issued.
@@ -554,9 +604,12 @@ Obligations of the radio
 The design meets this interface only when the radio and the ring master keep to the
 following rules.
 
-* Both sample streams of a branch are idle while the branch is in STOPPED or in a wake,
-  until STATE shows it running. Samples presented between a stop request and run falling
-  at the branch may be accepted or dropped, and cor_valid shows which were accepted.
+* After a stop request the radio may go on presenting both streams of the branch until it
+  mutes them. It mutes the aux stream no earlier than the rx stream, and both before it
+  writes the next wake of the branch. The samples accepted are those of section Stop and
+  wake at the top ports, and cor_valid shows them.
+* Both sample streams of a branch are idle from the wake request until STATE shows the
+  branch running.
 * After a wake, both streams of the branch start on the same sample instant at index 0,
   so that the restored delay stays valid.
 * Aux sample i arrives within one slot of rx sample i, and the relative latency of the

@@ -644,6 +644,13 @@ wake ends, and a RUN bit set during a stop takes effect in STOPPED. The solver n
 writes a tap port of a branch during its restore, because that branch has no closed block
 before it runs.
 
+A stop request can land in any cycle of a running stream, in the middle of a slot or a
+block, during a solver read of the branch or in the slot that closes a block. The branch
+accepts the first samples of the stream up to the cycle at which run falls at its port,
+presents the cor of each of them and drops the rest (Plumet-TNC interface, section Stop and
+wake at the top ports). The reference model takes the accepted samples as the stream. A
+wake presents no cor until the branch runs, and the first samples after it are index 0.
+
 The restored state is the taps and delay that the branch would have used for the sample
 after its last accepted one. The pending set becomes committed only at a close, including
 a close during the drain, and is discarded otherwise, so the committed set equals that

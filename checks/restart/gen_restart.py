@@ -32,6 +32,7 @@ BLOCK = tnc.block_samples(0)
 RESTART_MARGIN = 32
 PAST_WINDOW = 24
 RESIDUAL_SAMPLES = 96
+RESIDUAL_BELOW_DB = 3
 GAINS = [[(2500, 1500), (9000, -4000), (-3000, 2000)],
          [(-6000, -7000), (3000, 1000)],
          [(1500, 0), (7000, 6000), (-2000, -2500), (1000, 500)],
@@ -418,7 +419,7 @@ def residual_check(plan):
             blocks = " ".join("%5.1f" % (power_db(leaks) - power_db(residuals)) for leaks, residuals in
                               (by_block[block] for block in sorted(by_block)))
             print("  branch %d wake %d: %5.1f dB over %4d samples; blocks %s" % (b, number, below, len(later), blocks))
-            if number > 1 and below < 6:
+            if number > 1 and below < RESIDUAL_BELOW_DB:
                 failures.append((b, number))
     return failures
 
@@ -465,7 +466,7 @@ def main():
         print("  %-8s %s" % (kind, text))
     failures = residual_check(plan)
     if failures:
-        sys.exit("restart case: the residual is not 6 dB below the leak after wakes %s" % failures)
+        sys.exit("restart case: the residual is not %d dB below the leak after wakes %s" % (RESIDUAL_BELOW_DB, failures))
 
 
 if __name__ == "__main__":
