@@ -40,7 +40,8 @@ reviewed in the same way. The runs named below are the runs of the top-level tes
        for it. The gate closes only when the branch is stopped and the solver has released
        it. A restarted branch is solved again from its first full block.
      - Bench run restart (a stop during a solver read and a wake before the solve would
-       have ended, checked against the model)
+       have ended, checked against the model), and the restart simulation on the netlists,
+       with stops at random cycles of a solver read
    * - DR-3
      - high
      - A full-scale diagonal product is 2^31, outside a signed 32-bit part, and 32 updates
@@ -80,7 +81,8 @@ reviewed in the same way. The runs named below are the runs of the top-level tes
      - The radio starts both streams of a restarted branch on the same sample instant.
        The tracker corrects remaining drift from the next full block.
      - Bench run restart (the aux clock phase changed across the stop, checked against the
-       model and for the residual to return below the leak)
+       model and for the residual to return below the leak), and the restart simulation on
+       the netlists, with a new aux clock phase at each wake
    * - DR-7
      - medium
      - A hold of 8 clk_dsp cycles (69.4 ns) is 2.1 clk_aux periods, so the aux domain saw
@@ -90,7 +92,8 @@ reviewed in the same way. The runs named below are the runs of the top-level tes
        are seen in the dsp domain.
      - Assertion in the branch that each domain sees at least 8 edges of its own clock
        under its own reset. Bench run restart (clk_aux started late, in which ready waits,
-       and 1 to 7 clk_aux edges, which must not make the branch ready)
+       and 1 to 7 clk_aux edges, which must not make the branch ready), and the same cases
+       in the restart simulation on the netlists
    * - DR-8
      - high
      - The partition's cells take 4,000 x 63.5 + 13,000 x 12 = 410,000 um2, not 380,000.
@@ -159,7 +162,8 @@ reviewed in the same way. The runs named below are the runs of the top-level tes
      - A stop request during the restart hold or while the wake waits for ready aborts the
        wake. The root gate closes, the branch reset stays held and the branch returns to
        STOPPED with nothing restored and the committed set unchanged.
-     - Bench run restart (a stop during a wake waiting for a halted clk_aux)
+     - Bench run restart (a stop during a wake waiting for a halted clk_aux), and the same
+       case in the restart simulation on the netlists
    * - R-15
      - high
      - The plan stacks the two banks at the partition's north-east corner with their pin rows

@@ -340,3 +340,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - routing, DRC and LVS pass
      - 609,127 um2 of cells
+   * - Restart simulation on the final netlists
+     - both
+     - 3085080
+     - netlist simulation, 40,891 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,108 samples exact, 18 restarts, excess 0, no unknown output

@@ -65,7 +65,7 @@ netlists and databases of both levels from those builds.
 | power at the bench workload | | tnc_branch 32.98 mW (5e15a88), plumet_tnc 165.74 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
-| 40,000-cycle random restart on the netlists | exact, within D + 32 | 9,183 samples exact over 12 restarts, excess 0 | `make restart-sim` |
+| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output (scan outputs apart); Verilator, seeds 3 to 42: 332,419 samples over 595 restarts, excess 0 | `make restart-sim`, 3085080 |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
 ## Open items
@@ -108,9 +108,9 @@ Every miss below stands in `signoff/pending` with its figure and cause.
 - **Timing-driven global placement** stops with a segmentation fault at the top level.
 - **The FIFO overflow** status (`sts_overflow`) is unreachable at the specified rates, so its
   two lines are the only ones of the branch that no run covers.
-- **The restart simulation** stops branches only between sample streams, because the
-  reference model cannot say which samples a branch stopped in mid-stream accepts, and it is
-  two-state, so unknowns show only as differences from the model.
+- **Scan outputs in func mode** are unknown in the four-state restart simulation in 7,138
+  of its 40,891 cycles, until the last register of each chain is first loaded. The
+  interface leaves them unspecified in func mode, and the simulation counts them apart.
 
 ## RTL freeze
 
@@ -154,5 +154,5 @@ to a cache folder.
 | `make signoff` | `make layout`, a full `signoff run` of each level, then every check below; it fails at the end if any did |
 | `make flat-timing clock-skew` | flat timing of both netlists with each level's parasitics in both modes at slow and fast, and clk_dsp and clk_aux skew and insertion over all registers |
 | `make scan-shift reset-xprop` | shift through every scan chain with the DR-4 patterns, and the four-state reset simulation in Icarus |
-| `make restart-sim` | 40,000 cycles of random stops and restarts under traffic on the final netlists, against the reference model |
+| `make restart-sim` | 40,000 cycles of stops at random cycles of full-rate streams and restarts on the final netlists, four-state in Icarus with every output checked for unknowns, then 40 more seeds two-state in Verilator, all against the reference model; `make restart-sim-rtl` runs the same on the RTL |
 | `make utilization ir-drop` | utilization of each level, and static IR drop per rail against each level's share |
