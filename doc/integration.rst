@@ -242,8 +242,10 @@ What the integrator must do
    until the branch reports running, and until it reports stopped after a stop.
 4. Drive rst_n low at power-up, for 20 clk_dsp cycles or longer as tested.
 5. Keep to the obligations of the radio in the Plumet-TNC interface, section Obligations
-   of the radio, in particular idle streams while a branch is not running and the start of
-   both streams of a restarted branch on the same sample instant.
+   of the radio, in particular the muting of both streams after a stop request, the aux
+   stream no earlier than the rx stream and both before the next wake, idle streams until
+   a woken branch runs, and the start of both streams of a restarted branch on the same
+   sample instant.
 6. Connect the 14 scan chains and hold test_mode and scan_en at 0 in functional use.
 7. Join VDD and VSS on TopMetal2 and keep the chip's drop to the block's pins within the
    chip's own budget.

@@ -151,9 +151,12 @@ What failed or went unchecked
 -----------------------------
 
 The scan outputs were unknown in 7,138 of the 40,891 cycles. In func mode each shows the
-last register of its chain, which can be a register without reset, so the bench counts
-these cycles apart and does not fail on them; the interface now says that scan_out is not
-specified in func mode. Every other output was known on every cycle.
+last register of its chain, which can be a register without reset. A traced run of the
+short case showed bit 0 of every partition's scan_out (its clk_dsp chain) going unknown
+when the branch is first clocked, at cycle 1,223, and known again at cycles 2,139 to 8,361,
+and the top's scan outputs unknown only where they carry those bits. The bench counts these cycles apart and does not fail on
+them; the interface now says that scan_out is not specified in func mode. Every other
+output was known on every cycle.
 
 No stop landed in the 31-cycle restart hold. A ring frame takes 8 clk_ring cycles, 37 clk_dsp
 cycles, so a stop written after a wake reaches the sequence after its hold has ended; only

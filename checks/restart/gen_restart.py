@@ -14,7 +14,6 @@ DSP_PERIOD = 8680
 DSP_FIRST = 5000
 RING_PERIOD = 40000
 RING_FIRST = 3300
-RESET_RELEASE = 205700
 FRAME_EDGES = 14
 STREAM_LEAD = 40
 AUX_PERIOD = 32550
@@ -91,10 +90,8 @@ class Stream:
 
 
 class Plan:
-    def __init__(self, seed, cycles):
+    def __init__(self, seed):
         self.random = random.Random(seed)
-        self.seed = seed
-        self.cycles = cycles
         self.top = tnc.Top()
         self.channels = [None] * tnc.BRANCHES
         self.timed = []
@@ -106,7 +103,6 @@ class Plan:
         self.history = [[] for _ in range(tnc.BRANCHES)]
         self.residuals = [[] for _ in range(tnc.BRANCHES)]
         self.wakes = [0] * tnc.BRANCHES
-        self.aux_halted = [False] * tnc.BRANCHES
         self.stream_end = [0] * tnc.BRANCHES
 
     # timed commands at clk_dsp edges
@@ -219,12 +215,10 @@ class Plan:
 
     def halt_aux(self, b, edge):
         self.at("auxhalt", b, edge)
-        self.aux_halted[b] = True
 
     def restart_aux(self, b, edge):
         self.aux_clock(b, edge)
         self.at("auxrun", b, edge)
-        self.aux_halted[b] = False
 
 
 def configure(plan):
@@ -449,7 +443,7 @@ def main():
     parser.add_argument("--cycles", type=int, default=40000)
     arguments = parser.parse_args()
 
-    plan = Plan(arguments.seed, arguments.cycles)
+    plan = Plan(arguments.seed)
     configure(plan)
     schedule(plan, arguments.cycles)
     write_case(plan, arguments.out)

@@ -187,7 +187,6 @@ module restart_tb;
     reg [63:0] aux_phase [0:3];
     reg [3:0]  aux_halted = 4'b0000;
     integer    aux_edges_left [0:3];
-    reg [63:0] aux_rises [0:3];
 
     genvar g;
     generate
@@ -195,7 +194,6 @@ module restart_tb;
             reg [63:0] rise;
             initial begin
                 aux_edges_left[g] = 0;
-                aux_rises[g] = 0;
                 wait (clocks_started);
                 forever begin
                     rise = aux_phase[g] + (($time + 1 > aux_phase[g]) ?
@@ -205,7 +203,6 @@ module restart_tb;
                         wait (!aux_halted[g]);
                     end else begin
                         clk_aux[g] = 1'b1;
-                        aux_rises[g] = aux_rises[g] + 1;
                         #(aux_period[g] / 2);
                         clk_aux[g] = 1'b0;
                         if (aux_edges_left[g] > 0) begin
@@ -247,7 +244,11 @@ module restart_tb;
             fields = 8;
             while (fields == 8) begin
                 fields = $fscanf(file, "%s %d %d %d %d %d %d %d\n", name, a0, a1, a2, a3, a4, a5, a6);
-                if (fields == 8) begin
+                if (fields == 8 && commands == COMMANDS) begin
+                    $display("ERROR the plan has more than %0d lines", COMMANDS);
+                    $display("BENCH FAIL: unreadable plan");
+                    $finish;
+                end else if (fields == 8) begin
                     command_name[commands] = name;
                     command_argument[commands][0] = a0;
                     command_argument[commands][1] = a1;
@@ -292,6 +293,16 @@ module restart_tb;
     always @(branch_reset_n or branch_ready or branch_run) begin
         if (trace) begin
             $display("TRACE %0t ps: branch rst_n %b ready %b run %b", $time, branch_reset_n, branch_ready, branch_run);
+        end
+    end
+
+    wire [21:0] scan_outputs = {scan_out, dut.u_branch3.scan_out, dut.u_branch2.scan_out, dut.u_branch1.scan_out,
+                                dut.u_branch0.scan_out};
+
+    always @(scan_outputs) begin
+        if (trace && checking) begin
+            $display("TRACE %0t ps, clk_dsp edge %0d: scan_out %b, branches %b %b %b %b", $time, edge_now(0), scan_out,
+                     dut.u_branch3.scan_out, dut.u_branch2.scan_out, dut.u_branch1.scan_out, dut.u_branch0.scan_out);
         end
     end
 
@@ -810,6 +821,9 @@ module restart_tb;
                 word_count[b][0] = command_argument[line][1];
                 word_count[b][1] = command_argument[line][2];
                 word_count[b][2] = command_argument[line][3];
+                if (word_count[b][0] > WORDS || word_count[b][1] > WORDS || word_count[b][2] > WORDS) begin
+                    error($sformatf("branch %0d: the case has more than %0d words of a kind", b, WORDS));
+                end
             end else if (command_name[line] == "auxclk" && command_argument[line][1] == 0) begin
                 aux_period[command_argument[line][0]] = command_argument[line][2];
                 aux_phase[command_argument[line][0]] = command_argument[line][3];
