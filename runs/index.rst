@@ -342,7 +342,7 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 609,127 um2 of cells
    * - Restart simulation on the final netlists
      - both
-     - 3085080
+     - 03ea217
      - netlist simulation, 40,891 cycles
      - 
      - 

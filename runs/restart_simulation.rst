@@ -50,10 +50,10 @@ Results
 -------
 
 ``make restart-sim`` with the top's ``9_final.v`` and the branch's ``10_eco.v`` of the
-present builds (``PLUMET_TNC_NETLIST`` and ``TNC_BRANCH_NETLIST``), seed 2, with the bench
-and generator of f41bbb9, whose case is the same at the commit of this record::
+present builds (``PLUMET_TNC_NETLIST`` and ``TNC_BRANCH_NETLIST``), seed 2, at 03ea217. A
+run at f41bbb9 had given the same figures in 1,486 s::
 
-    restart-sim netlist Icarus run: 1486.03 s, 754712 kB
+    restart-sim netlist Icarus run: 1473.30 s, 754604 kB
     FIGURE unknown_outputs_top 0
     FIGURE unknown_scan_out_cycles 7138
     FIGURE restart_excess_samples 0
@@ -101,8 +101,8 @@ and generator of f41bbb9, whose case is the same at the commit of this record::
      - 5, 1, 0, 0, 1
 
 The same target runs seeds 3 to 42 in Verilator on the same netlists, each 40,000 cycles
-from random initial values, in 2 min 46 s together with the generation of their cases,
-after a build of 135 s. They compared
+from random initial values, in 139 s of simulation together after a build of 131 s, so the
+whole target took 30 minutes. They compared
 332,419 samples over 595 restarts with an excess of 0 and no difference in any restart
 window. Their stops landed 493 times in a running stream, 110 times during a solver read,
 19 times at a block close, 41 times during a restore and 77 times while a wake waited for

@@ -65,7 +65,7 @@ netlists and databases of both levels from those builds.
 | power at the bench workload | | tnc_branch 32.98 mW (5e15a88), plumet_tnc 165.74 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
-| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output (scan outputs apart); Verilator, seeds 3 to 42: 332,419 samples over 595 restarts, excess 0 | `make restart-sim`, 3085080 |
+| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output (scan outputs apart); Verilator, seeds 3 to 42: 332,419 samples over 595 restarts, excess 0 | `make restart-sim`, 03ea217 |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
 ## Open items
