@@ -356,20 +356,13 @@ in the Plumet-TNC specification, section Stop, drain and restart.
 Scan
 ----
 
-<<<<<<< HEAD
-The block has 14 scan chains at its west edge, each on one clock domain. Shift runs at
-25 MHz with ``test_mode`` and ``scan_en`` at 1 and every clock pin toggling. No chain mixes
-domains, so the tester may shift the domains on their own clock pins without lockup
-latches. In test mode every asynchronous reset follows the ``rst_n`` pin alone, and the
-tester holds rst_n high while it shifts and changes it only in the window given under Resets.
-=======
 The block has 14 scan chains at its west edge, each on one clock domain, and 18,708 scan
 flops in all. Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` at 1 and every clock
 pin toggling. No chain mixes domains, so the tester may shift the domains on their own
 clock pins without lockup latches. In test mode every asynchronous reset follows the
 ``rst_n`` pin alone and every root gate is open, and the tester holds rst_n high while it
-shifts. In functional use test_mode and scan_en are held at 0.
->>>>>>> handoff
+shifts and changes it only in the window given under Resets. In functional use test_mode
+and scan_en are held at 0.
 
 .. list-table:: Scan chains (``make scan-shift`` on the same databases)
    :header-rows: 1
@@ -441,9 +434,12 @@ What the integrator must do
    until the branch reports running, and until it reports stopped after a stop.
 5. Drive rst_n low at power-up, for 20 clk_dsp cycles or longer as tested.
 6. Keep to the obligations of the radio in the Plumet-TNC interface, section Obligations
-   of the radio.
+   of the radio, in particular the muting of both streams after a stop request, the aux
+   stream no earlier than the rx stream and both before the next wake, idle streams until
+   a woken branch runs, and the start of both streams of a restarted branch on the same
+   sample instant.
 7. Connect the 14 scan chains and hold test_mode and scan_en at 0 in functional use.
-8. Join VDD and VSS at the ends of the TopMetal2 straps and keep the chip's drop to the
-   block's pins within the chip's own budget.
+8. Join VDD and VSS at the ends of the TopMetal2 straps and keep the chip's drop to the block's pins within the
+   chip's own budget.
 9. Time the block with one corner loaded per session, using the Liberty view, SPEF and
    ``timing_corner`` of that corner.

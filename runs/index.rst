@@ -390,3 +390,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 
      - 
      - 4,041.6 x 1,617.84 um, 453 pins
+   * - Restart simulation on the final netlists
+     - both
+     - 03ea217
+     - netlist simulation, 40,891 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,108 samples exact, 18 restarts, excess 0, no unknown output
