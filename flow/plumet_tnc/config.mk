@@ -66,17 +66,17 @@ export PICTURE_SIZE = 1000 400
 export PICTURE_LEFS = $(FLOW_BUILD)/tnc_branch/abstract/tnc_branch.lef
 
 # routing
-# The top routes only in its strip and channels, since the partitions take Metal1 to TopMetal1. With
-# 0.2 on Metal3 and 0.05 above, a few gcells of the strip stayed over capacity, and the router's
-# extra iterations cleared them by sending 27 nets down a channel, along the die's bottom edge and up
-# another, about 2.7 mm further each. One was a clock net into the dcd solver, which then arrived
-# 2.1 ns late at the fast corner. With 0.1 on Metal3 and none above, global routing ends without
-# overflow in under a minute and no net leaves the strip.
-export ROUTE_ADJUSTMENTS = 0.3 0.1 0.0
+# The top routes only in its strip, since the partitions take Metal1 to TopMetal1 and the channels
+# and side margins are closed to signals (route_before.tcl). With 0.1 on Metal3 the 223 um strip
+# overflowed in a column over branch 1 and the router's extra passes sent 27 nets down the
+# channels; with Metal3 and the layers above at their full capacity global routing ends without
+# overflow after two extra passes.
+export ROUTE_ADJUSTMENTS = 0.3 0.0 0.0
 # A few gcells over by a track are left to the detailed router, which the full run's 50
 # iterations brought down to one.
 export ROUTE_OVERFLOW_LIMIT = 20
-export DPL_MAX_DISPLACEMENT = 600 1400
+# The legalizer keeps its default range, since no top net leaves the strip.
+export DPL_MAX_DISPLACEMENT =
 
 # finish and ECO
 # The finish stage's router stops after six passes, and the ECO, the top's final stage, repairs on

@@ -91,3 +91,33 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
+
+# channels
+# Global routing's extra passes cleared the strip's overflow by sending 27 strip nets down a
+# channel, along the die's south edge and up another, about 2.7 mm longer each, and a repair buffer
+# can stand only at either end. The channels and the die's west and east margins beside the
+# partitions carry no top signal, so they are closed to signal routing. The south margin stays
+# open for the main sample pins' short wires into the partitions.
+set strip_bottom 0
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tnc_branch"} {
+        set box [$inst getBBox]
+        lappend partition_boxes [list [$box xMin] [$box xMax]]
+        set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+    }
+}
+set partition_boxes [lsort -integer -index 0 $partition_boxes]
+set die [$block getDieArea]
+set gaps [list [list [$die xMin] [lindex $partition_boxes 0 0]]]
+for {set index 1} {$index < [llength $partition_boxes]} {incr index} {
+    lappend gaps [list [lindex $partition_boxes [expr {$index - 1}] 1] [lindex $partition_boxes $index 0]]
+}
+lappend gaps [list [lindex $partition_boxes end 1] [$die xMax]]
+foreach gap $gaps {
+    lassign $gap left right
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left [$die yMin] $right $strip_bottom
+    }
+}
+puts "routing closed in [llength $gaps] gaps beside the partitions, up to [ord::dbu_to_microns $strip_bottom] um"
