@@ -606,12 +606,12 @@ Each partition register arrives within the partition's skew of that partition's 
 arrival, and the top keeps every mean and its own registers inside its window, so the flat
 skew is at most 0.25 + 0.45 = 0.7 ns. The window also holds the spread of the clock's
 arrival at the four partitions (0.161 ns at slow) and any difference between the copies. The
-partition takes the smaller part because its tree spans 978 x 1,361 um and 2,814 registers,
+partition takes the smaller part because its tree spans 974 x 1,338 um and 2,814 registers,
 while the top's spans the 4 mm strip and balances its own 5,869 registers against four
 partitions. An even split, or 0.45 ns to the partition, would leave the top less than its own
 registers' spread. The functional ``rst_n`` shares leave 8.68 - 6.0 - 2.2 = 0.48 ns for the
-synchronizers' recovery time. Branch 3 is the farthest from the ``rst_n`` pin, about 3.4 mm
-along the strip.
+synchronizers' recovery time. Branch 3's ``rst_n`` port is the farthest from the ``rst_n``
+pin, 3,255 um away.
 
 The shares of ``rst_n`` are in the constraints of both levels. In func the partition bounds
 its ``rst_n`` port by 8.68 - 6.0 = 2.68 ns, which holds its 2.2 ns and the recovery time, and
@@ -812,13 +812,16 @@ Floorplan
 
 The die is a 2.5:1 rectangle with the north edge up. A top strip runs along the north edge
 and the four partitions stand below it in a row, all in R0, branch 0 at the west, with
-plain channels of 40 um between them. The strip holds ``ring_node``, ``tnc_regs`` and
-``clk_rst_ctrl`` at the west end, near clk_dsp and the ring pins. The solver, the tap
-store and the tracker sit in the middle. Above each branch the strip holds that branch's
-root gate with its enable flop and restart-hold flop beside it, the top's port registers
-of that branch and the aux feedthrough. The aux buses and clocks drop straight through the
-strip into each branch's north edge. The main sample ports leave each partition's south
-edge straight to the die's south pins, because the main path has the tightest budgets.
+plain channels of 18.24 um between them. The channels and the side margins are closed to
+the top's signals, so the top routes only in the strip. Each branch's root gate, with its
+enable flop and restart-hold flop beside it, is fixed in the strip straight above that
+partition's clk_dsp pin, and the top's dsp reset synchronizer is fixed at the strip's
+centre. The placer places the rest of the strip. ``ring_node`` and ``tnc_regs`` stand at the
+west end near clk_dsp and the ring pins, the tap store over branches 0 and 1, the tracker
+over branch 2 and the solver over branches 2 and 3 (section Sizes and margins). The aux
+buses and clocks drop straight through the strip into each branch's north edge. The main
+sample ports leave each partition's south edge straight to the die's south pins, because
+the main path has the tightest budgets.
 
 Inside the partition, the two 256 x 64 banks (784 x 119 um each) stand along the north
 and south edges, the upper bank in R0 and the lower one in MX, so that each bank's pin row
@@ -830,8 +833,8 @@ had to leave it at one end. At 40 um the channel overflowed global routing by 2,
 still left 794 (run record "tnc_branch clock tree and global route"). With the banks at the
 edges the overflow is 0. The banks and the 512 x 32 alignment buffer (417 x 191 um, R0,
 pins facing south) stand flush with the east edge, so that no sliver of cells lies beside
-them, and the buffer stands midway between the banks. The west gap beside the banks is about
-154 um wide and carries the aux, solver, tap and control wires from the north edge down to
+them, and the buffer stands midway between the banks. The west gap beside the banks is
+189.12 um wide and carries the aux, solver, tap and control wires from the north edge down to
 the logic. The main sample pins stand on the south edge west of the lower bank. The dsp
 reset synchronizer stands at the centre of the partition.
 
@@ -870,61 +873,111 @@ pins.
 Sizes and margins
 -----------------
 
-The sizes below were measured at TAPS = 12 by the first synthesis, the floorplan and the
-global placement of both levels. The sizes at TAPS = 8, at which the RTL is frozen, are in
-the Plumet-TNC README, section RTL freeze. Utilization is
-cell area after scan insertion plus SRAM area over the core area. The floorplan is sized
-before scan insertion, so the scan area in it is an estimate.
+The sizes below are those of the present build at TAPS = 8, from the floorplan and
+placement stages of both levels. Utilization is cell area after scan insertion plus SRAM
+area over the core area. The floorplan counts the scan area before the chains are
+inserted, as the difference between each flop and its scan twin, so the cell areas at the
+floorplan already hold it.
 
-.. list-table:: Area and die size (measured at TAPS = 12)
+.. list-table:: Partition size
    :header-rows: 1
    :widths: 36 44 20
 
    * - Item
      - Source or derivation
      - Value
-   * - Partition SRAM
+   * - SRAM
      - Two 256 x 64 and one 512 x 32 macro, LEF outlines
      - 266,081 um2
-   * - Partition cells before scan
-     - ORFS synthesis
-     - 466,356 um2
-   * - Partition scan
-     - Estimate for 3,768 flops
-     - 54,693 um2
-   * - Partition cells at the floorplan
-     - Synthesized netlist with the scan estimate
-     - 524,832 um2
-   * - Partition core at 56%
-     - (524,832 + 266,081) / 0.56
-     - 1,018.56 x 1,387.26 um
-   * - Partition outline
-     - Core and its margin
-     - 1,028.16 x 1,402.38 um
-   * - Partition utilization
-     - Global placement
-     - 57.6%
-   * - Top strip
-     - The core height above the partitions, where the top's cells at 56% over the core
-       width need 257.5 um
-     - 268.4 um
-   * - Top utilization in the strip
-     - Global placement
-     - 55.5%
-   * - Die width
-     - 4 x 1,028.16 + 3 x 40 um and the edge margins
-     - 4,243.68 um
-   * - Die height
-     - 1,402.38 + 268.4 um and the edge margins, 2.50:1
-     - 1,697.22 um
-   * - Die area
-     - 4,243.68 x 1,697.22 um
-     - 7.20 mm2
+   * - Cells after scan
+     - Synthesized netlist, of which 45,404 um2 of scan on 3,128 flops
+     - 463,387 um2
+   * - Core at 56%
+     - (463,387 + 266,081) / 0.56 = 1,302,621 um2, rounded to sites and rows
+     - 973.92 x 1,338.12 um
+   * - Outline
+     - Core and margins of 4.80 um (east and west) and 7.56 um (two rows, north and south)
+     - 983.52 x 1,353.24 um
+   * - West gap
+     - Core edge to the banks' west edge at 193.92 um, of which 10 um is the banks' halo
+     - 189.12 um
+   * - Utilization at placement
+     - Place stage's design area, 758,056 um2 over the core
+     - 58.2%
 
-The bank channel holds about 15,000 um2 of multiplexers and registers in 784 x 100 um,
-about 19% of its area (an estimate). The branch's 196 north pins lie in the west gap,
-where 234 um at the 0.48 um pitch gives about 487 tracks on each vertical layer. The pins
-alternate between Metal2 and Metal4, so they take about 20% of those tracks.
+The width of the partition is the one at which four partitions, three channels and the
+margins make a die of 2.5:1 with the strip above them. The partition's floorplan takes the
+strip, its halo and the die's margins as STRIP_HEIGHT = 242 um, so it needs the top's cell
+area before it can be sized.
+
+.. list-table:: Die size
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Item
+     - Source or derivation
+     - Value
+   * - Top cells after scan
+     - Synthesized netlist, of which 89,936 um2 of scan on 6,196 flops
+     - 507,419 um2
+   * - Die width
+     - 4 x 983.52 + 3 x 18.24 + 2 x 4.80 um
+     - 3,998.40 um
+   * - Die height
+     - 3,998.40 / 2.5, rounded down to whole rows of the core
+     - 1,598.94 um
+   * - Strip
+     - Core height 1,583.82 um less the partitions and their 6 um halo rounded up to rows
+       (1,360.80 um)
+     - 223.02 um
+   * - Strip utilization at the floorplan
+     - 507,419 um2 over 3,988.80 x 223.02 um (889,582 um2)
+     - 57.0%
+   * - Strip utilization at placement
+     - 540,209 um2 of placed cells over the same area
+     - 60.7%
+   * - Die area
+     - 3,998.40 x 1,598.94 um, against the goal of at most 6,400,000 um2
+     - 6,393,202 um2
+   * - Whole die
+     - 4 x (463,387 + 266,081) + 507,419 um2 over the die
+     - 53.6%
+
+The strip is allowed up to 58% at the floorplan, above the 56% starting utilization,
+because the die's height is rounded down to whole rows and the die-area goal leaves no row
+to spare. The rest of the die is channels, halos and margins.
+
+The branch's 196 north pins lie in the west gap between 52.32 and 145.92 um from the
+partition's west edge, one track apart, 98 on Metal2 and 98 on Metal4. The gap holds 394
+tracks of each vertical layer at the 0.48 um pitch, so the pins take 196 of the 788 tracks
+of Metal2 and Metal4, about 25%. The 66 south pins stand between 31.20 and 156.00 um, west
+of the lower bank.
+
+.. list-table:: Placement of the strip's units (top, placement stage)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Unit
+     - Cells
+     - Centroid east of the die's west edge, and the span of 90% of its cells
+   * - ``ring_node``
+     - 626
+     - 214 um, 26 to 665 um
+   * - ``tnc_regs``
+     - 582
+     - 817 um, 231 to 1,192 um
+   * - ``tap_store``
+     - 4,500
+     - 1,173 um, 394 to 1,823 um
+   * - ``clk_rst_ctrl``
+     - 693
+     - 1,087 um, 165 to 2,146 um
+   * - ``delay_tracker``
+     - 2,115
+     - 2,429 um, 1,875 to 2,853 um
+   * - ``dcd_solver``
+     - 7,672
+     - 3,053 um, 2,169 to 3,907 um
 
 Port budgets at the top follow from the requirements' external delays and the 260 ps
 setup uncertainty. They count from the mean clock arrival at the port registers, which
@@ -955,16 +1008,54 @@ both levels' SDC set with ``at_mean_arrival``.
      - input and output 14 ns
      - 25.74 ns
 
-Every branch port that crosses to the top is registered on both sides, and the plan
-bounds the hop between the two registers at about 1.5 mm (Plumet-TNC architecture plan,
-section Ports). The branch's register stands at its pin in the west gap, so the branch
-holds at most about 0.3 mm of the hop and the top up to about 1.2 mm. The hop has
+Every branch port that crosses to the top is registered on both sides. The hop has
 8.68 - 0.26 = 8.42 ns, which the partition's budget splits as 5.2 ns outside and 3.22 ns
-inside. The top's 5.2 ns holds its register's clock-to-output, its wire and the 0.7 ns of
-clk_dsp skew between the levels, which come to about 2.3 ns at about 1 ns per mm at the
-slow corner (an estimate until the top is placed). The branch's 3.22 ns holds at most
-0.3 mm of wire and its register's setup or clock-to-output. The south ports keep the
-chip's budgets, because rx and cor pass the top without a register.
+inside. The plan bounded the hop at about 1.5 mm (Plumet-TNC architecture plan, section
+Ports), and the placed design does not keep to it. A hop is measured as the distance from
+the top's port register to the partition's pin plus the distance from the pin to the
+partition's register, both in Manhattan distance between cell centres, with the partition
+at its origin in the top. The table gives the longest hop of each partition on clk_dsp. The
+top's registers of branch 0's bank port stand near the solver, about 2.7 mm east of branch
+0's pins, and the partition's own registers stand up to 0.81 mm from their pins
+(``sol_rd_data``, at the banks). Whether the hops close is judged by the setup checks of
+the top and of the flat timing of this build. The south ports keep the chip's budgets,
+because rx and cor pass the top without a register.
+
+.. list-table:: Longest register hop across the partition edge (clk_dsp)
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - Branch
+     - Port
+     - Top register to pin
+     - Pin to partition register
+     - Hop
+   * - 0
+     - ``sol_rd_addr[3]``
+     - 2,707 um
+     - 593 um
+     - 3,300 um
+   * - 1
+     - ``sol_rd_addr[3]``
+     - 1,706 um
+     - 593 um
+     - 2,299 um
+   * - 2
+     - ``sts_overflow``
+     - 1,065 um
+     - 739 um
+     - 1,804 um
+   * - 3
+     - ``sts_overflow``
+     - 2,168 um
+     - 739 um
+     - 2,907 um
+
+The top's port registers of each partition are fed by the solver, the tap store and the
+tracker, or feed them. The longest distance from a register of ``dcd_solver`` to a port
+register of branch 0 that it reaches through logic alone is 2,920 um (``read_data_port[9]``
+to ``shifted_imag[19]`` on the bank's read data), 2,005 um for branch 1, 1,331 um for branch 2
+and 1,847 um for branch 3. The aux hops on clk_aux are at most 1,052 um.
 
 .. list-table:: Partition port budgets (tnc_branch SDC)
    :header-rows: 1
@@ -1007,8 +1098,8 @@ chip's budgets, because rx and cor pass the top without a register.
 
 Minimum external delays are 0 at both levels. Each scan port is given half the period of
 its chain's clock outside the partition, because it is not registered at the top. In shift
-that is 20 ns of the 40 ns period, which holds the top's 14 ns at the west pins and up to
-about 3 mm of wire to branch 3 (an estimate). ``rst_n`` is asynchronous at both levels and
+that is 20 ns of the 40 ns period, which holds the top's 14 ns at the west pins and the wire
+to branch 3, whose ports lie about 3.3 mm from the west pins. ``rst_n`` is asynchronous at both levels and
 is bounded as the Plumet-TNC reset scheme states. ``test_mode`` and ``scan_en`` are held by
 case analysis in each mode.
 
@@ -1060,4 +1151,4 @@ Targets
      - 1.0% top, 2.0% partition
    * - Utilization at placement
      - 56% starting
-     - 57.6% partition, 55.5% top strip (global placement at TAPS = 12)
+     - 58.2% partition, 60.7% of the top's strip (placement at TAPS = 8)
