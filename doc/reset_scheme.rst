@@ -23,7 +23,7 @@ Domains
      - Release
    * - Top clk_dsp
      - ``reset_sync`` in ``clk_rst_ctrl``
-     - Middle of the top strip, clocked as a normal leaf of the top's tree
+     - Fixed at the centre of the top strip, clocked as a normal leaf of the top's tree
      - 2 clk_dsp edges after rst_n rises
    * - Top clk_ring
      - ``reset_sync`` in the ring domain of ``ring_node``
@@ -49,22 +49,53 @@ between the domains starts from its reset value on both sides, so no transfer is
 across a crossing until both sides are released.
 
 
-Branch reset tree
------------------
+Reset trees
+-----------
 
-The branch's dsp reset reaches at most 3,454 flops, the length of the branch's clk_dsp
-scan chain at TAPS = 12, in a partition of 1,028 x 1,402 um (Plumet-TNC specification,
-section Sizes and margins). With the kit's fanout limit of 8 the buffer tree has at least
-four levels (8^4 = 4,096), and its longest run from the centre to a corner is about
-1.2 mm.
+Each level's dsp reset reaches thousands of flops, so its tree is built at placement by
+location. The loads are split in halves along the longer side until each group has at most
+8, the kit's fanout limit, each group gets a buffer at its centre, and the buffers are
+grouped the same way level by level until the root drives at most 8. The figures below are
+from the place stage's log of each level and from its database.
 
-The synchronizer stands at the centre of the partition and is clocked as a normal leaf of
-the branch's clock tree. Its release is therefore launched by a clock edge that reaches it
-at the same time as it reaches the flops it releases, within the clock skew. Were it
-clocked near the root, the release would be launched up to the 5.1 ns insertion before the
-capturing edge, and removal at the fast corner would need a reset tree slower than that
-difference. The top's dsp synchronizer follows the same rule, and it stands in the middle
-of the strip so that its tree spans at most half the die width, about 2.1 mm.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Synchronizer
+     - Tree built at placement
+     - Farthest load from the tree's root
+   * - tnc_branch
+     - Fixed at the partition's centre (491.52 and 510.72 um east, 676.62 um north)
+     - 2,812 loads under 352, 44 and 6 buffers, three levels below the root
+     - 1,130 um
+   * - plumet_tnc
+     - Fixed at the strip's centre (1,999.20 and 2,018.40 um east, 1,500.66 um north)
+     - 5,867 loads under 734, 92, 12 and 2 buffers, four levels below the root
+     - 2,047 um
+
+The synchronizer stands at the centre of its tree and is clocked as a normal leaf of its
+level's clock tree. Its release is therefore launched by a clock edge that reaches it at the
+same time as it reaches the flops it releases, within the clock skew. Were it clocked near
+the root, the release would be launched up to the 5.1 ns insertion before the capturing
+edge, and removal at the fast corner would need a reset tree slower than that difference.
+
+The top's tree reaches every flop of the strip, the root-gate enable flops and the
+restart-hold flops. The synchronizer stands at the strip's centre and not in the west end
+of ``clk_rst_ctrl``, so the tree spans half the strip either way. Each branch's enable and
+restart-hold flops are fixed above that branch's clk_dsp pin, 75 to 120 um east of the
+partition's west edge, so branch 0's are the farthest from the tree's root, 2,018 um (enable)
+and 1,994 um (restart hold), and branch 3's are 1,139 um and 1,163 um away. The placement's
+repair then adds one buffer in front of about half the top's loads, so they lie four to
+seven buffers below the synchronizer.
+
+The partition's tree does not survive its placement. The partition is placed timing-driven,
+and the placer keeps the repair of its timing-driven passes, which removed 2,942 and 5,651
+buffers in its two passes, the tree's 402 among them, and buffered the nets again. In the partition's
+databases the reset net is therefore driven through 461 buffers of the repair, with the
+loads one to nine buffers below the synchronizer. Recovery and removal on that tree are
+judged by sign-off as for any other.
 
 The restart hold is a flop in ``clk_rst_ctrl`` beside the branch's root gate, in the top's
 clk_dsp domain. Its output and the pin meet in one AND gate, the only logic on the
@@ -82,8 +113,8 @@ and, in shift mode, for every flop that ``rst_n`` resets.
 The recovery path is the synchronizer's clock-to-output and the reset tree. It has
 8.68 - 0.26 - 0.7 = 7.72 ns after the setup uncertainty and the clk_dsp skew. With about
 0.5 ns of clock-to-output and 0.3 ns of recovery time (estimates), the tree has about
-6.9 ns, against the 2 to 3 ns that four buffer levels over 1.2 mm are expected to take at
-the slow corner (an estimate until the clock tree is built).
+6.9 ns for 1.13 mm in the partition and 2.05 mm in the strip. The slack on this build comes
+from its sign-off.
 
 Removal holds when the synchronizer's clock-to-output plus the shortest path through the
 tree exceeds the leaf-to-leaf skew at the fast corner, the removal time and the 50 ps hold
