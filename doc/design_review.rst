@@ -218,3 +218,22 @@ Findings R-16 to R-19 come from that review.
        whole 8.68 ns.
      - ``make clock-skew`` and ``make flat-timing``: on the present databases 0.248 and
        0.435 ns, 1.721 and 2.842 ns, 1.629 and 3.614 ns at slow
+   * - R-19
+     - medium
+     - The specification's sizes and margins and the reset scheme still described the
+       geometry of TAPS = 12. They gave a west gap of 234 um where the build had about
+       154 um (about 320 tracks of a vertical layer, 31% taken by pins), a bank channel that
+       no longer exists and a die of 7.20 mm2. The top's dsp reset synchronizer stood
+       mid-strip while ``clk_rst_ctrl`` stood at the west end, 3 to 4 mm from branch 3's
+       enable and restart-hold flops, which at the plan's rate takes 5.1 to 6.4 ns of a
+       6.9 ns recovery budget. The 1.2 mm top hop no longer held, with the solver about
+       1.9 mm from branch 0's port registers.
+     - The sizes and margins are derived again at TAPS = 8 from the present outline
+       (Plumet-TNC specification, section Sizes and margins): a 189.12 um west gap whose
+       pins take about 25% of its vertical tracks, a die of 6,393,202 um2 and a strip at
+       57.0%. The top's synchronizer is fixed at the strip's centre, which puts branch 0's
+       enable and restart-hold flops farthest from the tree's root, at about 2.0 mm
+       (Plumet-TNC reset scheme, section Reset trees). The register hops are given as
+       measured, up to 3,300 um on branch 0's bank port.
+     - ``make flat-timing`` (recovery and removal per level and mode). The figures come
+       from the sign-off of this build.
