@@ -63,10 +63,10 @@ global_connect
 check_placement -verbose
 
 # test inputs
-# The functional constraints hold test_mode and scan_en by case analysis, and their port nets reach
-# the partitions, so the clock stage's rule keeps them from repair and they reached the clock gates'
-# SCE pins with up to 8.4 ns of slew. They are repaired here with the case analysis lifted, and kept
-# from later repair again afterwards.
+# The functional constraints hold test_mode and scan_en by case analysis, so no repair sees the
+# slew of their nets, which reached the clock gates' SCE pins with up to 8.4 ns before port buffers
+# stood at these ports. They are repaired here with the case analysis lifted, and their port nets
+# are kept from later repair again afterwards.
 set test_nets {}
 foreach port {test_mode scan_en} {
     set net [[$block findBTerm $port] getNet]
@@ -80,7 +80,7 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach net $test_nets {
     $net setDoNotTouch 1
 }
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+detailed_placement
 check_placement -verbose
 
 # clock routing rules

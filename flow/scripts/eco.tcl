@@ -82,6 +82,34 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
     }
 }
 puts "wire buffers: $wire_buffers"
+
+# sram inputs
+# An SRAM input's slew limit (0.595 ns at slow) holds at the pin, at the far end of its wire, where
+# repair judges the driver. A net that runs 660 um from its buffer to bank 1's A_DIN[40] read
+# 0.630 ns there, so every SRAM input over 0.5 ns gets a buffer beside it, on the logic side.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] <= 0.5} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set side [expr {$y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 5000 : -5000}]
+        puts [format "%s at %.3f ns gets a buffer" [get_full_name $pin] [get_property $pin slew_max]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name sram_buffer -net_name sram_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + $side}]]]
+        incr sram_buffers
+    }
+}
+puts "sram input buffers: $sram_buffers"
 level_hook eco_ports
 
 repair_design -slew_margin 10 -cap_margin 10
@@ -174,6 +202,6 @@ puts $channel [format "after:  setup at slow %.3f ns (tns %.3f ns), hold at fast
     [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
 puts $channel [format "slew and capacitance violations: %d, %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
-puts $channel "wire buffers: $wire_buffers, nets routed again: $touched, router violations: $markers, antenna violations: $antenna_violations"
+puts $channel "wire buffers: $wire_buffers, sram input buffers: $sram_buffers, nets routed again: $touched, router violations: $markers, antenna violations: $antenna_violations"
 close $channel
 puts [exec cat $out/reports/eco.txt]
