@@ -77,7 +77,6 @@ while {[llength $loads] > 8} {
         set net [odb::dbNet_create $block reset_net_${level}_$index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         foreach load $group {
             set iterm [lindex $load 0]
             $iterm disconnect
@@ -91,5 +90,10 @@ while {[llength $loads] > 8} {
     puts "reset tree level $level: $index buffers of [$master getName]"
     set loads $next_loads
     incr level
+}
+foreach inst [$block getInsts] {
+    if {[string match reset_tree_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 puts "reset tree: $level levels below the root, which drives [llength $loads]"
