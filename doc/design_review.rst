@@ -6,9 +6,9 @@ Plumet-TNC requirements by reviewers who had no part in it. They worked concrete
 through the plan and reported only faults they could show, each with its failing case.
 Findings DR-1 to DR-9 come from that review and R-10 to R-12 from a later review of the
 plan. R-13 and R-14 were found after the plan was fixed, and R-15 by the partition's global
-routing. R-15 changes the plan's floorplan and has not had a review of its own. Every fix is
-in the Plumet-TNC specification or the Plumet-TNC interface. Later work that changes the architecture is
-reviewed in the same way. The runs named below are the runs of the top-level testbench.
+routing. R-15 changed the plan's floorplan, and R-16 to R-19 come from the review of the
+floorplan as built. Every fix is in the Plumet-TNC specification or the Plumet-TNC
+interface. Later work that changes the architecture is reviewed in the same way. The runs named below are the runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +214,22 @@ Findings R-16 to R-19 come from that review.
        specification, section Budgets between the levels): skew 0.25 ns to the partition
        and a 0.45 ns window to the top, insertion 2.0 ns and 3.1 ns, and the functional
        ``rst_n`` bound 2.2 ns and 6.0 ns. The flat checks report every share and fail on one
-       exceeded. The functional constraints of both levels still bound ``rst_n`` by the
-       whole 8.68 ns.
+       exceeded. The functional constraints carry the ``rst_n`` shares, 2.68 ns from the
+       partition's port (its share and the recovery time) and 6.0 ns from the pin to each
+       partition's port.
      - ``make clock-skew`` and ``make flat-timing``: on the present databases 0.248 and
        0.435 ns, 1.721 and 2.842 ns, 1.629 and 3.614 ns at slow
+   * - R-18
+     - medium
+     - The die was sized below the 56% starting utilization. The first full pass held
+       3,421,341 um2 of cells and SRAMs in 6,538,662 um2 (52.3%), with three 40 um channels
+       that carry no top signal and a 251 um strip sized for TAPS = 12.
+     - The channels are 18.24 um, what the grid's straps and spacing need, and closed to
+       the top's signals. Each partition is sized at 56% (983.52 x 1,353.24 um), and the
+       strip takes the rest of a 2.5:1 die, 223.0 um for the top's frozen cells at 57.0%,
+       since the rows round the die's height down and the goal leaves no row to spare. The
+       die is 3,998.40 x 1,598.94 um, 6,393,202 um2 against the goal of 6,400,000 um2.
+     - Sign-off's goals (die_area_um2) and ``make utilization``
    * - R-19
      - medium
      - The specification's sizes and margins and the reset scheme still described the
