@@ -4,7 +4,7 @@ export FLOW_BUILD := $(FLOW_ROOT)/build/flow
 export NUM_CORES ?= 8
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(CURDIR)/level.mk -C $(CURDIR)
 
-STAGES = synth floorplan pins scan pdn place timing abstract picture cts route finish
+STAGES = synth floorplan pins scan pdn place timing abstract picture routed-picture cts route finish
 
 .PHONY: all ci clean count $(foreach s,$(STAGES),tnc_branch-$(s) plumet_tnc-$(s))
 

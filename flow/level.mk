@@ -29,7 +29,7 @@ openroad = cd $(FLOW_ROOT) && /usr/bin/time -f "$(LEVEL) $(1): %e s, %M kB" -a -
 	openroad -no_init -threads $(NUM_CORES) -exit $(SCRIPTS)/$(1).tcl > $(OUT)/logs/$(1).log 2>&1 \
 	|| { tail -n 30 $(OUT)/logs/$(1).log; exit 1; }
 
-.PHONY: FORCE synth floorplan pins scan pdn place timing abstract checks picture
+.PHONY: FORCE synth floorplan pins scan pdn place timing abstract checks picture routed-picture
 FORCE:
 
 synth: $(OUT)/1_synth.v
@@ -110,6 +110,12 @@ $(OUT)/pictures/$(DESIGN_NAME).png: $(OUT)/6_place.odb $(SCRIPTS)/picture.tcl $(
 	mkdir -p $(OUT)/pictures
 	$(call openroad,picture)
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/pictures/$(DESIGN_NAME).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
+
+# layout picture of the routed block, from the final stage's DEF
+routed-picture: $(OUT)/pictures/$(DESIGN_NAME)_routed.png
+$(OUT)/pictures/$(DESIGN_NAME)_routed.png: $(OUT)/$(FINAL_STAGE).odb $(SCRIPTS)/picture.py
+	mkdir -p $(OUT)/pictures
+	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/$(FINAL_STAGE).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
 
 # clock tree, global route, detailed route and GDS (own stages)
 .PHONY: cts route finish eco
