@@ -170,6 +170,15 @@ level_hook reset_tree
 # placement with the chains
 global_placement -density $density -routability_driven -skip_initial_place {*}$timing_driven
 
+# The reset trees' buffers are kept only through global placement, whose timing-driven repair
+# would remove them; a kept buffer's input takes no repair buffer (RSZ-3006), so later repair may
+# size the tree's buffers and buffer its nets.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match reset_tree_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 save_stage 6_place_global.odb
 
 # electrical repair and legal rows

@@ -4,8 +4,8 @@
 # built here by location: the loads are split in halves along the longer side until each group has
 # 8 at most, the kit's fanout limit, and each group gets a buffer at its centre; the buffers are
 # then grouped the same way, level by level, until the root drives 8 at most. The level names its
-# synchronizer's cells in reset_synchronizer. The buffers are kept from later repair, whose first
-# step under timing-driven placement removed every one of them from the branch.
+# synchronizer's cells in reset_synchronizer. The buffers are kept from global placement's repair,
+# whose first step under timing-driven placement removed every one of them from the branch.
 set block [ord::get_db_block]
 set root ""
 set root_loads 0
