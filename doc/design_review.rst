@@ -202,6 +202,20 @@ Findings R-16 to R-19 come from that review.
      - Failing case
      - Fix
      - Covered by
+   * - R-16
+     - high
+     - The south ports left the top no budget and no place for a cell. The partition kept
+       the chip's whole 3.9 ns and 4.3 ns on rx and cor, and a top port buffer or repair
+       cell could stand only in the strip or a channel, 1.8 to 4.5 mm away: on cor0 about
+       4.3 + 4.5 + 1.0 + 0.26 = 10.1 ns against 8.68 ns.
+     - No top cell goes on an rx or cor net; the top's port buffers stand at every other
+       port. The partition buffers each of its ports from placement on, with the chip's
+       load (10 fF) and driver (sg13g2_buf_4) in both levels' constraints, and its ECO keeps
+       0.5 ns of extra hold on rx. The die pins stand 23.2 to 63.3 um (rx) and 17.7 to
+       126.4 um (cor) from the partition's first cell on the net
+       (``checks/handoff/port_distance.py`` on this build's databases). No row band was
+       added along the south edge.
+     - Sign-off slack and electrical at both levels
    * - R-17
      - medium
      - The clk_dsp skew and insertion and the functional ``rst_n`` bound were given in full

@@ -1,8 +1,9 @@
 """Distance from each main-sample die pin of the top to the partition's own port buffer.
 
 The rx and cor nets of the top run straight from the die's south pins to the partitions' pins,
-and the first and last cells on them are the port buffers inside each partition. The distance
-is the Manhattan length from the die pin's centre to that buffer's pin, with the partition's
+and the first and last cells on them are the port buffers inside each partition (on rx, the
+hold delay cell that the partition's ECO puts ahead of the buffer). The distance is the
+Manhattan length from the die pin's centre to that cell's pin, with the partition's
 placement applied.
 """
 
@@ -34,7 +35,7 @@ def main():
             continue
         found = None
         for iterm in bterm.getNet().getITerms():
-            if iterm.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            if iterm.getInst().getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                 found = iterm
         if found is None:
             sys.exit(f"partition port {name} has no port buffer")
