@@ -111,12 +111,6 @@ $(OUT)/pictures/$(DESIGN_NAME).png: $(OUT)/6_place.odb $(SCRIPTS)/picture.tcl $(
 	$(call openroad,picture)
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/pictures/$(DESIGN_NAME).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
 
-# layout picture of the routed block, from the final stage's DEF
-routed-picture: $(OUT)/pictures/$(DESIGN_NAME)_routed.png
-$(OUT)/pictures/$(DESIGN_NAME)_routed.png: $(OUT)/$(FINAL_STAGE).odb $(SCRIPTS)/picture.py
-	mkdir -p $(OUT)/pictures
-	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/$(FINAL_STAGE).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
-
 # clock tree, global route, detailed route and GDS (own stages)
 .PHONY: cts route finish eco
 cts: $(OUT)/7_cts.odb
@@ -125,6 +119,12 @@ eco: $(OUT)/10_eco.odb
 # FINAL_STAGE names the database that the GDS, the netlist and sign-off take.
 FINAL_STAGE ?= 10_eco
 finish: $(OUT)/$(FINAL_STAGE).gds
+
+# layout picture of the routed block, from the final stage's DEF
+routed-picture: $(OUT)/pictures/$(DESIGN_NAME)_routed.png
+$(OUT)/pictures/$(DESIGN_NAME)_routed.png: $(OUT)/$(FINAL_STAGE).odb $(SCRIPTS)/picture.py
+	mkdir -p $(OUT)/pictures
+	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/$(FINAL_STAGE).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
 
 $(OUT)/cts.inputs: FORCE
 	$(call inputs_hash,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL)/clock_*.tcl))
