@@ -54,16 +54,16 @@ tnc_branch,bench_samples_compared_b1,2568
 tnc_branch,bench_samples_compared_b2,2568
 tnc_branch,bench_samples_compared_b3,2568
 tnc_branch,bench_traffic_cycles,41181
-tnc_branch,cell_area_um2,529241
-tnc_branch,core_area_um2,1.30283e+06
-tnc_branch,die_area_um2,1.33054e+06
-tnc_branch,excepted_endpoints,6452
-tnc_branch,exceptions,10
-tnc_branch,hold_slack_ns,0.01041
-tnc_branch,max_delays_ns,8.68
+tnc_branch,cell_area_um2,534515
+tnc_branch,core_area_um2,1.30322e+06
+tnc_branch,die_area_um2,1.33094e+06
+tnc_branch,excepted_endpoints,18962
+tnc_branch,exceptions,12
+tnc_branch,hold_slack_ns,0.030297
+tnc_branch,max_delays_ns,51.36
 tnc_branch,period_ns,8.68
-tnc_branch,power_mw,32.9844
-tnc_branch,setup_slack_ns,0.306435
+tnc_branch,power_mw,33.2065
+tnc_branch,setup_slack_ns,0.405962
 tnc_branch,synth_cells,32455
-tnc_branch,timed_endpoints,19396
-tnc_branch,wire_length_um,1.82424e+06
+tnc_branch,timed_endpoints,19394
+tnc_branch,wire_length_um,1.78584e+06
