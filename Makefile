@@ -68,9 +68,9 @@ signoff: layout
 
 # the project's own checks, on the final netlists
 TNC_BRANCH_NETLIST = build/flow/tnc_branch/10_eco.v
-PLUMET_TNC_NETLIST = build/flow/plumet_tnc/10_eco.v
+PLUMET_TNC_NETLIST = build/flow/plumet_tnc/9_final.v
 POWER_BRANCH_DATABASE = build/flow/tnc_branch/10_eco.odb
-POWER_TOP_DATABASE = build/flow/plumet_tnc/10_eco.odb
+POWER_TOP_DATABASE = build/flow/plumet_tnc/9_final.odb
 include checks/cells/rules.mk checks/scan_shift/rules.mk checks/reset_xprop/rules.mk checks/restart/rules.mk
 include checks/timing/rules.mk checks/power/rules.mk checks/handoff/rules.mk
 

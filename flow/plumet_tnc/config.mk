@@ -79,7 +79,9 @@ export ROUTE_OVERFLOW_LIMIT = 20
 export DPL_MAX_DISPLACEMENT =
 
 # finish and ECO
-# The finish stage's router stops after six passes, and the ECO, the top's final stage, repairs on
-# the extracted wires and routes on until no marker is left, within 20 passes.
+# The top's GDS and sign-off take the finish stage's database. Its router stops after six passes,
+# and the ECO stage runs on request: it repairs on the extracted wires and routes within 20
+# passes, but its first pass over 174 rerouted nets left 20,478 markers.
+export FINAL_STAGE = 9_final
 export DROUTE_END_ITER = 6
 export ECO_DROUTE_END_ITER = 20
