@@ -231,8 +231,10 @@ Findings R-16 to R-19 come from that review.
        exceeded. The functional constraints carry the ``rst_n`` shares, 2.68 ns from the
        partition's port (its share and the recovery time) and 6.0 ns from the pin to each
        partition's port.
-     - ``make clock-skew`` and ``make flat-timing``: on the present databases 0.248 and
-       0.435 ns, 1.721 and 2.842 ns, 1.629 and 3.614 ns at slow
+     - ``make clock-skew`` and ``make flat-timing`` on the closure rebuild (683fb8f), worst
+       partition and top at slow: skew 0.218 and 0.482 ns (the top's window over its share,
+       listed in the pending rows), insertion 1.602 and 2.938 ns, ``rst_n`` 1.036 and
+       3.108 ns
    * - R-18
      - medium
      - The die was sized below the 56% starting utilization. The first full pass held
@@ -261,5 +263,6 @@ Findings R-16 to R-19 come from that review.
        enable and restart-hold flops farthest from the tree's root, at about 2.0 mm
        (Plumet-TNC reset scheme, section Reset trees). The register hops are given as
        measured, up to 3,300 um on branch 0's bank port.
-     - ``make flat-timing`` (recovery and removal per level and mode). The figures come
-       from the sign-off of this build.
+     - ``make flat-timing`` on the closure rebuild (683fb8f): recovery +3.559 ns at slow and
+       removal +0.325 ns at fast in func, recovery +7.613 ns and removal +10.188 ns in
+       shift, over all 18,576 reset pins

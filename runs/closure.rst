@@ -167,3 +167,83 @@ ECO now puts a buffer beside every SRAM input over 0.5 ns (one in this build,
      - +0.030
      - 0, 0
      - 8 repair and 76 hold buffers, 165 nets routed again, 0 markers, 0 antenna
+
+Top
+---
+
+The top keeps no cell on the rx and cor nets (review finding R-16) and buffers every other
+port from placement on (181 buffers). Its dsp reset tree is built by location from the
+synchronizer fixed at the strip's centre: 734, 92, 12 and 2 buffers for 5,867 loads.
+
+.. list-table:: plumet_tnc by stage
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Slew, capacitance
+     - Other
+   * - clock tree, placement estimates
+     - +0.237
+     - +0.031
+     - 12, 0
+     -
+   * - global route
+     - -0.416 before repair, +0.071 after
+     - +0.034
+     - 0, 0
+     - no overflow after two extra passes
+   * - finish, extracted as sign-off
+     - -0.446 (1 endpoint)
+     - +0.007
+     - 0, 4
+     - 932 router markers, 1 antenna net, 79 minutes on 11 threads
+   * - ECO, first pass
+     - 
+     - 
+     - 
+     - 14 wire, 53 repair and 15 hold buffers, 174 nets routed again, 20,478 markers after
+       the first pass; stopped
+
+The finish stage's router stops after six passes, and its three rounds of antenna repair
+(84, 10 and 2 nets, 223 diodes) each route again. Its markers lie mostly in one patch of the
+tap store at x 1,520 um, y 1,420 to 1,460 um, where the committed-clock leaves and the tap
+words cross; sign-off reads 81 rule markers and 33 shorts there, which fail its routing, DRC
+(15 spacing markers) and LVS (14 shorts). The one setup miss runs beside that patch, through
+a fanout tree of drive-1 buffers with 246, 160 and 120 fF of routed wire. The ECO, which
+routes on from the finish stage's wires, had 20,478 markers after its first pass over the
+174 nets it changed and was stopped, so the top's final stage stays the finish stage.
+
+Sign-off of the finish-stage database, against rebuild 5 built again (14c64bd):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rebuild 5
+     - Closure rebuild
+   * - setup at slow
+     - -1.125 ns, 76 endpoints
+     - -0.446 ns, 1 endpoint
+   * - slew and capacitance pins at slow
+     - 133, 148
+     - 0, 4
+   * - ports without a buffer
+     - 297
+     - 264 (rx and cor, buffered inside the partitions)
+   * - antenna nets
+     - 7, worst 622.34
+     - 1, 319.56
+   * - clock-pin slew at typical
+     - 168.91 ps on one pin
+     - met
+   * - routing, DRC, LVS
+     - pass (66 flow markers)
+     - 81 markers, 15 DRC, 14 shorts
+   * - die area
+     - 6,538,662 um2
+     - 6,393,202 um2
+
+What was not done: the top's ECO did not converge in a run's time, no further pass of the
+finish stage's router was tried on the tap store's patch, and the top's timing-driven global
+placement, which stops with a segmentation fault, was not reduced to a smaller case.

@@ -400,3 +400,23 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 
      - 
      - 8,108 samples exact, 18 restarts, excess 0, no unknown output
+   * - Closure rebuild of both levels
+     - tnc_branch
+     - 683fb8f
+     - ECO, sign-off (SIGNOFF PASS)
+     - +0.406
+     - 0.000
+     - +0.030
+     - 0
+     - 0 router, 0 antenna
+     - 61.4% of the core routed
+   * - Closure rebuild of both levels
+     - plumet_tnc
+     - 683fb8f
+     - finish, sign-off; the ECO stopped after its first pass
+     - -0.446
+     - -0.446
+     - +0.007
+     - 0
+     - 81 router markers and 33 shorts, 1 antenna
+     - 3,998.40 x 1,598.94 um, strip 70.6% routed

@@ -10,15 +10,25 @@ the delays from the edge taps, serves the 8-bit register ring and stops and rest
 branch on request. The partition is hardened once and placed four times under the top's
 strip.
 
-![tnc_branch after global placement, north up: the banks along the north and south edges, the alignment buffer between them](doc/pictures/tnc_branch_place.png)
-
-![plumet_tnc after global placement, north up: the strip above the four partitions](doc/pictures/plumet_tnc_place.png)
+![plumet_tnc routed, north up: the strip along the north edge above the four partitions](doc/pictures/plumet_tnc_routed.png)
 
 The specification, interface, integration notes, reset scheme and design review table are
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-FILL_STATUS
+The design is not signed off as a whole. `tnc_branch` is signed off: SIGNOFF PASS in its
+full `signoff run` on the closure rebuild at 683fb8f (run record "Closure rebuild of both
+levels"). `plumet_tnc` is not: on the same build its timing, slew, capacitance, clock slew,
+antenna and die area improve on the earlier build, but its detailed route leaves 81 router
+markers and 33 shorts in one patch of the tap store, which fail its routing and LVS checks;
+see "Open items". `make layout` takes both levels to GDS, and `make signoff` adds a full
+`signoff run` of each level, the project's own checks and the hand-off views. `make
+signoff` has not run end to end: its stages and checks were run one by one with the
+committed scripts. Every miss stands in `signoff/pending` with its figure and cause, and
+`runs/signoff.csv` is written by `signoff run --record`.
+
+The routed branch is drawn in `doc/pictures/tnc_branch_routed.png` (`make -C flow
+tnc_branch-routed-picture`).
 
 ## Targets and results
 
@@ -28,13 +38,82 @@ full `signoff run` of that level's configuration, which the runs record in
 `runs/signoff.csv`; the project's own checks are the make targets named, run on the final
 netlists and databases of that build.
 
-FILL_TABLE
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| clk_dsp cycles per corrected sample, each branch | at most 15 | 15 | signoff, both levels |
+| main path latency, rx valid to cor valid | at most 20 cycles | 8 | same |
+| restarted branch exact within its integer delay plus | 32 samples | 0 | same, and `make restart-sim` |
+| mutants caught, tnc_branch (all, control) | 85%, 70% | 96.7%, 80% | signoff, tnc_branch |
+| mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open) | `--only coverage,mutants`, 3c9b055 |
+| line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% | signoff, both levels |
+| cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
+| die area, plumet_tnc | at most 6,400,000 um2 | 3,998.40 x 1,598.94 um = 6,393,202 um2 | signoff, plumet_tnc (goals) |
+| global-route overflow | 0 | tnc_branch 0, plumet_tnc 0 | route stage of each level |
+| router markers, antenna, tnc_branch | 0 | 0, 0 | signoff, tnc_branch |
+| router markers, antenna, plumet_tnc | 0 | 81 markers and 33 shorts in one patch of the tap store; 1 net over the antenna ratio, 319.56 (open) | signoff, plumet_tnc |
+| setup at slow, hold at fast, tnc_branch | met | +0.406 ns, +0.030 ns | signoff, tnc_branch |
+| recovery, removal, gating, tnc_branch, both modes | met | met | signoff, tnc_branch |
+| setup and hold, plumet_tnc | met | setup -0.446 ns on 1 of 12,956 endpoints (open); hold met in both modes at every corner | signoff, plumet_tnc |
+| slew, capacitance and fanout, tnc_branch | within Liberty's and the SDC's limits | met at every corner, and a buffer at every switching port | signoff, tnc_branch |
+| slew, capacitance and fanout, plumet_tnc | same | slew and fanout met; capacitance over on 4 pins at slow, worst 310.3 fF (open); no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc |
+| clock-pin slew at typical, plumet_tnc | 150 ps | met | signoff, plumet_tnc |
+| flat timing, both levels, both modes, slow and fast | met | setup -0.446 ns at slow on the top's path (open); hold +0.005 ns at fast; removal +0.325 ns at fast and recovery +3.559 ns at slow; in shift, recovery +7.613 ns and removal +10.188 ns on all 18,576 reset pins | `make flat-timing` |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.549 ns, 4.541 ns at slow; 0.254 ns, 1.940 ns at fast; the top's share 0.482 ns against 0.45 ns (open) | `make clock-skew` |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.170 ns, 1.200 ns at slow; 0.091 ns, 0.548 ns at fast | same |
+| starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 70.6% routed | floorplan logs, `make utilization` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.545%, 0.534%; both 0.628%, 0.618% (the workload's activity) | `make ir-drop` |
+| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch |
+| grid, IR drop, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
+| LVS, DRC (partitions as checked blocks), routing, plumet_tnc | pass | LVS 14 shorts, DRC 15 spacing markers, routing 81 markers, all in the tap store's patch (open) | signoff, plumet_tnc |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS; plumet_tnc FILL_VERDICT | signoff, both levels |
+| power at the bench workload | | tnc_branch 33.21 mW, plumet_tnc FILL_POWER | signoff, both levels |
+| scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
+| no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
+| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | FILL_RESTART | `make restart-sim` |
+| DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
 ## Open items
 
 Every miss below stands in `signoff/pending` with its figure and cause.
 
-FILL_OPEN
+- **Top routing and LVS.** The top's detailed route stops after six passes
+  (`DROUTE_END_ITER`) and three rounds of antenna repair. It leaves 81 rule markers and 33
+  shorts, 63 of the markers in one 40 x 40 um patch of the tap store where its
+  committed-clock leaves and tap words cross, so sign-off's routing and LVS (14 shorts)
+  fail. The ECO stage would route on from there, but its first pass over its 174 rerouted
+  nets had 20,478 markers, so the top's final stage stays the finish stage.
+- **Top timing.** Setup misses by 0.446 ns on one endpoint, a tap-store read through a
+  fanout tree of drive-1 buffers beside that patch. Hold is met in both modes at every
+  corner. The flow's post-route reading now equals sign-off's (run record "Post-route
+  timing against sign-off").
+- **Top electrical and antennas.** Four pins carry up to 310 fF against 300 fF at slow, and
+  one net stays over the antenna ratio (319.56 against 200). Sign-off finds no port buffer
+  on the 264 rx and cor ports, because it reads the partitions through their abstract: the
+  partitions' own port buffers stand 17.7 to 126.4 um from those die pins. That item is a
+  fault of the command for this hierarchy (its pending row starts with `tool:`), and
+  `checks/handoff/port_distance.py` stands in for it.
+- **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26 (run at 3c9b055). No
+  legal input makes any of the five survivors change a port, so no test can catch them:
+  one is equivalent, one needs two ring accesses closer than the ring's frame spacing
+  allows, and three lose a reset that only test_mode at 1 can bypass. The reasoning for
+  each stands in `signoff/pending`.
+- **Unit placement in the strip.** The placer puts the tap store in the strip's west half
+  and the solver in its east half, and branch 0's and branch 3's port registers near the
+  solver, so register hops across the partition edge reach 3.3 mm (Plumet-TNC
+  specification, section Sizes and margins). A placement region for the solver failed in
+  the detailed placer (DPL-0036) and was dropped.
+- **Cell count.** The design synthesizes to 141,368 cells at TAPS = 8, the value nearest the
+  requirements' 83,000 (155,689 at 12). The breakdown by unit is in the run record "First
+  cell count and the choice of TAPS". No function was padded or cut.
+- **TAPS = 13** would take the solver 23 cycles over its budget of 1,800; the design is
+  built at 8.
+- **Timing-driven global placement** stops with a segmentation fault at the top level, which
+  is placed without it.
+- **The FIFO overflow** status (`sts_overflow`) is unreachable at the specified rates, so its
+  two lines are the only ones of the branch that no run covers.
+- **Scan outputs in func mode** are unknown in the four-state restart simulation for part of
+  the run, until the last register of each chain is first loaded. The interface leaves them
+  unspecified in func mode, and the simulation counts them apart.
 
 ## RTL freeze
 
