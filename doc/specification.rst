@@ -619,10 +619,10 @@ the top bounds the path from the pin to the partitions' ``rst_n`` ports by 6.0 n
 shares are in the shift constraints. The flat timing judges both shares as well. The skew
 and insertion shares are targets for each level's clock tree.
 
-The figures below are from the flat timing of the branch after its second ECO (5e15a88) and
-the top of rebuild 5 (built again at 14c64bd), with each level's extracted parasitics
-(``make flat-timing clock-skew``, run record "Reset timing in shift mode"). Where the four
-partitions differ, the worst is given.
+The figures below are from the flat timing of the closure rebuild of both levels at
+683fb8f, the branch after its ECO and the top's finish-stage database, with each level's
+extracted parasitics (``make flat-timing clock-skew``, run record "Closure rebuild of both
+levels"). Where the four partitions differ, the worst is given.
 
 .. list-table:: Shares as measured
    :header-rows: 1
@@ -634,37 +634,36 @@ partitions differ, the worst is given.
      - Fast
    * - Partition's clk_dsp skew
      - 0.25 ns
-     - 0.248 ns
-     - 0.133 ns
+     - 0.218 ns
+     - 0.101 ns
    * - Top's window
      - 0.45 ns
-     - 0.435 ns
-     - 0.181 ns
+     - 0.482 ns
+     - 0.248 ns
    * - Partition's clk_dsp insertion
      - 2.0 ns
-     - 1.721 ns
-     - 0.744 ns
+     - 1.602 ns (branch 1)
+     - 0.682 ns
    * - Top's clk_dsp insertion to a partition
      - 3.1 ns
-     - 2.842 ns (branch 2)
-     - 1.152 ns
+     - 2.938 ns (branch 1)
+     - 1.241 ns
    * - Partition's ``rst_n`` path in func
      - 2.2 ns
-     - 1.629 ns (branch 3)
-     - 0.581 ns
+     - 1.036 ns (branch 3)
+     - 0.383 ns
    * - Top's ``rst_n`` path in func
      - 6.0 ns
-     - 3.614 ns (branch 3)
-     - 1.416 ns
+     - 3.108 ns (branch 3)
+     - 1.273 ns
    * - Flat clk_dsp skew and insertion
      - 0.7 ns, 5.1 ns
-     - 0.495 ns, 4.560 ns
-     - 0.225 ns, 1.942 ns
+     - 0.549 ns, 4.541 ns
+     - 0.254 ns, 1.940 ns
 
-Every share is met. The partition's skew is 2 ps inside its share, so a rebuild of the
-partition must hold its tree's skew, and the top's window is 15 ps inside its own, set by
-the top's own registers, the earliest of which are clocked 0.28 ns before the earliest
-partition's mean arrival.
+Every share but the top's window at slow is met. The window is 32 ps over its share, and its
+earliest register is one of the tap store's committed registers, clocked at 3.991 ns. The
+flat skew and insertion are met, and the miss is listed in the pending rows.
 
 
 Stop, drain and restart
