@@ -7,9 +7,11 @@ team needs to place, power, clock, reset, test and time it. The function, the fl
 the derivation of every budget are in the Plumet-TNC specification, and the ports and
 registers in the Plumet-TNC interface.
 
-Every figure below was measured on the databases of rebuild 5 built again (the top at
-14c64bd, the branch at 1c7dbfe, run record "plumet_tnc clock tree and routing") or read from
-their sign-off runs, unless another run is named. The block is not signed off, and the
+The outline and the partitions' places are those of the closure rebuild of both levels at
+683fb8f (run record "Closure rebuild of both levels"). Every other figure below was measured
+on the databases of rebuild 5 built again (the top at 14c64bd, the branch at 1c7dbfe, run
+record "plumet_tnc clock tree and routing") or read from their sign-off runs, unless another
+run is named, and has not been measured again on the closure rebuild. The block is not signed off, and the
 misses that concern integration are listed in section Known misses.
 
 
@@ -81,9 +83,9 @@ warning from reading the SDC or the SPEF, fails the check.
 Outline and pins
 ----------------
 
-The block is 4,041.6 x 1,617.84 um with its origin at the lower left corner. The four
-partitions (977.76 x 1,360.8 um each) stand at x = 4.8, 1,022.88, 2,040.96 and 3,059.04 um
-and y = 7.56 um, with channels of 40.32 um between them. The strip of the top's own cells
+The block is 3,998.40 x 1,598.94 um with its origin at the lower left corner. The four
+partitions (983.52 x 1,353.24 um each) stand at x = 4.8, 1,006.56, 2,008.32 and 3,010.08 um
+and y = 7.56 um, with channels of 18.24 um between them, which carry no signal of the block. The strip of the top's own cells
 lies above them. Signal pins are 0.24 um wide and reach 1.0 um into the block from its edge,
 and the east edge has none. ``plumet_tnc_pins.txt`` lists every pin shape with its layer and centre.
 
