@@ -226,38 +226,39 @@ flat timing (run record "Reset timing in shift mode").
      - Run
    * - tnc_branch
      - func
-     - +1.772
-     - +0.313
-     - ``signoff run signoff/tnc_branch.toml --only timing``
+     - +1.436
+     - +0.325
+     - ``signoff run signoff/tnc_branch.toml``
    * - tnc_branch
      - shift
-     - +5.728
-     - +10.203
+     - +7.693
+     - +10.085
      - same
    * - plumet_tnc
      - func
-     - +2.226
-     - +0.561
-     - ``signoff run signoff/plumet_tnc.toml --only timing``
+     - +3.559
+     - +0.411
+     - ``signoff run signoff/plumet_tnc.toml``
    * - plumet_tnc
      - shift
-     - +11.397
-     - +9.965
+     - +11.933
+     - +10.172
      - same
    * - both, flat
      - func
-     - +1.772
-     - +0.314
+     - +3.559
+     - +0.325
      - ``make flat-timing``, 18,576 recovery and 18,540 removal endpoints
    * - both, flat
      - shift
-     - +7.501
-     - +9.972
+     - +7.613
+     - +10.188
      - ``make flat-timing``, 18,576 endpoints each
 
-The databases are the branch after its second ECO (5e15a88) and the top of rebuild 5 (built
-again at 14c64bd), with the constraints of this section. The partition's figures are its own,
-from its port, and the top's are its own flops with the partitions timed by their models.
+The databases are those of the closure rebuild of both levels at 683fb8f, the branch after
+its ECO and the top's finish-stage database, with the constraints of this section (run record
+"Closure rebuild of both levels"). The partition's figures are its own, from its port, and
+the top's are its own flops with the partitions timed by their models.
 
 
 Reset of one domain alone
