@@ -41,9 +41,15 @@ set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The partitions keep 2.68 ns of the period from their rst_n ports, so the top bounds the path from
-# the pin through the restart-hold gate to each port by the rest, 6.0 ns. The partitions' pins
-# exist only while they are hardened, and flat timing checks the share on its own.
-set branch_resets [get_pins -quiet u_branch*/rst_n]
+# the pin through the restart-hold gate to each port by the rest, 6.0 ns. The bound applies only
+# while the partitions are hardened, since their pins are no endpoints in a flat netlist, where
+# flat timing checks the share on its own.
+set branch_resets {}
+foreach branch [get_cells -quiet u_branch*] {
+    if {![get_property $branch is_hierarchical]} {
+        lappend branch_resets [get_pins [get_full_name $branch]/rst_n]
+    }
+}
 if {[llength $branch_resets]} {
     set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n] -to $branch_resets
 }
