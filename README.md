@@ -53,7 +53,7 @@ netlists and databases of that build.
 | router markers, antenna, plumet_tnc | 0 | 81 markers and 33 shorts in one patch of the tap store; 1 net over the antenna ratio, 319.56 (open) | signoff, plumet_tnc |
 | setup at slow, hold at fast, tnc_branch | met | +0.406 ns, +0.030 ns | signoff, tnc_branch |
 | recovery, removal, gating, tnc_branch, both modes | met | met | signoff, tnc_branch |
-| setup and hold, plumet_tnc | met | setup -0.446 ns on 1 of 12,956 endpoints (open); hold met in both modes at every corner | signoff, plumet_tnc |
+| setup and hold, plumet_tnc | met | setup -0.446 ns on 1 of 12,956 endpoints (open); hold +0.007 ns, met in both modes at every corner | signoff, plumet_tnc |
 | slew, capacitance and fanout, tnc_branch | within Liberty's and the SDC's limits | met at every corner, and a buffer at every switching port | signoff, tnc_branch |
 | slew, capacitance and fanout, plumet_tnc | same | slew and fanout met; capacitance over on 4 pins at slow, worst 310.3 fF (open); no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc |
 | clock-pin slew at typical, plumet_tnc | 150 ps | met | signoff, plumet_tnc |
@@ -65,11 +65,11 @@ netlists and databases of that build.
 | LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch |
 | grid, IR drop, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
 | LVS, DRC (partitions as checked blocks), routing, plumet_tnc | pass | LVS 14 shorts, DRC 15 spacing markers, routing 81 markers, all in the tap store's patch (open) | signoff, plumet_tnc |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS; plumet_tnc FILL_VERDICT | signoff, both levels |
-| power at the bench workload | | tnc_branch 33.21 mW, plumet_tnc FILL_POWER | signoff, both levels |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS; plumet_tnc SIGNOFF FAIL in its recorded run, with routing, DRC and LVS failing in one tap-store patch and the clock-slew row of the pending list left from the earlier build; every item that failed or stayed open there now has its row in `signoff/pending` | signoff, both levels |
+| power at the bench workload | | tnc_branch 33.21 mW, plumet_tnc 166.39 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
-| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | FILL_RESTART | `make restart-sim` |
+| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the closure rebuild's netlists: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output; Verilator, seeds 3 to 42: 332,419 samples over 595 restarts, excess 0 | `make restart-sim` |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
 ## Open items
@@ -155,6 +155,8 @@ to a cache folder.
 | `make count` | synthesis of both levels and the cell count by unit |
 | `make place` | both levels through global placement, with their timing reports |
 | `make -C flow tnc_branch-picture` | the layout picture of the placed branch |
+| `make -C flow plumet_tnc-routed-picture` | the layout picture of the routed top, as at the head of this file |
+| `openroad -python -exit checks/handoff/port_distance.py TOP.odb BRANCH.odb` | the distance from each rx and cor die pin to the partition's own first cell on that net, the check that stands in for sign-off's port-buffer item at the top |
 | `make layout` | both levels to GDS: the branch through its ECO and abstract, then the top against its views |
 | `make signoff` | `make layout`, a full `signoff run` of each level, then every check below; it fails at the end if any did |
 | `make flat-timing clock-skew` | flat timing of both netlists with each level's parasitics in both modes at slow and fast, clk_dsp and clk_aux skew and insertion over all registers, and each level's share of clk_dsp and of the rst_n bound |
