@@ -420,3 +420,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 81 router markers and 33 shorts, 1 antenna
      - 3,998.40 x 1,598.94 um, strip 70.6% routed
+   * - Restart simulation on the final netlists
+     - both
+     - 683fb8f
+     - netlist simulation of the closure rebuild, 40,891 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,108 samples exact, 18 restarts, excess 0, no unknown output, scan_out included

@@ -111,9 +111,10 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   is placed without it.
 - **The FIFO overflow** status (`sts_overflow`) is unreachable at the specified rates, so its
   two lines are the only ones of the branch that no run covers.
-- **Scan outputs in func mode** are unknown in the four-state restart simulation for part of
-  the run, until the last register of each chain is first loaded. The interface leaves them
-  unspecified in func mode, and the simulation counts them apart.
+- **Scan outputs in func mode** are left unspecified by the interface, and the four-state
+  restart simulation counts them apart: on rebuild 5's netlists they were unknown in 7,138
+  of its 40,891 cycles, until the last register of each chain was first loaded, and on the
+  closure rebuild's netlists in none.
 
 ## RTL freeze
 
