@@ -1,7 +1,6 @@
 FLOW_ROOT := $(abspath $(CURDIR)/..)
 export FLOW_ROOT
 export FLOW_BUILD := $(FLOW_ROOT)/build/flow
-export NUM_CORES ?= 8
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(CURDIR)/level.mk -C $(CURDIR)
 
 STAGES = synth floorplan pins scan pdn place timing abstract picture routed-picture cts route finish

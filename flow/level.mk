@@ -78,7 +78,7 @@ $(OUT)/5_pdn.odb: $(OUT)/pdn.inputs $(OUT)/4_scan.odb
 	$(call openroad,pdn)
 
 $(OUT)/place.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/place.tcl $(SCRIPTS)/reset_tree.tcl $(wildcard $(LEVEL)/place_*.tcl $(LEVEL)/reset_tree.tcl),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS))
+	$(call inputs_hash,$(SCRIPTS)/place.tcl $(SCRIPTS)/reset_tree.tcl $(wildcard $(LEVEL)/place_*.tcl $(LEVEL)/reset_tree.tcl),$(PLACE_DENSITY) $(PLACE_ROUTE_ADJUSTMENTS) $(PLACE_MAX_DENSITY) $(GPL_TIMING_DRIVEN) $(SCAN_CHAINS))
 $(OUT)/6_place.odb: $(OUT)/place.inputs $(OUT)/5_pdn.odb
 	$(call openroad,place)
 
@@ -127,7 +127,7 @@ $(OUT)/pictures/$(DESIGN_NAME)_routed.png: $(OUT)/$(FINAL_STAGE).odb $(SCRIPTS)/
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/$(FINAL_STAGE).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
 
 $(OUT)/cts.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL)/clock_*.tcl))
+	$(call inputs_hash,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL)/clock_*.tcl),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER))
 $(OUT)/7_cts.odb: $(OUT)/cts.inputs $(OUT)/6_place.odb
 	$(call openroad,cts)
 

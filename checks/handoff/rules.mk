@@ -7,8 +7,6 @@ HANDOFF_MODES = func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 3600
 
-# final database of each level, as its flow configuration names it
-final_stage = $(or $(shell sed -n 's/^export FINAL_STAGE = //p' flow/$(1)/config.mk),10_eco)
 HANDOFF_FLOW = build/flow
 HANDOFF_BRANCH_VIEWS = $(HANDOFF_FLOW)/tnc_branch/abstract
 handoff_database = $(HANDOFF_FLOW)/$(1)/$(call final_stage,$(1)).odb

@@ -1,6 +1,8 @@
 export DESIGN_NAME = plumet_tnc
 export DESIGN_NICKNAME = plumet_tnc
 export PLATFORM = ihp-sg13g2
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 11
 
 export BRANCH_VIEWS = $(FLOW_BUILD)/tnc_branch/abstract
 
@@ -60,10 +62,22 @@ export PDN_TOP_LAYER = TopMetal2
 
 # placement
 export PLACE_DENSITY = 0.62
+# The tap store's committed registers and their 32-to-1 read mux sit in about 600 x 223 um of the
+# strip, where some 930 nets cross a line for about 930 tracks on Metal3 and Metal5. Global routing
+# at full capacity saw no overflow, and the detailed router left its markers there. The placer's
+# congestion estimate takes the detailed router's room instead and spreads that area.
+export PLACE_ROUTE_ADJUSTMENTS = 0.65 0.5 0.15
+export PLACE_MAX_DENSITY = 0.75
 # timing-driven placement crashes here (GPL runTimingDriven, signal 11) after its virtual repair
 export GPL_TIMING_DRIVEN = 0
 export PICTURE_SIZE = 1000 400
 export PICTURE_LEFS = $(FLOW_BUILD)/tnc_branch/abstract/tnc_branch.lef
+
+# clock tree
+# With its own choice the tree builder put sg13g2_buf_16 at every node, leaves included (1,326 at
+# the top, 120 of them among the tap store's registers).
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER = sg13g2_buf_16
 
 # routing
 # The top routes only in its strip, since the partitions take Metal1 to TopMetal1 and the channels
@@ -79,9 +93,9 @@ export ROUTE_OVERFLOW_LIMIT = 20
 export DPL_MAX_DISPLACEMENT =
 
 # finish and ECO
-# The top's GDS and sign-off take the finish stage's database. Its router stops after six passes,
+# The top's GDS and sign-off take the finish stage's database. Its router stops after ten passes,
 # and the ECO stage runs on request: it repairs on the extracted wires and routes within 20
 # passes, but its first pass over 174 rerouted nets left 20,478 markers.
 export FINAL_STAGE = 9_final
-export DROUTE_END_ITER = 6
+export DROUTE_END_ITER = 10
 export ECO_DROUTE_END_ITER = 20

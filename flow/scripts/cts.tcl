@@ -28,8 +28,14 @@ level_hook clock_before
 # clock trees
 # Liberty's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most. Dummy loads are
 # left out because the tree builder finds no physical cell for them here (CTS-0118).
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
-    -repair_clock_nets -dont_use_dummy_load
+set tree_arguments [list -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+    -repair_clock_nets -dont_use_dummy_load]
+# CTS_BUFFERS names the tree's buffers and CTS_ROOT_BUFFER its root, where a level sets them; the
+# builder otherwise takes the kit's strongest buffer for every node, leaves included.
+if {$::env(CTS_BUFFERS) ne ""} {
+    lappend tree_arguments -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+}
+clock_tree_synthesis {*}$tree_arguments
 
 # The leaves of a tree, each with the number of sinks it drives, found from its root net.
 proc tree_leaves {net} {

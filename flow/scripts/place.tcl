@@ -168,7 +168,19 @@ level_hook place_ports
 level_hook reset_tree
 
 # placement with the chains
-global_placement -density $density -routability_driven -skip_initial_place {*}$timing_driven
+# PLACE_ROUTE_ADJUSTMENTS, where a level sets them, give the placer's congestion estimate the room
+# that detailed routing really has (Metal2, Metal3 and the layers above), so that it spreads the
+# crowded units, up to a local density of PLACE_MAX_DENSITY.
+set routability {}
+if {$::env(PLACE_ROUTE_ADJUSTMENTS) ne ""} {
+    lassign $::env(PLACE_ROUTE_ADJUSTMENTS) metal2 metal3 upper
+    set_global_routing_layer_adjustment Metal2 $metal2
+    set_global_routing_layer_adjustment Metal3 $metal3
+    set_global_routing_layer_adjustment Metal4-Metal5 $upper
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set routability [list -routability_max_density $::env(PLACE_MAX_DENSITY)]
+}
+global_placement -density $density -routability_driven -skip_initial_place {*}$routability {*}$timing_driven
 
 # The reset trees' buffers are kept only through global placement, whose timing-driven repair
 # would remove them; a kept buffer's input takes no repair buffer (RSZ-3006), so later repair may

@@ -1,6 +1,8 @@
 export DESIGN_NAME = tnc_branch
 export DESIGN_NICKNAME = tnc_branch
 export PLATFORM = ihp-sg13g2
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 8
 
 SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -50,8 +52,15 @@ export PDN_TOP_LAYER = TopMetal1
 
 # placement
 export PLACE_DENSITY = 0.62
+export PLACE_ROUTE_ADJUSTMENTS =
+export PLACE_MAX_DENSITY =
 export GPL_TIMING_DRIVEN = 1
 export PICTURE_SIZE = 560 770
+
+# clock tree
+# The branch keeps the tree builder's own buffer, with which it was signed off.
+export CTS_BUFFERS =
+export CTS_ROOT_BUFFER =
 
 # routing
 export ROUTE_ADJUSTMENTS = 0.65 0.5 0.15
