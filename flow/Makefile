@@ -3,6 +3,10 @@ export FLOW_ROOT
 export FLOW_BUILD := $(FLOW_ROOT)/build/flow
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(CURDIR)/level.mk -C $(CURDIR)
 
+# The stages of a level share its build folder, so targets here run one at a time even under
+# make -j.
+.NOTPARALLEL:
+
 STAGES = synth floorplan pins scan pdn place timing abstract picture routed-picture cts route finish
 
 .PHONY: all ci clean count $(foreach s,$(STAGES),tnc_branch-$(s) plumet_tnc-$(s))

@@ -63,9 +63,9 @@ export PDN_TOP_LAYER = TopMetal2
 # placement
 export PLACE_DENSITY = 0.62
 # The tap store's committed registers and their 32-to-1 read mux sit in about 600 x 223 um of the
-# strip, where some 930 nets cross a line for about 930 tracks on Metal3 and Metal5. Global routing
-# at full capacity saw no overflow, and the detailed router left its markers there. The placer's
-# congestion estimate takes the detailed router's room instead and spreads that area.
+# strip, where some 930 nets cross a line that has 1,062 tracks on Metal3 and Metal5. Global
+# routing at full capacity saw no overflow, and the detailed router left its markers there. The
+# placer's congestion estimate takes the detailed router's room instead and spreads that area.
 export PLACE_ROUTE_ADJUSTMENTS = 0.65 0.5 0.15
 export PLACE_MAX_DENSITY = 0.75
 # timing-driven placement crashes here (GPL runTimingDriven, signal 11) after its virtual repair
