@@ -7,12 +7,10 @@ team needs to place, power, clock, reset, test and time it. The function, the fl
 the derivation of every budget are in the Plumet-TNC specification, and the ports and
 registers in the Plumet-TNC interface.
 
-The outline and the partitions' places are those of the closure rebuild of both levels at
-683fb8f (run record "Closure rebuild of both levels"). Every other figure below was measured
-on the databases of rebuild 5 built again (the top at 14c64bd, the branch at 1c7dbfe, run
-record "plumet_tnc clock tree and routing") or read from their sign-off runs, unless another
-run is named, and has not been measured again on the closure rebuild. The block is not signed off, and the
-misses that concern integration are listed in section Known misses.
+The figures below were measured on release 1.0, the build of both levels at d33bacd (run
+record "Release 1.0"), or read from its sign-off runs and hand-off views, unless another run
+is named. The block is not signed off, and the misses that concern integration are listed in
+section Known misses.
 
 
 Views
@@ -125,7 +123,7 @@ Power
 -----
 
 The block has one supply, VDD, and one ground, VSS, with no power domains. Its supply pins
-are its TopMetal2 straps, 10 um wide, running east to west from x = 4.8 um to x = 4,036.8 um.
+are its TopMetal2 straps, 10 um wide, running east to west from x = 4.8 um to x = 3,993.6 um.
 The 21 VDD straps are centred at y = 58.96 + 75.6 k um (k = 0 to 20) and the 22 VSS straps
 at y = 21.16 + 75.6 k um (k = 0 to 21), so the two nets alternate every 37.8 um. TopMetal2
 is the kit's top layer, so the chip's grid can join the straps only at their ends, at the
@@ -139,7 +137,7 @@ drop of the chip's own grid up to these pins is outside that limit and is the ch
 budget. ``make ir-drop`` solves each level's grid at the power of the bench's sustained
 workload, with the supply entering at the straps' ends.
 
-.. list-table:: Static IR drop at the workload's power (run record "Static IR drop from the workload's activity")
+.. list-table:: Static IR drop at the workload's power (``make ir-drop``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -149,23 +147,23 @@ workload, with the supply entering at the straps' ends.
      - VSS
      - Share
    * - tnc_branch
-     - 32.9 mW
-     - 0.052%
-     - 0.034%
+     - 33.1 mW
+     - 0.083%
+     - 0.085%
      - 2.0%
    * - plumet_tnc, own grid
-     - 165.3 mW in all
-     - 0.436%
-     - 0.380%
+     - 160.3 mW in all
+     - 0.411%
+     - 0.430%
      - 1.0%
    * - Both levels
      -
-     - 0.488%
-     - 0.414%
+     - 0.494%
+     - 0.514%
      - 3.0%
 
-Sign-off's power check reports 165.74 mW for the whole block at the typical corner on that
-workload, about 138 mA from the 1.2 V supply.
+Sign-off's power check reports 160.84 mW for the whole block at the typical corner on that
+workload, about 134 mA from the 1.2 V supply.
 
 
 Clocks
@@ -226,29 +224,30 @@ much insertion of its own meets it.
      - fast
    * - clk_dsp
      - Launching rx<b>_data and rx<b>_valid, capturing cor<b>_data and cor<b>_valid
-     - 4.189
-     - 2.652
-     - 1.817
+     - 4.237
+     - 2.626
+     - 1.745
    * - clk_aux<b>
      - Launching aux<b>_data and aux<b>_valid (b = 0 to 3)
-     - 1.063 to 1.121
-     - 0.677 to 0.710
-     - 0.468 to 0.484
+     - 1.081 to 1.197
+     - 0.686 to 0.758
+     - 0.469 to 0.518
    * - clk_ring
      - Launching ring_in and ring_in_frame, capturing ring_out and ring_out_frame
-     - 1.191
-     - 0.748
-     - 0.503
+     - 0.834
+     - 0.517
+     - 0.339
 
 The partitions' own rx and cor registers see clk_dsp later than that mean. Measured flat
-through both levels, their mean arrival is 4.366 to 4.530 ns at slow, 2.748 to 2.836 ns at
-typ and 1.825 to 1.874 ns at fast across the four branches, with branch 2 the latest, and
-the 66 registers of one branch lie within 0.13 ns of each other. Sign-off timed the port
+through both levels, their mean arrival is 4.391 to 4.643 ns at slow, 2.692 to 2.908 ns at
+typ and 1.740 to 1.917 ns at fast across the four branches, with branch 1 the latest, and
+the 66 registers of one branch lie within 0.14 ns of each other. Sign-off timed the port
 budgets with these arrivals against the means in the table, so the chip keeps to the table.
-The aux and ring budgets leave 19.29 ns and 25.74 ns inside the block, so for them an
-unbalanced chip clock costs only hold margin, which a minimum external delay of the
-difference restores. ``plumet_tnc_clock_latency.txt`` holds every figure of this section,
-from ``make handoff`` (run record "Hand-off views of rebuild 5 built again").
+The aux and ring budgets left 19.29 ns and 25.74 ns inside the block on rebuild 5 (run record
+"Hand-off views of rebuild 5 built again"), so for them an unbalanced chip clock costs only
+hold margin, which a minimum external delay of the difference restores.
+``plumet_tnc_clock_latency.txt`` from ``make handoff`` holds every other figure of this
+section.
 
 
 Port budgets
@@ -405,22 +404,18 @@ Known misses
 The block is not signed off. The misses below stand in the project's pending list with
 their figures, and those that reach the chip are these.
 
-* Setup at the slow corner misses by 1.125 ns on 76 of 12,957 endpoints, all inside the
-  top's strip (worst from the solver's ``older[13]`` to ``waiting[0]``). No port budget is
-  among them, and hold is met in both modes at every corner.
-* Slew and capacitance exceed Liberty's limits on 133 and 148 pins of the top at slow, on
-  the strip's long wires, and on 37 and 5 pins of each partition.
-* 297 ports of the top and 122 of each partition meet logic with no port buffer, so the
-  chip's drivers see the inner gates' input capacitance and its loads hang on inner drivers.
-* Seven of the top's nets exceed the antenna ratio of 200 (worst 622), and the LEF carries
-  no antenna figures for the pins, so the chip's router cannot check the block's side of an
-  antenna.
-* One register clock pin behind branch 1's pending-clock gate in the tap store sees 169 ps
-  of clock slew at typical against 150 ps.
+* Setup at the slow corner misses by 0.451 ns on 11 of 12,956 endpoints, reads of the tap
+  store inside the top's strip. No port budget is among them.
+* Hold misses by up to 0.065 ns at slow on 6 endpoints, and by 0.019 ns at typ and
+  0.012 ns at fast on 1, in both modes, on scan stitches inside the tap store. No port is
+  among them.
+* Sign-off sees no port buffer on the 264 rx and cor ports, because their first and last
+  cells are the partitions' own port buffers, 17.7 to 126.4 um inside the die pins.
+* The LEF carries no antenna figures for the pins, so the chip's router cannot check the
+  block's side of an antenna.
 * The top catches 25 of 30 mutants against 26.
-* The LEF obstructs every layer over the block's outline up to x = 4,036.8 um, which covers
-  the TopMetal2 supply pins too, and leaves a strip of 4.8 um free at the east edge where the
-  straps end.
+* The LEF obstructs every layer over the block's whole outline, which covers the TopMetal2
+  supply pins too.
 
 
 What the integrator must do

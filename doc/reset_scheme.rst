@@ -236,29 +236,30 @@ flat timing (run record "Reset timing in shift mode").
      - same
    * - plumet_tnc
      - func
-     - +3.559
-     - +0.411
+     - +2.812
+     - +0.515
      - ``signoff run signoff/plumet_tnc.toml``
    * - plumet_tnc
      - shift
-     - +11.933
-     - +10.172
+     - +11.942
+     - +10.177
      - same
    * - both, flat
      - func
-     - +3.559
+     - +2.812
      - +0.325
      - ``make flat-timing``, 18,576 recovery and 18,540 removal endpoints
    * - both, flat
      - shift
-     - +7.613
-     - +10.188
+     - +7.789
+     - +10.178
      - ``make flat-timing``, 18,576 endpoints each
 
-The databases are those of the closure rebuild of both levels at 683fb8f, the branch after
-its ECO and the top's finish-stage database, with the constraints of this section (run record
-"Closure rebuild of both levels"). The partition's figures are its own, from its port, and
-the top's are its own flops with the partitions timed by their models.
+The databases are those of release 1.0, the build of both levels at d33bacd, the branch
+after its ECO and the top's finish-stage database, with the constraints of this section (run
+record "Release 1.0"; the branch's stages repeat the closure rebuild's exactly). The
+partition's figures are its own, from its port, and the top's are its own flops with the
+partitions timed by their models.
 
 
 Reset of one domain alone

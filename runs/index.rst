@@ -430,3 +430,43 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 
      - 
      - 8,108 samples exact, 18 restarts, excess 0, no unknown output, scan_out included
+   * - Tap-store routing of the top, placer congestion at 0.65, 0.5 and 0.15
+     - plumet_tnc
+     - 713e4a2
+     - global route, and the first detailed route of the finish stage (scratch, 5 threads)
+     - +0.060
+     - 0.000
+     - +0.031
+     - 0
+     - 3 router markers after six passes, 454 on the closure rebuild
+     - tap store's columns 0.40 to 0.54 at the clock tree
+   * - Tap-store routing of the top, via stacks removed and timing-driven placement
+     - plumet_tnc
+     - 713e4a2 and the changes of the record
+     - global route, and the first detailed route (scratch, 4 threads), stopped in pass 9
+     - +0.161
+     - 0.000
+     - +0.030
+     - 0
+     - 33 router markers after nine passes
+     - 2,196 grid shapes removed over the north pin bands
+   * - Release 1.0
+     - tnc_branch
+     - d33bacd
+     - ECO, sign-off (release run, SIGNOFF PASS)
+     - +0.406
+     - 0.000
+     - +0.030
+     - 0
+     - 0 router, 0 antenna
+     - 61.4% of the core routed
+   * - Release 1.0
+     - plumet_tnc
+     - d33bacd
+     - finish, sign-off (release run, SIGNOFF FAIL)
+     - -0.451
+     - -2.459
+     - -0.065 at slow, -0.012 at fast
+     - 0
+     - 0 router, 0 DRC, 0 antenna
+     - 3,998.40 x 1,598.94 um, strip 68.1% routed

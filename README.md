@@ -16,27 +16,28 @@ The specification, interface, integration notes, reset scheme and design review 
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-The design is not signed off as a whole. `tnc_branch` is signed off: SIGNOFF PASS in its
-full `signoff run` on the closure rebuild at 683fb8f (run record "Closure rebuild of both
-levels"). `plumet_tnc` is not: on the same build its timing, slew, capacitance, clock slew,
-antenna and die area improve on the earlier build, but its detailed route leaves 81 router
-markers and 33 shorts in one patch of the tap store, which fail its routing and LVS checks;
-see "Open items". `make layout` takes both levels to GDS, and `make signoff` adds a full
-`signoff run` of each level, the project's own checks and the hand-off views. `make
-signoff` has not run end to end: its stages and checks were run one by one with the
-committed scripts. Every miss stands in `signoff/pending` with its figure and cause, and
-`runs/signoff.csv` is written by `signoff run --record`.
+Release 1.0 is the build of both levels from a clean checkout of d33bacd (run record
+"Release 1.0"). The design is not signed off as a whole. `tnc_branch` is signed off: SIGNOFF
+PASS in its `signoff run --release`. `plumet_tnc` is not: its layout is clean (0 router
+markers, DRC, LVS and antennas pass, every slew and capacitance met), but setup misses by
+0.451 ns on 11 endpoints and hold by up to 0.065 ns on 6, all in the tap store, its mutant
+score stays at 25 of 30, and sign-off finds no port buffer on the rx and cor ports, whose
+buffers stand inside the partitions; see "Open items". `make layout` takes both levels to
+GDS, and `make signoff` adds a full `signoff run` of each level, the project's own checks and
+the hand-off views. The release ran those steps on one build, but not as one `make signoff`,
+because `signoff` refuses `--release` and `--record` in one run (the record says how). Every
+miss stands in `signoff/pending` with its figure and cause, and `runs/signoff.csv` is written
+by `signoff run --record`.
 
 The routed branch is drawn in `doc/pictures/tnc_branch_routed.png` (`make -C flow
 tnc_branch-routed-picture`).
 
 ## Targets and results
 
-Figures are from the run named beside them, on the build of both levels at 683fb8f (run
-record "Closure rebuild of both levels") unless another commit is named. "signoff" means a
-full `signoff run` of that level's configuration, which the runs record in
-`runs/signoff.csv`; the project's own checks are the make targets named, run on the final
-netlists and databases of that build.
+Figures are from release 1.0, the build of both levels at d33bacd (run record "Release 1.0"),
+unless another commit is named. "signoff" means a full `signoff run` of that level on that
+build, recorded in `runs/signoff.csv`; the project's own checks are the make targets named,
+run on the final netlists and databases of that build.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -44,59 +45,60 @@ netlists and databases of that build.
 | main path latency, rx valid to cor valid | at most 20 cycles | 8 | same |
 | restarted branch exact within its integer delay plus | 32 samples | 0 | same, and `make restart-sim` |
 | mutants caught, tnc_branch (all, control) | 85%, 70% | 96.7%, 80% | signoff, tnc_branch |
-| mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open) | `--only coverage,mutants`, 3c9b055 |
+| mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open) | signoff, plumet_tnc |
 | line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% | signoff, both levels |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
 | die area, plumet_tnc | at most 6,400,000 um2 | 3,998.40 x 1,598.94 um = 6,393,202 um2 | signoff, plumet_tnc (goals) |
 | global-route overflow | 0 | tnc_branch 0, plumet_tnc 0 | route stage of each level |
 | router markers, antenna, tnc_branch | 0 | 0, 0 | signoff, tnc_branch |
-| router markers, antenna, plumet_tnc | 0 | 81 markers and 33 shorts in one patch of the tap store; 1 net over the antenna ratio, 319.56 (open) | signoff, plumet_tnc |
+| router markers, antenna, plumet_tnc | 0 | 0, 0 | signoff, plumet_tnc |
 | setup at slow, hold at fast, tnc_branch | met | +0.406 ns, +0.030 ns | signoff, tnc_branch |
 | recovery, removal, gating, tnc_branch, both modes | met | met | signoff, tnc_branch |
-| setup and hold, plumet_tnc | met | setup -0.446 ns on 1 of 12,956 endpoints (open); hold +0.007 ns, met in both modes at every corner | signoff, plumet_tnc |
+| setup and hold, plumet_tnc | met | setup -0.451 ns on 11 of 12,956 endpoints (open); hold -0.065 ns at slow on 6 of 12,943 endpoints, -0.019 ns at typ and -0.012 ns at fast on 1, in both modes, on scan stitches in the tap store (open) | signoff, plumet_tnc |
+| recovery, removal, gating, plumet_tnc, both modes | met | met | signoff, plumet_tnc |
 | slew, capacitance and fanout, tnc_branch | within Liberty's and the SDC's limits | met at every corner, and a buffer at every switching port | signoff, tnc_branch |
-| slew, capacitance and fanout, plumet_tnc | same | slew and fanout met; capacitance over on 4 pins at slow, worst 310.3 fF (open); no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc |
-| clock-pin slew at typical, plumet_tnc | 150 ps | met | signoff, plumet_tnc |
-| flat timing, both levels, both modes, slow and fast | met | setup -0.446 ns at slow on the top's path (open); hold +0.005 ns at fast; removal +0.325 ns at fast and recovery +3.559 ns at slow; in shift, recovery +7.613 ns and removal +10.188 ns on all 18,576 reset pins | `make flat-timing` |
-| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.549 ns, 4.541 ns at slow; 0.254 ns, 1.940 ns at fast; the top's share 0.482 ns against 0.45 ns (open) | `make clock-skew` |
-| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.170 ns, 1.200 ns at slow; 0.091 ns, 0.548 ns at fast | same |
-| starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 70.6% routed | floorplan logs, `make utilization` |
-| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.545%, 0.534%; both 0.628%, 0.618% (the workload's activity) | `make ir-drop` |
-| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, tnc_branch | pass | pass | signoff, tnc_branch |
-| grid, IR drop, crossings, equivalence, gate simulation, plumet_tnc | pass | pass | signoff, plumet_tnc |
-| LVS, DRC (partitions as checked blocks), routing, plumet_tnc | pass | LVS 14 shorts, DRC 15 spacing markers, routing 81 markers, all in the tap store's patch (open) | signoff, plumet_tnc |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS; plumet_tnc SIGNOFF FAIL in its recorded run, with routing, DRC and LVS failing in one tap-store patch and the clock-slew row of the pending list left from the earlier build; every item that failed or stayed open there now has its row in `signoff/pending` | signoff, both levels |
-| power at the bench workload | | tnc_branch 33.21 mW, plumet_tnc 166.39 mW | signoff, both levels |
+| slew, capacitance and fanout, plumet_tnc | same | met at every corner; no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc |
+| clock-pin slew at typical, plumet_tnc | 150 ps | 144.1 ps | signoff, plumet_tnc |
+| flat timing, both levels, both modes, slow and fast | met | setup -0.451 ns at slow on 11 endpoints and hold -0.065 ns at slow and -0.012 ns at fast in both modes, the top's tap-store paths (open); removal +0.325 ns at fast and recovery +2.812 ns at slow; in shift, recovery +7.789 ns and removal +10.178 ns on all 18,576 reset pins | `make flat-timing` |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | closure rebuild at 683fb8f: 0.549 ns, 4.541 ns at slow; 0.254 ns, 1.940 ns at fast; the top's share 0.482 ns against 0.45 ns (open); not kept from release 1.0 | `make clock-skew` |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | closure rebuild at 683fb8f: 0.170 ns, 1.200 ns at slow; 0.091 ns, 0.548 ns at fast | same |
+| starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.1% routed | floorplan logs, `make utilization` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.411%, 0.430%; both 0.494%, 0.514% (the workload's activity) | `make ir-drop` |
+| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass | signoff, both levels |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS in `signoff run --release`; plumet_tnc SIGNOFF FAIL in `signoff run --release` (27 passed; slack, mutants and the `tool:` port-buffer item failed, each listed in `signoff/pending`) | signoff, both levels |
+| power at the bench workload | | tnc_branch 33.21 mW, plumet_tnc 160.84 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
-| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the closure rebuild's netlists: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output; Verilator, seeds 3 to 42: 332,419 samples over 595 restarts, excess 0 | `make restart-sim` |
+| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the closure rebuild's netlists at 683fb8f: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output; Verilator on release 1.0, seeds 3 to 42: pass, excess 0 | `make restart-sim` |
+| hand-off views and the checks of the top's views | built, pass | built; LEF, GDS and SDC checks of the top pass (8 of 8) | `make handoff` |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
 ## Open items
 
 Every miss below stands in `signoff/pending` with its figure and cause.
 
-- **Top routing and LVS.** The top's detailed route stops after six passes
-  (`DROUTE_END_ITER`) and three rounds of antenna repair. It leaves 81 rule markers and 33
-  shorts, 63 of the markers in one 40 x 40 um patch of the tap store where its
-  committed-clock leaves and tap words cross, so sign-off's routing and LVS (14 shorts)
-  fail. The ECO stage would route on from there, but its first pass over its 174 rerouted
-  nets had 20,478 markers, so the top's final stage stays the finish stage.
-- **Top timing.** Setup misses by 0.446 ns on one endpoint, a tap-store read through a
-  fanout tree of drive-1 buffers beside that patch. Hold is met in both modes at every
-  corner. The flow's post-route reading now equals sign-off's (run record "Post-route
-  timing against sign-off").
-- **Top electrical and antennas.** Four pins carry up to 310 fF against 300 fF at slow, and
-  one net stays over the antenna ratio (319.56 against 200). Sign-off finds no port buffer
-  on the 264 rx and cor ports, because it reads the partitions through their abstract: the
-  partitions' own port buffers stand 17.7 to 126.4 um from those die pins. That item is a
-  fault of the command for this hierarchy (its pending row starts with `tool:`), and
-  `checks/handoff/port_distance.py` stands in for it.
-- **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26 (run at 3c9b055). No
-  legal input makes any of the five survivors change a port, so no test can catch them:
-  one is equivalent, one needs two ring accesses closer than the ring's frame spacing
-  allows, and three lose a reset that only test_mode at 1 can bypass. The reasoning for
-  each stands in `signoff/pending`.
+- **Top setup.** Setup misses by 0.451 ns on 11 of 12,956 endpoints, reads of the tap store
+  from its position select to `read_data`. The select fans out over the committed registers
+  and their read mux, which placement now spreads so that the detailed router can finish
+  (run record "Tap-store routing of the top"). Timing-driven global placement, which the top
+  could not use, runs once its timing rounds keep no repair. A scratch run with it and with
+  the grid's via stacks taken out over the partitions' north pins read +0.161 ns after the
+  global route's repair against +0.060 ns, but its router was slower to clear its markers,
+  and neither change is in the flow.
+- **Top hold.** Hold misses by up to 0.065 ns at slow on 6 endpoints, and by 0.019 ns and
+  0.012 ns on 1 at typ and fast, in both modes. Each is a scan stitch from a committed
+  register straight to a `read_data` register's scan input, whose clock arrives 0.63 ns after
+  the committed clock's leaf. The top's final stage is the finish stage, which repairs no hold
+  after routing, and its ECO stage has not been run on this build.
+- **Top port buffers.** Sign-off finds no port buffer on the 264 rx and cor ports, because
+  it reads the partitions through their abstract: the partitions' own port buffers stand
+  17.7 to 126.4 um from those die pins. That item is a fault of the command for this
+  hierarchy (its pending row starts with `tool:`), and `checks/handoff/port_distance.py`
+  stands in for it.
+- **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26. No legal input makes
+  any of the five survivors change a port, so no test can catch them: one is equivalent, one
+  needs two ring accesses closer than the ring's frame spacing allows, and three lose a reset
+  that only test_mode at 1 can bypass. The reasoning for each stands in `signoff/pending`.
 - **Unit placement in the strip.** The placer puts the tap store in the strip's west half
   and the solver in its east half, and branch 0's and branch 3's port registers near the
   solver, so register hops across the partition edge reach 3.3 mm (Plumet-TNC
@@ -107,14 +109,11 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   cell count and the choice of TAPS". No function was padded or cut.
 - **TAPS = 13** would take the solver 23 cycles over its budget of 1,800; the design is
   built at 8.
-- **Timing-driven global placement** stops with a segmentation fault at the top level, which
-  is placed without it.
 - **The FIFO overflow** status (`sts_overflow`) is unreachable at the specified rates, so its
   two lines are the only ones of the branch that no run covers.
-- **Scan outputs in func mode** are left unspecified by the interface, and the four-state
-  restart simulation counts them apart: on rebuild 5's netlists they were unknown in 7,138
-  of its 40,891 cycles, until the last register of each chain was first loaded, and on the
-  closure rebuild's netlists in none.
+- **One `make signoff`.** The release ran the steps of `make signoff` on one build from a
+  clean checkout, but in three parts, because `signoff` takes `--release` and `--record` only
+  in separate runs. `make signoff` as one command has not run to its end.
 
 ## RTL freeze
 
@@ -159,7 +158,7 @@ to a cache folder.
 | `make -C flow plumet_tnc-routed-picture` | the layout picture of the routed top, as at the head of this file |
 | `openroad -python -exit checks/handoff/port_distance.py TOP.odb BRANCH.odb` | the distance from each rx and cor die pin to the partition's own first cell on that net, the check that stands in for sign-off's port-buffer item at the top |
 | `make layout` | both levels to GDS: the branch through its ECO and abstract, then the top against its views |
-| `make signoff` | `make layout`, a full `signoff run` of each level, then every check below; it fails at the end if any did |
+| `make signoff` | `make layout`, a full `signoff run` of each level (the branch's beside the top's route), then every check below, the layout checks beside the top's sign-off; it fails at the end if any step did. `SIGNOFF_FLAGS=--release` makes the level runs release runs, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; `signoff` takes only one of the two in a run |
 | `make flat-timing clock-skew` | flat timing of both netlists with each level's parasitics in both modes at slow and fast, clk_dsp and clk_aux skew and insertion over all registers, and each level's share of clk_dsp and of the rst_n bound |
 | `make scan-shift reset-xprop` | shift through every scan chain with the DR-4 patterns, and the four-state reset simulation in Icarus |
 | `make restart-sim` | 40,000 cycles of stops at random cycles of full-rate streams and restarts on the final netlists, four-state in Icarus with every output checked for unknowns, then 40 more seeds two-state in Verilator, all against the reference model; `make restart-sim-rtl` runs the same on the RTL |
