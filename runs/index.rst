@@ -470,3 +470,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 0 router, 0 DRC, 0 antenna
      - 3,998.40 x 1,598.94 um, strip 68.1% routed
+   * - Release 1.0, one make signoff from an empty build folder
+     - both
+     - 5c44b43
+     - every stage and check of make signoff, 128 minutes; tnc_branch SIGNOFF PASS, plumet_tnc SIGNOFF OPEN
+     - +0.406, -0.451
+     - 0.000, -2.459
+     - +0.030, -0.065 at slow
+     - 0
+     - 0 router, 0 antenna at both levels
+     - Icarus restart 8,108 samples over 18 restarts, excess 0, no unknown output; top clock window 0.618 ns against 0.45 ns

@@ -166,14 +166,96 @@ above. Recovery at slow read +2.812 ns and removal at fast +0.325 ns in func, an
 
 ``make restart-sim`` passed its 40 Verilator seeds. Its Icarus run on the release netlists
 and ``make clock-skew`` were running when the build machine was shut down, and neither
-result was kept. The README gives those two rows from the closure rebuild.
+result was kept. Both come from the repeat below.
 
 What failed or went unchecked
 -----------------------------
 
 - The top's setup and hold misses above, and its 25 of 30 mutants.
 - The port-buffer item of the top's electrical check, a ``tool:`` row.
-- The Icarus restart run and the clock-skew check of the release build.
 - The ECO stage was not run on the top. The finish stage is the top's final stage, and it
   repairs no hold after routing.
-- ``make signoff`` did not run as one command on this build.
+- The top's clock window and branch 1's clock entry miss their shares (section One make
+  signoff).
+- ``make signoff``'s level runs are not release runs, since ``signoff`` takes ``--release``
+  and ``--record`` only in separate runs.
+
+One make signoff
+----------------
+
+The build machine was replaced after the release runs, and its build folder was lost. One
+``make signoff`` then built both levels again from an empty build folder, on a working copy of
+5c44b43, whose flow, RTL and constraint files equal those of d33bacd. It ran for 128 minutes
+and exited with an error because two project checks failed, as listed in its failures file::
+
+    flat-timing failed
+    clock-skew failed
+
+Every stage repeated the release at its pinned thread count. The branch's sign-off gave
+SIGNOFF PASS (28 passed) with the recorded figures, setup +0.406 ns, hold +0.030 ns and
+33.207 mW. The top's finish stage read setup -0.451 ns (tns -2.459 ns) and hold -0.012 ns
+again, with no router marker or antenna violation, in 63 minutes on 11 threads. The top's
+sign-off gave SIGNOFF OPEN, 27 passed, with slack, mutants and the port-buffer item open on
+their pending rows, and its record check passed on all 36 figures. The port-buffer item was
+judged again by ``signoff`` 1.6d and still finds no buffer on the 264 rx and cor ports.
+
+The partition's timing views were written one corner a session. The smallest clock-to-output
+entry of its 121 output pins reads 0.641 ns in the fast view, 0.933 ns at typ and 1.458 ns
+at slow (``scan_out[1]``), so the fast view carries its own corner's delays.
+
+.. list-table:: Project checks of the repeat
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - utilization, scan-shift, reset-xprop, handoff, ir-drop
+     - pass, with the figures of the release
+   * - restart-sim, Icarus on the netlists
+     - pass, 40,891 cycles, 8,108 samples over 18 restarts, excess 0, no unknown output, 1,392 s
+   * - restart-sim, Verilator, seeds 3 to 42
+     - pass, 332,419 samples over 595 restarts, excess 0
+   * - flat-timing
+     - fail on the top's tap-store paths alone, at the sign-off figures
+   * - clock-skew
+     - fail on two shares of the top
+
+.. list-table:: Restart simulation on the release netlists, Icarus, per branch
+   :header-rows: 1
+
+   * - Branch
+     - Samples compared
+     - Restarts
+     - Excess samples
+     - Unknown outputs
+   * - 0
+     - 2,228
+     - 4
+     - 0
+     - 0
+   * - 1
+     - 1,870
+     - 5
+     - 0
+     - 0
+   * - 2
+     - 2,150
+     - 3
+     - 0
+     - 0
+   * - 3
+     - 1,860
+     - 6
+     - 0
+     - 0
+
+The clock-skew check meets the whole clk_dsp skew and insertion and every partition's skew
+and insertion, and misses two of the top's shares at slow::
+
+    clk_dsp   slow   registers 17125     4.021     4.705    0.685      4.705      0.7        5.1
+    slow   u_branch1  top_entry                  3.111       3.1
+    slow   top        top_window                 0.618      0.45
+
+The top's window was 0.482 ns on the closure rebuild, whose clock tree had sg13g2_buf_16 at
+every node. The tree of buf_4 and buf_8 under a buf_16 root, which cleared the tap store's
+routing, spreads the top's own registers further, from u_dcd_solver/diagonal[92] at 4.021 ns.
+No change to the tree was tried on this build.

@@ -21,13 +21,14 @@ Release 1.0 is the build of both levels from a clean checkout of d33bacd (run re
 PASS in its `signoff run --release`. `plumet_tnc` is not: its layout is clean (0 router
 markers, DRC, LVS and antennas pass, every slew and capacitance met), but setup misses by
 0.451 ns on 11 endpoints and hold by up to 0.065 ns on 6, all in the tap store, its mutant
-score stays at 25 of 30, and sign-off finds no port buffer on the rx and cor ports, whose
-buffers stand inside the partitions; see "Open items". `make layout` takes both levels to
-GDS, and `make signoff` adds a full `signoff run` of each level, the project's own checks and
-the hand-off views. The release ran those steps on one build, but not as one `make signoff`,
-because `signoff` refuses `--release` and `--record` in one run (the record says how). Every
-miss stands in `signoff/pending` with its figure and cause, and `runs/signoff.csv` is written
-by `signoff run --record`.
+score stays at 25 of 30, the top's clock window misses its share by 0.168 ns, and sign-off
+finds no port buffer on the rx and cor ports, whose buffers stand inside the partitions; see
+"Open items". `make layout` takes both levels to GDS, and `make signoff` adds a full
+`signoff run` of each level, the project's own checks and the hand-off views. The release
+ran those steps on one build in three parts, because `signoff` refuses `--release` and
+`--record` in one run, and one `make signoff` later repeated the build from an empty build
+folder with the same figures (the record says how). Every miss stands in `signoff/pending`
+with its figure and cause, and `runs/signoff.csv` is written by `signoff run --record`.
 
 The routed branch is drawn in `doc/pictures/tnc_branch_routed.png` (`make -C flow
 tnc_branch-routed-picture`).
@@ -60,8 +61,8 @@ run on the final netlists and databases of that build.
 | slew, capacitance and fanout, plumet_tnc | same | met at every corner; no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc |
 | clock-pin slew at typical, plumet_tnc | 150 ps | 144.1 ps | signoff, plumet_tnc |
 | flat timing, both levels, both modes, slow and fast | met | setup -0.451 ns at slow on 11 endpoints and hold -0.065 ns at slow and -0.012 ns at fast in both modes, the top's tap-store paths (open); removal +0.325 ns at fast and recovery +2.812 ns at slow; in shift, recovery +7.789 ns and removal +10.178 ns on all 18,576 reset pins | `make flat-timing` |
-| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | closure rebuild at 683fb8f: 0.549 ns, 4.541 ns at slow; 0.254 ns, 1.940 ns at fast; the top's share 0.482 ns against 0.45 ns (open); not kept from release 1.0 | `make clock-skew` |
-| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | closure rebuild at 683fb8f: 0.170 ns, 1.200 ns at slow; 0.091 ns, 0.548 ns at fast | same |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.685 ns, 4.705 ns at slow; 0.319 ns, 1.952 ns at fast; the top's share 0.618 ns against 0.45 ns and branch 1's entry 3.111 ns against 3.1 ns at slow (open) | `make clock-skew`, one `make signoff` at 5c44b43 |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.175 ns, 1.203 ns at slow; 0.096 ns, 0.554 ns at fast, worst of clk_aux0 to clk_aux3 | same |
 | starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.1% routed | floorplan logs, `make utilization` |
 | static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.411%, 0.430%; both 0.494%, 0.514% (the workload's activity) | `make ir-drop` |
 | LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass | signoff, both levels |
@@ -69,7 +70,7 @@ run on the final netlists and databases of that build.
 | power at the bench workload | | tnc_branch 33.21 mW, plumet_tnc 160.84 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
-| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the closure rebuild's netlists at 683fb8f: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output; Verilator on release 1.0, seeds 3 to 42: pass, excess 0 | `make restart-sim` |
+| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the release netlists: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output, 23 minutes; Verilator, seeds 3 to 42: 332,419 samples over 595 restarts, excess 0 | `make restart-sim` |
 | hand-off views and the checks of the top's views | built, pass | built; LEF, GDS and SDC checks of the top pass (8 of 8) | `make handoff` |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
@@ -111,9 +112,14 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   built at 8.
 - **The FIFO overflow** status (`sts_overflow`) is unreachable at the specified rates, so its
   two lines are the only ones of the branch that no run covers.
-- **One `make signoff`.** The release ran the steps of `make signoff` on one build from a
-  clean checkout, but in three parts, because `signoff` takes `--release` and `--record` only
-  in separate runs. `make signoff` as one command has not run to its end.
+- **Top clock shares.** The whole clk_dsp skew and insertion are met, but the top's window
+  over its own registers and the partitions' mean arrivals is 0.618 ns at slow against its
+  share of 0.45 ns, and branch 1's clock enters its partition at 3.111 ns against 3.1 ns. The
+  window was 0.482 ns with the closure rebuild's tree of sg13g2_buf_16 alone, so the smaller
+  buffers that cleared the tap store's routing widened it.
+- **`make signoff` and the release bars.** One `make signoff` ran from an empty build folder
+  to its end (run record "Release 1.0", section One make signoff), but its level runs are not
+  release runs: `signoff` takes `--release` and `--record` only in separate runs.
 
 ## RTL freeze
 
