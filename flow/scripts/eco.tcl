@@ -5,7 +5,7 @@ read_corner_parasitics $out/9_final.spef
 level_hook eco_constraints
 set block [ord::get_db_block]
 set setup_before [sta::worst_slack -max -corner slow]
-set hold_before [sta::worst_slack -min -corner fast]
+set hold_before [sta::worst_slack -min]
 
 # The connections and place of every cell before the repair, to find the nets it touches.
 proc net_state {net} {
@@ -42,43 +42,50 @@ set_global_routing_layer_adjustment Metal3 $metal3
 set_global_routing_layer_adjustment Metal4-Metal5 $upper
 global_route -start_incremental
 
+# ECO_REPAIRS names the repairs that a level's ECO makes, of wire_buffers, sram_buffers, design,
+# setup and hold.
+set repairs $::env(ECO_REPAIRS)
+set wire_buffers 0
+set sram_buffers 0
+
 # drivers of long wires
 # A routed net that detours round a macro leaves a small driver with the whole wire, and repair
 # cannot rebuffer a net whose parasitics come from the extraction. Each such driver on a path
 # within 0.2 ns of failing gets a buffer beside it. The buffers go in once incremental routing has
 # started, since it routes only the nets that change after that.
-set wire_buffers 0
-set seen [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.2] {
-    # the path's pins run back from the endpoint, so its clock tree starts at the launch clock pin
-    foreach pin [[$path_end path] pins] {
-        if {[regexp {/(A_|B_)?CLK$} [get_full_name $pin]]} {
-            break
+if {"wire_buffers" in $repairs} {
+    set seen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.2] {
+        # the path's pins run back from the endpoint, so its clock tree starts at the launch clock pin
+        foreach pin [[$path_end path] pins] {
+            if {[regexp {/(A_|B_)?CLK$} [get_full_name $pin]]} {
+                break
+            }
+            if {![$pin is_driver] || [$pin is_top_level_port]} {
+                continue
+            }
+            set net_name [get_full_name [$pin net]]
+            set net [sta::sta_to_db_net [$pin net]]
+            if {[dict exists $seen $net_name] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            dict set seen $net_name 1
+            sta::redirect_string_begin
+            report_net -digits 4 $net_name
+            set text [sta::redirect_string_end]
+            if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+                error "no wire capacitance for $net_name"
+            }
+            set cell [get_property [$pin instance] ref_name]
+            if {$wire < 0.06 || [regexp {_(8|16)$} $cell]} {
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            puts [format "%s drives %.1f fF of wire on %s" $cell [expr {$wire * 1000}] $net_name]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -buffer_name wire_buffer -net_name wire_net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr wire_buffers
         }
-        if {![$pin is_driver] || [$pin is_top_level_port]} {
-            continue
-        }
-        set net_name [get_full_name [$pin net]]
-        set net [sta::sta_to_db_net [$pin net]]
-        if {[dict exists $seen $net_name] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        dict set seen $net_name 1
-        sta::redirect_string_begin
-        report_net -digits 4 $net_name
-        set text [sta::redirect_string_end]
-        if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
-            error "no wire capacitance for $net_name"
-        }
-        set cell [get_property [$pin instance] ref_name]
-        if {$wire < 0.06 || [regexp {_(8|16)$} $cell]} {
-            continue
-        }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        puts [format "%s drives %.1f fF of wire on %s" $cell [expr {$wire * 1000}] $net_name]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -buffer_name wire_buffer -net_name wire_net \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr wire_buffers
     }
 }
 puts "wire buffers: $wire_buffers"
@@ -87,34 +94,41 @@ puts "wire buffers: $wire_buffers"
 # An SRAM input's slew limit (0.595 ns at slow) holds at the pin, at the far end of its wire, where
 # repair judges the driver. A net that runs 660 um from its buffer to bank 1's A_DIN[40] read
 # 0.630 ns there, so every SRAM input over 0.5 ns gets a buffer beside it, on the logic side.
-set sram_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set macro_box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+if {"sram_buffers" in $repairs} {
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
             continue
         }
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {[get_property $pin slew_max] <= 0.5} {
-            continue
+        set macro_box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] <= 0.5} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set side [expr {$y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 5000 : -5000}]
+            puts [format "%s at %.3f ns gets a buffer" [get_full_name $pin] [get_property $pin slew_max]]
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name sram_buffer -net_name sram_net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + $side}]]]
+            incr sram_buffers
         }
-        lassign [$iterm getAvgXY] found x y
-        set side [expr {$y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 5000 : -5000}]
-        puts [format "%s at %.3f ns gets a buffer" [get_full_name $pin] [get_property $pin slew_max]]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name sram_buffer -net_name sram_net \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + $side}]]]
-        incr sram_buffers
     }
 }
 puts "sram input buffers: $sram_buffers"
 level_hook eco_ports
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+if {"design" in $repairs} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+}
+if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin 0.03 -verbose
+}
 
 # legal rows for the new and resized cells
 # Every other cell is locked, so that only those move.
@@ -196,10 +210,14 @@ if {[file exists $out/reports/eco_drc.rpt]} {
 }
 set channel [open $out/reports/eco.txt w]
 puts $channel "$level after the ECO, extracted parasitics"
-puts $channel [format "before: setup at slow %.3f ns, hold at fast %.3f ns" $setup_before $hold_before]
-puts $channel [format "after:  setup at slow %.3f ns (tns %.3f ns), hold at fast %.3f ns (tns %.3f ns)" \
+puts $channel "repairs: $repairs"
+puts $channel [format "before: setup at slow %.3f ns, hold %.3f ns" $setup_before $hold_before]
+puts $channel [format "after:  setup at slow %.3f ns (tns %.3f ns), hold %.3f ns (tns %.3f ns)" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+foreach corner $corners {
+    puts $channel [format "hold at %s %.3f ns" $corner [sta::worst_slack -min -corner $corner]]
+}
 puts $channel [format "slew and capacitance violations: %d, %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 puts $channel "wire buffers: $wire_buffers, sram input buffers: $sram_buffers, nets routed again: $touched, router violations: $markers, antenna violations: $antenna_violations"

@@ -68,3 +68,4 @@ export ROUTE_OVERFLOW_LIMIT = 0
 export DPL_MAX_DISPLACEMENT =
 export DROUTE_END_ITER =
 export ECO_DROUTE_END_ITER =
+export ECO_REPAIRS = wire_buffers sram_buffers design setup hold
