@@ -202,24 +202,24 @@ module tap_store #(
 
     reg         read_pending;
     reg         restore_pending;
-    reg  [3:0]  branch_select;
-    reg  [TAPS-1:0] position_select;
+    reg  [WORDS-1:0] word_select;
     reg  [31:0] read_word;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
             restore_pending <= 1'b0;
-            branch_select <= 4'd0;
-            position_select <= {TAPS{1'b0}};
+            word_select <= {WORDS{1'b0}};
         end else begin
             read_pending <= ring_read || restore_read;
             restore_pending <= restore_read && !ring_read;
+            // One select register for each word keeps each select's 32 loads beside its word. A
+            // select for each branch and one for each position fanned out over the whole tap store
+            // and bound the read at the top's slow corner.
             for (b = 0; b < 4; b = b + 1) begin
-                branch_select[b] <= request_branch == b[1:0];
-            end
-            for (j = 0; j < TAPS; j = j + 1) begin
-                position_select[j] <= request_position == j[3:0];
+                for (j = 0; j < TAPS; j = j + 1) begin
+                    word_select[TAPS*b+j] <= request_branch == b[1:0] && request_position == j[3:0];
+                end
             end
         end
     end
@@ -228,7 +228,7 @@ module tap_store #(
         read_word = 32'd0;
         for (b = 0; b < 4; b = b + 1) begin
             for (j = 0; j < TAPS; j = j + 1) begin
-                read_word = read_word | (committed_taps[32*(TAPS*b+j) +: 32] & {32{branch_select[b] && position_select[j]}});
+                read_word = read_word | (committed_taps[32*(TAPS*b+j) +: 32] & {32{word_select[TAPS*b+j]}});
             end
         end
     end
