@@ -143,7 +143,7 @@ $(OUT)/9_final.odb: $(OUT)/finish.inputs $(OUT)/8_global_route.odb
 
 # The last violations are repaired on the routed database, which is the one sign-off reads.
 $(OUT)/eco.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/eco.tcl $(wildcard $(LEVEL)/eco_*.tcl),$(ROUTE_ADJUSTMENTS) $(DPL_MAX_DISPLACEMENT) $(ECO_DROUTE_END_ITER) $(ECO_REPAIRS))
+	$(call inputs_hash,$(SCRIPTS)/eco.tcl $(wildcard $(LEVEL)/eco_*.tcl $(LEVEL)/clock_*.tcl),$(ROUTE_ADJUSTMENTS) $(DPL_MAX_DISPLACEMENT) $(ECO_DROUTE_END_ITER) $(ECO_REPAIRS))
 $(OUT)/10_eco.odb: $(OUT)/eco.inputs $(OUT)/9_final.odb
 	$(call openroad,eco)
 

@@ -3,8 +3,8 @@ design = "designs/plumet_tnc.json"
 
 [files]
 synth = "build/flow/plumet_tnc/1_synth.v"
-odb = "build/flow/plumet_tnc/9_final.odb"
-gds = "build/flow/plumet_tnc/9_final.gds"
+odb = "build/flow/plumet_tnc/10_eco.odb"
+gds = "build/flow/plumet_tnc/10_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -8,8 +8,7 @@ set failures {}
 # each view: file, level, kind, corner or mode, the stage that wrote it
 set views {}
 foreach level {tnc_branch plumet_tnc} {
-    set final [expr {$level eq "plumet_tnc" ? "finish (9_final)" : "eco (10_eco)"}]
-    lappend views $level.gds $level GDS - "$final, streamed by the flow"
+    lappend views $level.gds $level GDS - "eco (10_eco), streamed by the flow"
     if {$level eq "plumet_tnc"} {
         lappend views $level.lef $level LEF - "handoff export, write_abstract_lef on the final database"
         lappend views $level.v $level Verilog "partitions included" "handoff export, write_verilog without fill cells, and the partition's netlist"

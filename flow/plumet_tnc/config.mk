@@ -93,9 +93,10 @@ export ROUTE_OVERFLOW_LIMIT = 20
 export DPL_MAX_DISPLACEMENT =
 
 # finish and ECO
-# The top's GDS and sign-off take the finish stage's database. Its router stops after ten passes,
-# and the ECO stage runs on request: it repairs on the extracted wires and routes within 20
-# passes, but its first pass over 174 rerouted nets left 20,478 markers.
-export FINAL_STAGE = 9_final
+# The finish stage's router stops after ten passes. The ECO stage then repairs setup and hold on
+# the extracted wires, since the finish stage repairs no hold after routing, and its database is
+# the one the GDS and sign-off take. Slew, capacitance and the test inputs were repaired before
+# global routing, so the ECO leaves the other nets and their wires alone.
 export DROUTE_END_ITER = 10
 export ECO_DROUTE_END_ITER = 20
+export ECO_REPAIRS = setup hold

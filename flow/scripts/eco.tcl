@@ -118,7 +118,7 @@ if {"sram_buffers" in $repairs} {
     }
 }
 puts "sram input buffers: $sram_buffers"
-level_hook eco_ports
+level_hook eco_clock
 
 if {"design" in $repairs} {
     repair_design -slew_margin 10 -cap_margin 10
@@ -217,6 +217,9 @@ puts $channel [format "after:  setup at slow %.3f ns (tns %.3f ns), hold %.3f ns
     [sta::worst_slack -min] [sta::total_negative_slack -min]]
 foreach corner $corners {
     puts $channel [format "hold at %s %.3f ns" $corner [sta::worst_slack -min -corner $corner]]
+}
+if {[info exists ::eco_notes]} {
+    puts $channel [join $::eco_notes \n]
 }
 puts $channel [format "slew and capacitance violations: %d, %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
