@@ -43,7 +43,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 $upper
 global_route -start_incremental
 
 # ECO_REPAIRS names the repairs that a level's ECO makes, of wire_buffers, sram_buffers, design,
-# setup and hold.
+# setup, sizing and hold.
 set repairs $::env(ECO_REPAIRS)
 set wire_buffers 0
 set sram_buffers 0
@@ -125,6 +125,14 @@ if {"design" in $repairs} {
 }
 if {"setup" in $repairs} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+}
+
+# setup repair by sizing alone
+# Buffering on the routed top stopped with RSZ-0074, on a net whose global route reached one of
+# its four pins, so there setup is repaired by sizing and pin swaps that keep every net.
+if {"sizing" in $repairs} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -verbose
 }
 if {"hold" in $repairs} {
     repair_timing -hold -hold_margin 0.03 -verbose
