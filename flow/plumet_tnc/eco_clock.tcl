@@ -3,9 +3,11 @@ source flow/$::level/clock_latency.tcl
 # clock window
 # The top's registers and the partitions' mean clk_dsp arrivals must lie within the top's share of
 # 0.45 ns at slow. The tree builder balances on placement's wire estimate, and the routed tree
-# leaves a few subtrees outside that window. Each buffer whose registers nearly all arrive
-# outside a band of 0.4 ns around the median is resized one step, up where they are late and
-# down where they are early, and the arrivals are measured again on the extracted wires.
+# leaves a few registers outside that window. A buffer above registers that all arrive on the late
+# side of the median is sized up one step, and one above registers all on the early side is sized
+# down, where any of its registers lies outside a band of 0.4 ns around the median. The arrivals
+# are measured again on the extracted wires after each round, and a round that widens the window
+# is taken back.
 set clock_band 0.4
 set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -60,53 +62,47 @@ set chains [dict create]
 dict for {pin time} $arrivals {
     dict set chains $pin [clock_chain $pin]
 }
-set window_before [window_of $arrivals]
+set window [window_of $arrivals]
+set window_before $window
 set clock_resized 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     set times [lsort -real [dict values $arrivals]]
     set median [lindex $times [expr {[llength $times] / 2}]]
     set low [expr {$median - $clock_band / 2}]
     set high [expr {$median + $clock_band / 2}]
 
-    # registers below each buffer, and how many of them are late or early
-    set below [dict create]
-    set late [dict create]
-    set early [dict create]
+    # the earliest and latest register below each buffer
+    set earliest [dict create]
+    set latest [dict create]
     dict for {pin time} $arrivals {
         foreach buffer [dict get $chains $pin] {
-            dict incr below $buffer
-            if {$time > $high} {
-                dict incr late $buffer
-            } elseif {$time < $low} {
-                dict incr early $buffer
+            if {![dict exists $earliest $buffer] || $time < [dict get $earliest $buffer]} {
+                dict set earliest $buffer $time
+            }
+            if {![dict exists $latest $buffer] || $time > [dict get $latest $buffer]} {
+                dict set latest $buffer $time
             }
         }
     }
 
-    # the highest buffer that nine in ten of its registers need moved the same way
+    # the highest buffer whose registers all lie on the outlier's side of the median
     set steps [dict create]
     dict for {pin time} $arrivals {
-        if {$time > $high} {
-            set counts $late
-            set step 1
-        } elseif {$time < $low} {
-            set counts $early
-            set step -1
-        } else {
+        if {$time <= $high && $time >= $low} {
             continue
         }
         set chosen ""
         foreach buffer [dict get $chains $pin] {
-            if {![dict exists $counts $buffer] || [dict get $counts $buffer] < 0.9 * [dict get $below $buffer]} {
+            if {$time > $high ? [dict get $earliest $buffer] <= $median : [dict get $latest $buffer] >= $median} {
                 break
             }
             set chosen $buffer
         }
         if {$chosen ne ""} {
-            dict set steps $chosen $step
+            dict set steps $chosen [expr {$time > $high ? 1 : -1}]
         }
     }
-    set changed 0
+    set changed {}
     dict for {buffer step} $steps {
         set master [get_property [get_cells $buffer] ref_name]
         set size [expr {[lsearch -exact $clock_sizes $master] + $step}]
@@ -114,15 +110,25 @@ for {set round 1} {$round <= 4} {incr round} {
             continue
         }
         replace_cell [get_cells $buffer] [lindex $clock_sizes $size]
-        incr changed
+        lappend changed $buffer $master
     }
-    set arrivals [slow_arrivals]
-    puts [format "clock window round %d: band %.3f to %.3f ns, %d buffers resized, window %.3f ns" \
-        $round $low $high $changed [window_of $arrivals]]
-    incr clock_resized $changed
-    if {!$changed} {
+    if {![llength $changed]} {
         break
     }
+    set new_arrivals [slow_arrivals]
+    set new_window [window_of $new_arrivals]
+    puts [format "clock window round %d: band %.3f to %.3f ns, %d buffers resized, window %.3f ns" \
+        $round $low $high [expr {[llength $changed] / 2}] $new_window]
+    if {$new_window > $window} {
+        foreach {buffer master} $changed {
+            replace_cell [get_cells $buffer] $master
+        }
+        puts "round $round taken back"
+        break
+    }
+    set arrivals $new_arrivals
+    set window $new_window
+    incr clock_resized [expr {[llength $changed] / 2}]
 }
 lappend ::eco_notes [format "clock window at slow: %.3f ns before, %.3f ns after, %d buffers resized" \
-    $window_before [window_of $arrivals] $clock_resized]
+    $window_before $window $clock_resized]
