@@ -73,7 +73,8 @@ layout-plumet_tnc: layout-tnc_branch
 signoff-tnc_branch: layout-tnc_branch
 	$(SIGNOFF) signoff/tnc_branch.toml -j 4 $(SIGNOFF_FLAGS) || echo "sign-off of tnc_branch failed" >> $(SIGNOFF_FAILURES)
 
-signoff-plumet_tnc: layout-plumet_tnc
+# The top's LVS takes the partition as clean only once the partition's own sign-off has passed.
+signoff-plumet_tnc: layout-plumet_tnc signoff-tnc_branch
 	$(SIGNOFF) signoff/plumet_tnc.toml -j 8 $(SIGNOFF_FLAGS) || echo "sign-off of plumet_tnc failed" >> $(SIGNOFF_FAILURES)
 
 # The netlist checks share the cells' models, which are built once ahead of them.

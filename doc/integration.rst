@@ -9,8 +9,10 @@ registers in the Plumet-TNC interface.
 
 The figures below were measured on release 1.0, the build of both levels at d33bacd (run
 record "Release 1.0"), or read from its sign-off runs and hand-off views, unless another run
-is named. The block is not signed off, and the misses that concern integration are listed in
-section Known misses.
+is named. The build at 75f84fb changed the tap store's read select and added the top's ECO
+stage, which resized four of the top's clock buffers. Section Known misses gives that build's
+figures; the other figures here were not measured again on it. The block is not signed off,
+and the misses that concern integration are listed in section Known misses.
 
 
 Views
@@ -404,16 +406,18 @@ Known misses
 The block is not signed off. The misses below stand in the project's pending list with
 their figures, and those that reach the chip are these.
 
-* Setup at the slow corner misses by 0.451 ns on 11 of 12,956 endpoints, reads of the tap
-  store inside the top's strip. No port budget is among them.
-* Hold misses by up to 0.065 ns at slow on 6 endpoints, and by 0.019 ns at typ and
-  0.012 ns at fast on 1, in both modes, on scan stitches inside the tap store. No port is
-  among them.
+* Setup and hold were missed in release 1.0, on reads and scan stitches of the tap store
+  inside the top's strip. The build at 75f84fb meets them at every corner in both modes
+  (setup +0.234 ns at slow, hold +0.022 ns at fast), and no port budget was ever among the
+  misses.
+* Three port registers inside the top drive up to 318.9 fF at slow against 300 fF, and four
+  clock pins of the tap store reach 166.34 ps of slew at typ against 150 ps (build at
+  75f84fb). Both lie inside the block.
 * Sign-off sees no port buffer on the 264 rx and cor ports, because their first and last
   cells are the partitions' own port buffers, 17.7 to 126.4 um inside the die pins.
 * The LEF carries no antenna figures for the pins, so the chip's router cannot check the
   block's side of an antenna.
-* The top catches 25 of 30 mutants against 26.
+* The top catches 24 of 30 mutants against 26 (build at 75f84fb).
 * The LEF obstructs every layer over the block's whole outline, which covers the TopMetal2
   supply pins too.
 

@@ -480,3 +480,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 0 router, 0 antenna at both levels
      - Icarus restart 8,108 samples over 18 restarts, excess 0, no unknown output; top clock window 0.618 ns against 0.45 ns
+   * - Tap-store selects and the top's ECO
+     - both
+     - 75f84fb
+     - the top's ECO stage, make signoff; tnc_branch SIGNOFF PASS, plumet_tnc open on capacitance, clock slew and mutants
+     - +0.406, +0.234
+     - 0.000, 0.000
+     - +0.030, +0.022 at fast
+     - 0
+     - 0 router, 0 antenna at both levels
+     - flat timing and clock shares pass; top window 0.410 ns against 0.45 ns

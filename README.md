@@ -16,29 +16,29 @@ The specification, interface, integration notes, reset scheme and design review 
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-Release 1.0 is the build of both levels from a clean checkout of d33bacd (run record
-"Release 1.0"). The design is not signed off as a whole. `tnc_branch` is signed off: SIGNOFF
-PASS in its `signoff run --release`. `plumet_tnc` is not: its layout is clean (0 router
-markers, DRC, LVS and antennas pass, every slew and capacitance met), but setup misses by
-0.451 ns on 11 endpoints and hold by up to 0.065 ns on 6, all in the tap store, its mutant
-score stays at 25 of 30, the top's clock window misses its share by 0.168 ns, and sign-off
-finds no port buffer on the rx and cor ports, whose buffers stand inside the partitions; see
-"Open items". `make layout` takes both levels to GDS, and `make signoff` adds a full
-`signoff run` of each level, the project's own checks and the hand-off views. The release
-ran those steps on one build in three parts, because `signoff` refuses `--release` and
-`--record` in one run, and one `make signoff` later repeated the build from an empty build
-folder with the same figures (the record says how). Every miss stands in `signoff/pending`
-with its figure and cause, and `runs/signoff.csv` is written by `signoff run --record`.
+The current build is that of both levels at 75f84fb, made by one `make signoff` from an empty
+build folder (run record "Tap-store selects and the top's ECO"). Release 1.0, the build at
+d33bacd, keeps its own record ("Release 1.0"). The design is not signed off as a whole.
+`tnc_branch` is signed off: SIGNOFF PASS in both builds, in release 1.0 by its `signoff run
+--release`. `plumet_tnc` is not. Its layout is clean (0 router markers, DRC, LVS and antennas
+pass), setup and hold are met at every corner in both modes, and the project's flat timing
+and clock checks pass. Open are three port registers that drive up to 318.9 fF against
+300 fF, four clock pins at 166.34 ps of slew at typ against 150 ps, a mutant score of 24 of
+30, and sign-off's finding of no port buffer on the rx and cor ports, whose buffers stand
+inside the partitions; see "Open items". `make layout` takes both levels to GDS, and `make
+signoff` adds a full `signoff run` of each level, the project's own checks and the hand-off
+views. Every miss stands in `signoff/pending` with its figure and cause, and
+`runs/signoff.csv` is written by `signoff run --record`.
 
 The routed branch is drawn in `doc/pictures/tnc_branch_routed.png` (`make -C flow
 tnc_branch-routed-picture`).
 
 ## Targets and results
 
-Figures are from release 1.0, the build of both levels at d33bacd (run record "Release 1.0"),
-unless another commit is named. "signoff" means a full `signoff run` of that level on that
-build, recorded in `runs/signoff.csv`; the project's own checks are the make targets named,
-run on the final netlists and databases of that build.
+Figures are from the build at 75f84fb (run record "Tap-store selects and the top's ECO")
+unless another commit is named. "signoff" means the full `signoff run --record` of that level
+in its `make signoff`. The project's own checks are the make targets named, run on the final
+netlists and databases of that build.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -46,8 +46,8 @@ run on the final netlists and databases of that build.
 | main path latency, rx valid to cor valid | at most 20 cycles | 8 | same |
 | restarted branch exact within its integer delay plus | 32 samples | 0 | same, and `make restart-sim` |
 | mutants caught, tnc_branch (all, control) | 85%, 70% | 96.7%, 80% | signoff, tnc_branch |
-| mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open) | signoff, plumet_tnc |
-| line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% | signoff, both levels |
+| mutants caught, plumet_tnc (all, control) | 85%, 70% | 80%, 80% (open) | signoff, plumet_tnc |
+| line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% (release 1.0; both pass again at 75f84fb) | signoff, both levels |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
 | die area, plumet_tnc | at most 6,400,000 um2 | 3,998.40 x 1,598.94 um = 6,393,202 um2 | signoff, plumet_tnc (goals) |
 | global-route overflow | 0 | tnc_branch 0, plumet_tnc 0 | route stage of each level |
@@ -55,22 +55,22 @@ run on the final netlists and databases of that build.
 | router markers, antenna, plumet_tnc | 0 | 0, 0 | signoff, plumet_tnc |
 | setup at slow, hold at fast, tnc_branch | met | +0.406 ns, +0.030 ns | signoff, tnc_branch |
 | recovery, removal, gating, tnc_branch, both modes | met | met | signoff, tnc_branch |
-| setup and hold, plumet_tnc | met | setup -0.451 ns on 11 of 12,956 endpoints (open); hold -0.065 ns at slow on 6 of 12,943 endpoints, -0.019 ns at typ and -0.012 ns at fast on 1, in both modes, on scan stitches in the tap store (open) | signoff, plumet_tnc |
+| setup and hold, plumet_tnc | met | setup +0.234 ns at slow; hold +0.022 ns at fast, +0.040 ns at typ and +0.067 ns at slow, in both modes; -0.451 ns and -0.065 ns in release 1.0 | signoff, plumet_tnc |
 | recovery, removal, gating, plumet_tnc, both modes | met | met | signoff, plumet_tnc |
 | slew, capacitance and fanout, tnc_branch | within Liberty's and the SDC's limits | met at every corner, and a buffer at every switching port | signoff, tnc_branch |
-| slew, capacitance and fanout, plumet_tnc | same | met at every corner; no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc |
-| clock-pin slew at typical, plumet_tnc | 150 ps | 144.1 ps | signoff, plumet_tnc |
-| flat timing, both levels, both modes, slow and fast | met | setup -0.451 ns at slow on 11 endpoints and hold -0.065 ns at slow and -0.012 ns at fast in both modes, the top's tap-store paths (open); removal +0.325 ns at fast and recovery +2.812 ns at slow; in shift, recovery +7.789 ns and removal +10.178 ns on all 18,576 reset pins | `make flat-timing` |
-| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.685 ns, 4.705 ns at slow; 0.319 ns, 1.952 ns at fast; the top's share 0.618 ns against 0.45 ns and branch 1's entry 3.111 ns against 3.1 ns at slow (open) | `make clock-skew`, one `make signoff` at 5c44b43 |
-| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.175 ns, 1.203 ns at slow; 0.096 ns, 0.554 ns at fast, worst of clk_aux0 to clk_aux3 | same |
-| starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.1% routed | floorplan logs, `make utilization` |
-| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.411%, 0.430%; both 0.494%, 0.514% (the workload's activity) | `make ir-drop` |
-| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass | signoff, both levels |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS in `signoff run --release`; plumet_tnc SIGNOFF FAIL in `signoff run --release` (27 passed; slack, mutants and the `tool:` port-buffer item failed, each listed in `signoff/pending`) | signoff, both levels |
-| power at the bench workload | | tnc_branch 33.21 mW, plumet_tnc 160.84 mW | signoff, both levels |
-| scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,145 shifts, 0 errors | `make scan-shift` |
+| slew, capacitance and fanout, plumet_tnc | same | 3 driver pins over 300 fF at slow, worst 318.9 fF (open); no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`); slew and fanout met | signoff, plumet_tnc |
+| clock-pin slew at typical, plumet_tnc | 150 ps | 166.34 ps on 4 of 6,216 pins (open); 144.1 ps in release 1.0 | signoff, plumet_tnc |
+| flat timing, both levels, both modes, slow and fast | met | met: setup +0.234 ns and hold +0.067 ns at slow, hold +0.022 ns at fast; removal +0.325 ns at fast and recovery +3.410 ns at slow; in shift, recovery +7.436 ns at slow and removal +10.171 ns at fast on all 18,596 reset pins | `make flat-timing` |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.459 ns, 4.681 ns at slow; 0.237 ns, 1.943 ns at fast; the top's window 0.410 ns against its share of 0.45 ns and the latest partition entry 3.088 ns (branch 1) against 3.1 ns at slow | `make clock-skew` |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.170 ns, 1.224 ns at slow; 0.091 ns, 0.555 ns at fast, worst of clk_aux0 to clk_aux3 | same |
+| starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.2% routed | floorplan logs, `make utilization` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.411%, 0.430%; both 0.494%, 0.514% (the workload's activity) | `make ir-drop`, release 1.0 |
+| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass, except the top's DRC, which had not ended when these figures were written (DRC of both levels passed in release 1.0); the top's LVS passed when run after the branch's sign-off | signoff, both levels |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (27 passed), as in release 1.0's `signoff run --release`; plumet_tnc not signed off: electrical, clocks and mutants fail, each listed in `signoff/pending`, and slack passes | signoff, both levels |
+| power at the bench workload | | tnc_branch 33.21 mW; plumet_tnc 160.84 mW in release 1.0 | signoff, both levels |
+| scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,345 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
-| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the release netlists: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output, 23 minutes; Verilator, seeds 3 to 42: 332,419 samples over 595 restarts, excess 0 | `make restart-sim` |
+| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the final netlists: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output, 1,489 s; Verilator, 40 more seeds: 332,419 samples over 595 restarts, all exact within the window | `make restart-sim` |
 | hand-off views and the checks of the top's views | built, pass | built; LEF, GDS and SDC checks of the top pass (8 of 8) | `make handoff` |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
@@ -78,28 +78,28 @@ run on the final netlists and databases of that build.
 
 Every miss below stands in `signoff/pending` with its figure and cause.
 
-- **Top setup.** Setup misses by 0.451 ns on 11 of 12,956 endpoints, reads of the tap store
-  from its position select to `read_data`. The select fans out over the committed registers
-  and their read mux, which placement now spreads so that the detailed router can finish
-  (run record "Tap-store routing of the top"). Timing-driven global placement, which the top
-  could not use, runs once its timing rounds keep no repair. A scratch run with it and with
-  the grid's via stacks taken out over the partitions' north pins read +0.161 ns after the
-  global route's repair against +0.060 ns, but its router was slower to clear its markers,
-  and neither change is in the flow.
-- **Top hold.** Hold misses by up to 0.065 ns at slow on 6 endpoints, and by 0.019 ns and
-  0.012 ns on 1 at typ and fast, in both modes. Each is a scan stitch from a committed
-  register straight to a `read_data` register's scan input, whose clock arrives 0.63 ns after
-  the committed clock's leaf. The top's final stage is the finish stage, which repairs no hold
-  after routing, and its ECO stage has not been run on this build.
+- **Top capacitance.** Three port registers whose routed nets run into the partitions drive
+  up to 318.9 fF at slow against 300 fF (`block_delay_port[11]`, `read_data_port[65]` and
+  `tap_commit_port[0]`). The route stage's repair met them on global-route parasitics. One
+  ECO run with `repair_design` moved the misses to its own new buffers without clearing
+  them, so the ECO does not repair them (run record "Tap-store selects and the top's ECO").
+- **Top clock slew.** Four clock pins reach 166.34 ps at typ against 150 ps. Their leaf
+  clusters `u_tap_store/read_data[23]` with word-select registers about 800 um away and
+  carries 242 fF of wire. The tree builder bounds no cluster's diameter, and the ECO's clock
+  step only resizes buffers.
 - **Top port buffers.** Sign-off finds no port buffer on the 264 rx and cor ports, because
   it reads the partitions through their abstract: the partitions' own port buffers stand
   17.7 to 126.4 um from those die pins. That item is a fault of the command for this
   hierarchy (its pending row starts with `tool:`), and `checks/handoff/port_distance.py`
   stands in for it.
-- **Top mutants.** `plumet_tnc` catches 25 of 30 mutants against 26. No legal input makes
-  any of the five survivors change a port, so no test can catch them: one is equivalent, one
-  needs two ring accesses closer than the ring's frame spacing allows, and three lose a reset
-  that only test_mode at 1 can bypass. The reasoning for each stands in `signoff/pending`.
+- **Top mutants.** `plumet_tnc` catches 24 of 30 mutants against 26. The tap store's select
+  change moved the all-modules draw, and its new mutant, `term_valid` stuck at 0 in the
+  covariance engine's `busy`, survives. That survivor is reachable: a stop while an update
+  drains brings the controller to STOPPED two cycles early, which only a status read timed
+  into those two cycles would see, and no such test has been written. For the other five,
+  no legal input changes a port: one is equivalent, one needs two ring accesses closer than
+  the ring's frame spacing allows, and three lose a reset that only test_mode at 1 can
+  bypass. The reasoning for each stands in `signoff/pending`.
 - **Unit placement in the strip.** The placer puts the tap store in the strip's west half
   and the solver in its east half, and branch 0's and branch 3's port registers near the
   solver, so register hops across the partition edge reach 3.3 mm (Plumet-TNC
@@ -112,20 +112,20 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   built at 8.
 - **The FIFO overflow** status (`sts_overflow`) is unreachable at the specified rates, so its
   two lines are the only ones of the branch that no run covers.
-- **Top clock shares.** The whole clk_dsp skew and insertion are met, but the top's window
-  over its own registers and the partitions' mean arrivals is 0.618 ns at slow against its
-  share of 0.45 ns, and branch 1's clock enters its partition at 3.111 ns against 3.1 ns. The
-  window was 0.482 ns with the closure rebuild's tree of sg13g2_buf_16 alone, so the smaller
-  buffers that cleared the tap store's routing widened it.
-- **`make signoff` and the release bars.** One `make signoff` ran from an empty build folder
-  to its end (run record "Release 1.0", section One make signoff), but its level runs are not
-  release runs: `signoff` takes `--release` and `--record` only in separate runs.
+- **`make signoff` and the release bars.** `make signoff`'s level runs are not release runs,
+  since `signoff` takes `--release` and `--record` only in separate runs. The build at
+  75f84fb had no `--release` run.
 
 ## RTL freeze
 
-The RTL is frozen at TAPS = 8 as of this commit. Changes from here on are ECOs on the routed
-databases. The measured areas, from the floorplan stage of each level (cells after synthesis
-with the scan flops' extra area, SRAMs from their LEF outlines), and the outline they give:
+The RTL was frozen at TAPS = 8, with later changes to be ECOs on the routed databases. One
+RTL change followed, with its report as the reason. At 3ee06da the tap store selects each of
+its 32 words by a register of its own, since the release build's 11 setup misses all ran
+from its shared position and branch selects (run record "Tap-store selects and the top's
+ECO"). The read's latency and the solve are unchanged.
+
+The measured areas, from the floorplan stage of each level (cells after synthesis with the
+scan flops' extra area, SRAMs from their LEF outlines), and the outline they give:
 
 | Item | Value |
 | --- | --- |
