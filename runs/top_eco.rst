@@ -147,7 +147,7 @@ timed the ECO database exactly as the flow did:
      - +2.967 ns
      - +0.022 ns
 
-Routing, antenna, grid, crossings, equivalence, gate simulation, power and IR drop passed.
+Routing, antenna, grid, crossings, equivalence and gate simulation passed.
 Slack passed, so its pending row was removed. Electrical failed on the three pins over
 300 fF and the ``tool:`` port-buffer item, clocks on four clock pins at 166.34 ps of slew at
 typ against 150 ps, and mutants at 24 of 30. Pending rows for the first two were written
@@ -161,10 +161,18 @@ The slew miss is the tree builder's, not the ECO's. The leaf net ``clknet_leaf_3
 clusters ``u_tap_store/read_data[23]`` at x 1,991 um with word-select registers near
 x 1,150 um and carries 242 fF of wire, in the finish stage's database as in the ECO's.
 
-The top's LVS stopped with an error in this run because ``make signoff`` started the top's
-sign-off beside the branch's, and the top's LVS takes the partition as clean only from the
-partition's passed sign-off. Run again once the branch had passed (``signoff run --only lvs``),
-it passed. The Makefile now starts the top's sign-off after the branch's.
+The top's run gave SIGNOFF FAIL, 22 passed. Three of its checks read the branch before the
+branch's own sign-off had ended, because ``make signoff`` started both sign-offs side by side
+once both layouts stood. LVS stopped with an error, since it takes the partition as clean only
+from the partition's passed sign-off, and levels failed with no run of the branch judging its
+GDS. Both passed when run again after the branch had passed (``signoff run --only lvs`` and
+``--only levels``). The power check counted the branch only from its Liberty views and read
+27.98 mW for the top, and its IR drop was judged on that power, so this run's record was not
+kept, and ``runs/signoff.csv`` still holds
+release 1.0's figures. The top's DRC ran for 6,880 s, beside the branch's DRC, the flat timing
+and the restart runs, until the kernel killed two of its klayout processes out of memory
+(``klayout exited with -9``), and it was not run again. The Makefile now starts the top's
+sign-off after the branch's, so that the two DRC runs no longer overlap.
 
 The project's checks on this build pass:
 
@@ -212,4 +220,6 @@ What failed or was not checked
 * The new mutant survivor has no directed test.
 * IR drop was not computed again for this build; the figures of release 1.0 stand in the
   README with their run.
+* The top's DRC of this build did not finish (out of memory), and its power was not
+  measured with the branch's power counted.
 * The scratch runs used 4 threads and do not repeat exactly at the flow's 11.

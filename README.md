@@ -28,7 +28,8 @@ and clock checks pass. Open are three port registers that drive up to 318.9 fF a
 inside the partitions; see "Open items". `make layout` takes both levels to GDS, and `make
 signoff` adds a full `signoff run` of each level, the project's own checks and the hand-off
 views. Every miss stands in `signoff/pending` with its figure and cause, and
-`runs/signoff.csv` is written by `signoff run --record`.
+`runs/signoff.csv` is written by `signoff run --record` and still holds release 1.0's
+figures (run record "Tap-store selects and the top's ECO" says why).
 
 The routed branch is drawn in `doc/pictures/tnc_branch_routed.png` (`make -C flow
 tnc_branch-routed-picture`).
@@ -65,8 +66,8 @@ netlists and databases of that build.
 | clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.170 ns, 1.224 ns at slow; 0.091 ns, 0.555 ns at fast, worst of clk_aux0 to clk_aux3 | same |
 | starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.2% routed | floorplan logs, `make utilization` |
 | static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.411%, 0.430%; both 0.494%, 0.514% (the workload's activity) | `make ir-drop`, release 1.0 |
-| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass, except the top's DRC, which had not ended when these figures were written (DRC of both levels passed in release 1.0); the top's LVS passed when run after the branch's sign-off | signoff, both levels |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (27 passed), as in release 1.0's `signoff run --release`; plumet_tnc not signed off: electrical, clocks and mutants fail, each listed in `signoff/pending`, and slack passes | signoff, both levels |
+| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass, except the top's IR drop, judged on a power that left out the branches, and its DRC, whose run the machine's memory limit stopped (klayout killed out of memory) and which was not run again; DRC of both levels passed in release 1.0. The top's LVS and levels passed when run after the branch's sign-off | signoff, both levels |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (27 passed), as in release 1.0's `signoff run --release`; plumet_tnc SIGNOFF FAIL (22 passed): electrical, clocks and mutants fail on their listed misses, DRC was stopped out of memory, LVS and levels read the branch before its sign-off had ended and pass when run again, and slack passed under a pending row since removed | signoff, both levels |
 | power at the bench workload | | tnc_branch 33.21 mW; plumet_tnc 160.84 mW in release 1.0 | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,345 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
