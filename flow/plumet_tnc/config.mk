@@ -99,4 +99,4 @@ export DPL_MAX_DISPLACEMENT =
 # global routing, so the ECO leaves the other nets and their wires alone.
 export DROUTE_END_ITER = 10
 export ECO_DROUTE_END_ITER = 20
-export ECO_REPAIRS = sizing hold
+export ECO_REPAIRS = drivers sizing hold

@@ -42,8 +42,8 @@ set_global_routing_layer_adjustment Metal3 $metal3
 set_global_routing_layer_adjustment Metal4-Metal5 $upper
 global_route -start_incremental
 
-# ECO_REPAIRS names the repairs that a level's ECO makes, of wire_buffers, sram_buffers, design,
-# setup, sizing and hold.
+# ECO_REPAIRS names the repairs that a level's ECO makes, of wire_buffers, sram_buffers, drivers,
+# design, setup, sizing and hold.
 set repairs $::env(ECO_REPAIRS)
 set wire_buffers 0
 set sram_buffers 0
@@ -118,6 +118,45 @@ if {"sram_buffers" in $repairs} {
     }
 }
 puts "sram input buffers: $sram_buffers"
+
+# drivers over their capacitance limit
+# Repair before routing judged loads on global-route parasitics, and a few port registers whose
+# extracted nets read up to 319 fF passed sg13g2_sdfrbpq_1's limit of 0.3 pF. Each driver over its
+# limit takes the next size of its own cell, which doubles the limit, until none is over.
+set drivers_sized 0
+if {"drivers" in $repairs} {
+    for {set round 0} {$round < 3 && [sta::max_capacitance_violation_count]} {incr round} {
+        sta::redirect_string_begin
+        report_check_types -max_capacitance -violators -digits 4
+        set text [sta::redirect_string_end]
+        set over [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $text]
+        if {[llength $over] / 2 != [sta::max_capacitance_violation_count]} {
+            error "read [expr {[llength $over] / 2}] capacitance violations of [sta::max_capacitance_violation_count]:\n$text"
+        }
+        foreach {line pin_name} $over {
+            set inst [get_cells -of_objects [get_pins $pin_name]]
+            set master [get_property $inst ref_name]
+            if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+                error "no size in the name of $master, which drives $pin_name over its limit"
+            }
+            set larger {}
+            foreach cell [get_lib_cells */${stem}*] {
+                set suffix [string range [get_property $cell name] [string length $stem] end]
+                if {[string is digit -strict $suffix] && $suffix > $size} {
+                    lappend larger $suffix
+                }
+            }
+            if {![llength $larger]} {
+                error "$master, which drives $pin_name over its limit, has no larger size"
+            }
+            set next $stem[lindex [lsort -integer $larger] 0]
+            puts "$pin_name: $master to $next"
+            replace_cell $inst $next
+            incr drivers_sized
+        }
+    }
+}
+puts "drivers sized for capacitance: $drivers_sized"
 level_hook eco_clock
 
 if {"design" in $repairs} {
@@ -231,6 +270,6 @@ if {[info exists ::eco_notes]} {
 }
 puts $channel [format "slew and capacitance violations: %d, %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
-puts $channel "wire buffers: $wire_buffers, sram input buffers: $sram_buffers, nets routed again: $touched, router violations: $markers, antenna violations: $antenna_violations"
+puts $channel "wire buffers: $wire_buffers, sram input buffers: $sram_buffers, drivers sized: $drivers_sized, nets routed again: $touched, router violations: $markers, antenna violations: $antenna_violations"
 close $channel
 puts [exec cat $out/reports/eco.txt]
