@@ -213,6 +213,29 @@ module plumet_tnc_tb;
   always @(posedge clk_dsp) dsp_cycle <= dsp_cycle + 1;
   always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
 
+  // time of edge dsp_cycle and of edge ring_cycle
+  longint dsp_edge_ps = 0;
+  longint ring_edge_ps = 0;
+  always @(posedge clk_dsp) dsp_edge_ps <= now_ps();
+  always @(posedge clk_ring) ring_edge_ps <= now_ps();
+
+  function automatic longint dsp_edge_time(longint index);
+    return dsp_edge_ps + (index - dsp_cycle) * dsp_period_ps;
+  endfunction
+
+  function automatic longint ring_edge_time(longint index);
+    return ring_edge_ps + (index - ring_cycle) * ring_period_ps;
+  endfunction
+
+  // first clk_dsp edge after time t; clk_dsp never pauses, so past and future edges follow its period
+  function automatic longint dsp_edge_after(longint t);
+    longint offset;
+    offset = t - dsp_edge_ps;
+    if (offset >= 0)
+      return dsp_cycle + offset / dsp_period_ps + 1;
+    return dsp_cycle - (-offset - 1) / dsp_period_ps;
+  endfunction
+
   task automatic dsp_step();
     @(posedge clk_dsp);
     #1;
@@ -324,6 +347,7 @@ module plumet_tnc_tb;
 
   // corrected samples, at the middle of each clk_dsp cycle
   logic [31:0] cor_held [BRANCHES] = '{default: 32'h0};
+  longint cor_zero_cycle [BRANCHES] = '{default: -1};
 
   for (genvar b = 0; b < BRANCHES; b++) begin : cor_monitor
     always @(negedge clk_dsp) begin
@@ -390,10 +414,12 @@ module plumet_tnc_tb;
           if (capture > traffic_end)
             traffic_end = capture;
         end else if (cor_data[b] !== cor_held[b]) begin
-          if (cor_data[b] === 32'h0 && (!rst_n || !running_view[b]))
+          if (cor_data[b] === 32'h0 && (!rst_n || !running_view[b])) begin
             cor_held[b] = 32'h0;
-          else
+            cor_zero_cycle[b] = capture;
+          end else begin
             fail($sformatf("cor%0d_data changed from %08h to %08h without cor%0d_valid", b, cor_held[b], cor_data[b], b));
+          end
         end
       end
     end
@@ -529,7 +555,7 @@ module plumet_tnc_tb;
     end
   end
 
-  task automatic launch(input int counts [BRANCHES]);
+  task automatic launch(input int counts [BRANCHES], input longint at = -1);
     longint first_cycle;
     int lead_most;
     lead_most = 0;
@@ -545,6 +571,11 @@ module plumet_tnc_tb;
     end
     dsp_step();
     first_cycle = dsp_cycle + 1 + 40 + lead_most;
+    if (at >= 0) begin
+      if (at < dsp_cycle + 1 + SLOT + lead_most)
+        fatal($sformatf("bench: stream placed at cycle %0d, too close to cycle %0d for its aux lead", at, dsp_cycle));
+      first_cycle = at;
+    end
     for (int b = 0; b < BRANCHES; b++) begin
       if (counts[b] > 0) begin
         stream_count[b] = counts[b];
@@ -682,8 +713,13 @@ module plumet_tnc_tb;
 
   // ring master: one frame out, the same frame back 8 cycles later
   longint ring_free_from = 0;
+  longint read_window_begin_ps = 0;
+  longint read_window_end_ps = 0;
 
-  task automatic ring_frame(input logic [47:0] frame_out, output logic [47:0] frame_back, output bit returned);
+  // A frame given at starts on that clk_ring edge. A read returns its register from one clk_dsp cycle between
+  // the arrival of byte 1 and the departure of byte 2, whose times are kept for the caller.
+  task automatic ring_frame(input logic [47:0] frame_out, output logic [47:0] frame_back, output bit returned,
+                            input longint at = 0);
     longint start;
     longint capture;
     int position;
@@ -695,13 +731,17 @@ module plumet_tnc_tb;
       while (ring_cycle + 1 < first_capture)
         ring_step();
     end
-    while (ring_cycle + 1 < ring_free_from)
+    while (ring_cycle + 1 < ring_free_from || ring_cycle + 1 < at)
       ring_step();
     start = ring_cycle + 1;
+    if (at > 0 && start != at)
+      fail($sformatf("bench: frame placed at clk_ring edge %0d starts at %0d", at, start));
     for (int k = 0; k < 6; k++) begin
       ring_in_frame = k == 0;
       ring_in = frame_out[47 - 8 * k -: 8];
       ring_step();
+      if (k == 1)
+        read_window_begin_ps = ring_edge_ps;
     end
     ring_in_frame = 1'b0;
     ring_in = 8'h00;
@@ -713,6 +753,8 @@ module plumet_tnc_tb;
       @(negedge clk_ring);
       capture = ring_cycle + 1;
       position = int'(capture - start - RING_LATENCY);
+      if (position == 2)
+        read_window_end_ps = ring_edge_ps;
       if (position == 0)
         returned = ring_out_frame === 1'b1;
       if (position >= 0 && position < 6)
@@ -723,7 +765,7 @@ module plumet_tnc_tb;
   endtask
 
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                             output logic [31:0] value);
+                             output logic [31:0] value, input longint at = 0);
     logic [47:0] frame_out;
     logic [47:0] frame_back;
     logic [7:0] done_byte;
@@ -736,7 +778,7 @@ module plumet_tnc_tb;
     attempts = first_armed ? 2 : 1;
     value = 32'h0;
     for (int attempt = 1; attempt <= attempts; attempt++) begin
-      ring_frame(frame_out, frame_back, returned);
+      ring_frame(frame_out, frame_back, returned, at);
       if (!returned) begin
         fail($sformatf("ring %s of address %02h: no frame on ring_out 8 clk_ring cycles after it entered", kind, address));
         return;
@@ -929,23 +971,49 @@ module plumet_tnc_tb;
   endtask
 
   task automatic stop(input bit [BRANCHES-1:0] mask);
-    logic [31:0] state;
-    bit done;
     for (int b = 0; b < BRANCHES; b++)
       if (mask[b] && stream_active[b])
         fail($sformatf("stop of branch %0d while its stream runs", b));
     run_request = run_request & ~mask;
-    for (int b = 0; b < BRANCHES; b++)
-      if (mask[b])
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (mask[b]) begin
         running_view[b] = 1'b0;
+        cor_zero_cycle[b] = -1;
+      end
+    end
     register_write(ADDRESS_RUN, {28'h0, run_request});
     for (int b = 0; b < BRANCHES; b++)
       if (trace && mask[b] && !wake_pending[b])
         $display("NOTE branch %0d: stop written by cycle %0d, %0d cycles after its last cor", b, dsp_cycle,
                  dsp_cycle - last_cor_cycle[b]);
+    wait_stopped(mask);
+  endtask
+
+  // STATE polls until every branch of mask shows stopped. cor_data is 0 from the cycle in which its branch
+  // enters STOPPED, so each read is also held to the cycle in which cor_data fell.
+  task automatic wait_stopped(input bit [BRANCHES-1:0] mask);
+    logic [31:0] state;
+    longint window_first;
+    longint window_last;
+    bit done;
     done = 1'b0;
     for (int poll = 0; poll < 64 && !done; poll++) begin
       register_read(ADDRESS_STATE, state);
+      window_first = dsp_edge_after(read_window_begin_ps);
+      window_last = dsp_edge_after(read_window_end_ps - 1);
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (!mask[b])
+          continue;
+        if (state[4 + b] && cor_held[b] !== 32'h0)
+          fail($sformatf("STATE read in cycles %0d to %0d shows branch %0d stopped, but cor%0d_data still holds %08h",
+                         window_first, window_last, b, b, cor_held[b]));
+        else if (state[4 + b] && cor_zero_cycle[b] > window_last)
+          fail($sformatf("STATE read in cycles %0d to %0d shows branch %0d stopped, but cor%0d_data fell to 0 only in cycle %0d",
+                         window_first, window_last, b, b, cor_zero_cycle[b]));
+        else if (!state[4 + b] && cor_zero_cycle[b] >= 0 && cor_zero_cycle[b] < window_first)
+          fail($sformatf("cor%0d_data fell to 0 in cycle %0d, before a STATE read in cycles %0d to %0d that shows branch %0d not stopped",
+                         b, cor_zero_cycle[b], window_first, window_last, b));
+      end
       if ((state[7:4] & mask) == mask) begin
         done = 1'b1;
         for (int b = 0; b < BRANCHES; b++)
@@ -960,6 +1028,86 @@ module plumet_tnc_tb;
         stopped_view[b] = 1'b1;
         wake_pending[b] = 1'b0;
       end
+  endtask
+
+  // One sample on each branch of mask, then a stop whose edge c (the first clk_dsp edge after the clk_ring edge
+  // that follows byte 5) comes offset cycles after that sample, for each offset from first to last. Sample 0 after
+  // a wake is an update sample, so these stops land while its update drains. STOPPED follows the later of run
+  // falling and the drain ending, so a stop one cycle later moves the fall of cor_data by 0 or 1 cycle.
+  task automatic drain_scan(input bit [BRANCHES-1:0] mask, input int first, input int last);
+    int counts [BRANCHES];
+    longint fall [BRANCHES][$];
+    logic [31:0] unused;
+    longint start;
+    longint edge_ps;
+    longint first_edge;
+    longint clearance;
+    longint sample_cycle;
+    longint step;
+    int flat_until;
+    for (int b = 0; b < BRANCHES; b++)
+      counts[b] = mask[b] ? 1 : 0;
+    for (int offset = first; offset <= last; offset++) begin
+      wake(mask);
+
+      // The frame's clk_ring edge after byte 5 keeps 1 ns from every clk_dsp edge, so that edge c is certain.
+      start = ring_cycle + 3;
+      if (start < ring_free_from)
+        start = ring_free_from;
+      forever begin
+        edge_ps = ring_edge_time(start + 6);
+        first_edge = dsp_edge_after(edge_ps);
+        clearance = dsp_edge_time(first_edge) - edge_ps;
+        if (edge_ps - dsp_edge_time(first_edge - 1) < clearance)
+          clearance = edge_ps - dsp_edge_time(first_edge - 1);
+        sample_cycle = first_edge - offset;
+        if (clearance >= 1000 && sample_cycle >= dsp_cycle + 2 * SLOT + 40)
+          break;
+        start++;
+      end
+
+      // sample, stop and the fall of cor_data
+      launch(counts, sample_cycle);
+      run_request = run_request & ~mask;
+      for (int b = 0; b < BRANCHES; b++)
+        if (mask[b])
+          cor_zero_cycle[b] = -1;
+      fork
+        ring_access(1'b1, ADDRESS_RUN, {28'h0, run_request}, unused, start);
+        for (int b = 0; b < BRANCHES; b++) begin
+          if (mask[b]) begin
+            wait (!stream_active[b]);
+            running_view[b] = 1'b0;
+          end
+        end
+      join
+      wait_stopped(mask);
+      for (int b = 0; b < BRANCHES; b++) begin
+        if (!mask[b])
+          continue;
+        if (cor_zero_cycle[b] < 0) begin
+          fail($sformatf("drainscan offset %0d: cor%0d_data never fell to 0 although STATE shows branch %0d stopped", offset, b, b));
+          return;
+        end
+        fall[b].push_back(cor_zero_cycle[b] - sample_cycle);
+      end
+    end
+
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (!mask[b])
+        continue;
+      flat_until = first;
+      for (int k = 1; k < fall[b].size(); k++) begin
+        step = fall[b][k] - fall[b][k - 1];
+        if (step == 0 && flat_until == first + k - 1)
+          flat_until = first + k;
+        if (step < 0 || step > 1)
+          fail($sformatf("branch %0d: a stop %0d cycles after the update sample moves the fall of cor%0d_data from %0d to %0d cycles after it, a step of %0d where 0 or 1 is allowed",
+                         b, first + k, b, fall[b][k - 1], fall[b][k], step));
+      end
+      $display("NOTE drainscan branch %0d: cor%0d_data falls %0d cycles after the update sample for a stop up to %0d cycles after it, %0d cycles after it for a stop %0d cycles after it",
+               b, b, fall[b][0], flat_until, fall[b][fall[b].size() - 1], last);
+    end
   endtask
 
   // rst_n pulse in mid-traffic, optionally with clk_ring held
@@ -1150,6 +1298,7 @@ module plumet_tnc_tb;
       "auxhalt", "auxrun", "nocheck", "taps", "restart": return "b";
       "tapwatch": return "bd";
       "wake", "stop", "sticky", "join": return "h";
+      "drainscan": return "hdd";
       "stream", "start": return "dddd";
       "read", "write": return "hh";
       "frame": return "h";
@@ -1187,6 +1336,10 @@ module plumet_tnc_tb;
     end
     if (tokens[0] == "tapw" && (tokens[2].atoi() < 0 || tokens[2].atoi() > 15)) begin
       fail($sformatf("scenario line %0d: tap index %s", line, tokens[2]));
+      return 1'b0;
+    end
+    if (tokens[0] == "drainscan" && (tokens[2].atoi() < 0 || tokens[3].atoi() < tokens[2].atoi())) begin
+      fail($sformatf("scenario line %0d: drainscan offsets from 0 upwards, the first no larger than the last", line));
       return 1'b0;
     end
     if (tokens[0] == "frame" && bare_hex(tokens[1]).len() != 12) begin
@@ -1369,6 +1522,7 @@ module plumet_tnc_tb;
       "auxedges": aux_edges(b, argument(tokens, 2));
       "wake": wake(4'(hex_value(tokens[1])));
       "stop": stop(4'(hex_value(tokens[1])));
+      "drainscan": drain_scan(4'(hex_value(tokens[1])), argument(tokens, 2), argument(tokens, 3));
       "stream", "start": begin
         for (int i = 0; i < BRANCHES; i++)
           counts[i] = argument(tokens, i + 1);
@@ -1446,6 +1600,7 @@ module plumet_tnc_tb;
       "auxlate": return tokens[2].atoi() * dsp_period_ps / 1000;
       "auxedges": return tokens[2].atoi() * aux_period_ps[tokens[1].atoi()] / 1000 + 6 * frame_ns;
       "wake", "stop", "auxrun": return 80 * frame_ns;
+      "drainscan": return (tokens[3].atoi() - tokens[2].atoi() + 1) * 160 * frame_ns;
       "taps": return 20 * frame_ns;
       "reset", "ringreset": return 100 * dsp_period_ps / 1000 + 4 * frame_ns;
       default: return 6 * frame_ns;
