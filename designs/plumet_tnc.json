@@ -84,7 +84,8 @@
       "+test=fullscale",
       "+test=tracking",
       "+test=resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

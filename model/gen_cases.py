@@ -236,6 +236,21 @@ class Case:
         self.command("tapwatch %d %d" % (b, len(sets)))
         self.join(1 << b)
 
+    def drain_scan(self, mask, first, last):
+        """Wake, one sample and a stop on the branches of mask, once for every stop offset from first to last."""
+        counts = [mask >> b & 1 for b in range(tnc.BRANCHES)]
+        for _ in range(first, last + 1):
+            self.top.write(tnc.ADDRESS_RUN, self.top.run | mask)
+            for b in range(tnc.BRANCHES):
+                if counts[b]:
+                    self.segment[b] += 1
+            self.feed(counts)
+            for b in range(tnc.BRANCHES):
+                # the bench sees the stop as the fall of cor_data, so the sample's cor must not be 0
+                assert not counts[b] or self.words["cor"][b][-1] != 0, "drain scan sample with cor 0"
+            self.top.write(tnc.ADDRESS_RUN, self.top.run & ~mask)
+        self.command("drainscan %x %d %d" % (mask, first, last), (last - first + 1) * (WAKE_CYCLES + STOP_CYCLES))
+
     def join(self, mask):
         self.command("join %x" % mask)
         self.now = max([self.now] + [self.busy[b] for b in range(tnc.BRANCHES) if mask >> b & 1])
@@ -322,6 +337,8 @@ def cancellation_summary(cases):
             for segment, blocks in sorted(groups.items()):
                 below = ["%5.1f" % (power_db(leaks) - power_db(residuals))
                          for _, (leaks, residuals) in sorted(blocks.items()) if len(leaks) >= 64]
+                if not below:
+                    continue
                 print("  %-10s branch %d segment %d: %s" % (case.name, b, segment, " ".join(below)))
 
 
@@ -591,6 +608,27 @@ def case_tracking():
     return case
 
 
+def case_drain():
+    case = Case("drain", "stops that land while the covariance update of the last accepted sample drains")
+    setups = [(6, 0, 15), (31, 128, -15), (120, 40, 0), (500, 255, 7)]
+    case.cfg(0, 0, 32)
+    for b, (integer, mu, lead) in enumerate(setups):
+        case.channel(b, default_channel(b, 900 + b, integer + 3, mu))
+        case.delay(b, integer, mu)
+        case.lead(b, lead)
+
+    # an update takes two cycles per bank word, and the offsets run 32 cycles past it
+    words = tnc.TAPS * (tnc.TAPS + 3) // 2
+    case.note("sample 0 after each wake is an update sample, whose update uses the bank for %d cycles; edge c of the"
+              % (2 * words))
+    case.note("stop request comes 0 to %d cycles after that sample" % (2 * words + 32))
+    case.drain_scan(0xF, 0, 2 * words + 32)
+    case.wake(0xF)
+    case.stream([300] * 4)
+    case.finish()
+    return case
+
+
 def power_up_checks(case):
     case.read(tnc.ADDRESS_RUN)
     case.read(tnc.ADDRESS_STATE)
@@ -754,7 +792,7 @@ def case_ring():
 
 
 CASES = [case_workload, case_restart, case_delay_min, case_delay_max, case_late, case_fullscale,
-         case_tracking, case_resets, case_ring]
+         case_tracking, case_resets, case_ring, case_drain]
 
 
 def main():
