@@ -418,8 +418,6 @@ their figures, and those that reach the chip are these.
 * The LEF carries no antenna figures for the pins, so the chip's router cannot check the
   block's side of an antenna.
 * The top catches 24 of 30 mutants against 26 (build at 75f84fb).
-* A STATE read that samples the first clk_dsp cycle of STOPPED shows the branch stopped with
-  its ready bit still 1, and the bit is 0 from the next cycle on.
 * The LEF obstructs every layer over the block's whole outline, which covers the TopMetal2
   supply pins too.
 

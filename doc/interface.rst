@@ -528,7 +528,7 @@ sequence ends.
 
 **STATE.** Running bit b is 1 in RUNNING, stopped bit b is 1 in STOPPED (root gate closed,
 branch in reset), and both are 0 during a wake or a stop. Ready bit b is the branch's ready
-port.
+port, and reads 0 in STOPPED.
 
 **STICKY.** A pulse of sts_late or sts_overflow of branch b sets its bit. Writing 1 clears
 a bit. A set in the same cycle as a clear wins, so no event is lost.

@@ -104,7 +104,9 @@ module tnc_regs #(
             case (access_address)
                 ADDRESS_ID: read_value = ID_VALUE;
                 ADDRESS_RUN: read_value = {28'd0, run_request};
-                ADDRESS_STATE: read_value = {20'd0, branch_ready, state_stopped, state_running};
+                // A stopped branch is held in reset, so its ready bit reads 0 in STOPPED. The
+                // port register of ready falls only one edge after the reset clears the port.
+                ADDRESS_STATE: read_value = {20'd0, branch_ready & ~state_stopped, state_stopped, state_running};
                 ADDRESS_STICKY: read_value = {24'd0, sticky};
                 ADDRESS_CONFIG: read_value = {8'd0, track_step, 7'd0, track_enable, 6'd0, updates_code};
                 default: read_value = 32'd0;

@@ -24,9 +24,8 @@ d33bacd, keeps its own record ("Release 1.0"). The design is not signed off as a
 pass), setup and hold are met at every corner in both modes, and the project's flat timing
 and clock checks pass. Open are three port registers that drive up to 318.9 fF against
 300 fF, four clock pins at 166.34 ps of slew at typ against 150 ps, a mutant score of 24 of
-30, a STATE read in the first cycle of STOPPED that shows ready still high, and sign-off's
-finding of no port buffer on the rx and cor ports, whose buffers stand inside the
-partitions; see "Open items". `make layout` takes both levels to GDS, and `make
+30, and sign-off's finding of no port buffer on the rx and cor ports, whose buffers stand
+inside the partitions; see "Open items". `make layout` takes both levels to GDS, and `make
 signoff` adds a full `signoff run` of each level, the project's own checks and the hand-off
 views. Every miss stands in `signoff/pending` with its figure and cause, and
 `runs/signoff.csv` is written by `signoff run --record` and still holds release 1.0's
@@ -101,20 +100,14 @@ Every miss below stands in `signoff/pending` with its figure and cause.
   at each offset from 0 to 120 cycles after an update sample and requires a stop one cycle
   later to move the fall of cor_data by 0 or 1 cycle. The design keeps that fall 99 cycles
   after the sample for every stop up to 88 cycles after it, and the mutant steps it by 2
-  between stops 86 and 87 cycles after it, so the case catches it. The mutant check counts
-  nothing while the drain case fails on the design (next item). With the first cycle of
-  STOPPED excepted from the bench's ready rule it catches 25 of 30. For the other five, no
+  between stops 86 and 87 cycles after it, so the case catches it, and the check now
+  catches 25 of 30. The case also found STATE showing a stopped branch's ready bit at 1 in
+  the first cycle of STOPPED, one edge before the port register of ready falls, against
+  the Plumet-TNC specification, section Resets by domain; STATE now reads that bit as 0 in
+  STOPPED. For the other five, no
   legal input changes a port: one is equivalent, one needs two ring accesses closer than
   the ring's frame spacing allows, and three lose a reset that only test_mode at 1 can
   bypass. The reasoning for each stands in `signoff/pending`.
-- **STATE in the first cycle of STOPPED.** One STATE read of the drain case samples the
-  first clk_dsp cycle of STOPPED and returns the branches stopped with their ready bits
-  still 1. The branch reset clears the branch's ready port at once, but the ready bit is the
-  top's register of that port and falls one edge later. The Plumet-TNC interface, section
-  Registers, makes the bit the branch's ready port, which is 0 in reset, so the bench's stop
-  check fails there. Either the design clears the bit on entry to STOPPED or the interface
-  allows that cycle. Until then the drain run fails, and coverage and the mutant count,
-  which need every run to pass, are not counted.
 - **Unit placement in the strip.** The placer puts the tap store in the strip's west half
   and the solver in its east half, and branch 0's and branch 3's port registers near the
   solver, so register hops across the partition edge reach 3.3 mm (Plumet-TNC
