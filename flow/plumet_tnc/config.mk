@@ -93,10 +93,13 @@ export ROUTE_OVERFLOW_LIMIT = 20
 export DPL_MAX_DISPLACEMENT =
 
 # finish and ECO
-# The finish stage's router stops after ten passes. The ECO stage then repairs setup and hold on
-# the extracted wires, since the finish stage repairs no hold after routing, and its database is
-# the one the GDS and sign-off take. Slew, capacitance and the test inputs were repaired before
-# global routing, so the ECO leaves the other nets and their wires alone.
-export DROUTE_END_ITER = 10
+# The finish stage's router stops after four passes, in the first route and in each antenna
+# round, and the ECO's router takes the markers left. With ten passes, the antenna round after
+# 47 diodes went in stopped moving at 52 markers in its fifth pass, one worker busy for 47
+# minutes (build at 73c8068). The ECO stage then repairs setup and hold on the extracted wires,
+# since the finish stage repairs no hold after routing, and its database is the one the GDS and
+# sign-off take. Slew, capacitance and the test inputs were repaired before global routing, so
+# the ECO leaves the other nets and their wires alone.
+export DROUTE_END_ITER = 3
 export ECO_DROUTE_END_ITER = 20
 export ECO_REPAIRS = drivers sizing hold
