@@ -178,19 +178,31 @@ if {"hold" in $repairs} {
 }
 
 # legal rows for the new and resized cells
-# Every other cell is locked, so that only those move.
+# Every other cell is locked, so that only those move. A resized cell that the floorplan placed
+# by hand (FIRM) is legalized too and then keeps its status, since the legalizer leaves FIRM
+# cells where they stand and a larger size would overlap its neighbour.
 set locked {}
+set firm {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]} {
+        continue
+    }
+    set resized [expr {[dict get $masters $name] ne [[$inst getMaster] getName]}]
+    if {!$resized && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {$resized && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend firm $inst
     }
 }
 detailed_placement {*}$legal_range
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+    $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
