@@ -490,3 +490,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 0 router, 0 antenna at both levels
      - flat timing and clock shares pass; top window 0.410 ns against 0.45 ns
+   * - Far clock sinks, port-register drivers and STATE in STOPPED
+     - plumet_tnc
+     - 9096f91
+     - ECO of the top, stopped in its router's antenna round; no sign-off
+     - -0.299 (finish, 4 passes), +0.131 (ECO before routing)
+     - -2.298 (finish)
+     - +0.013 (finish), +0.030 (ECO before routing)
+     - 0
+     - 2,862 markers after the finish stage, 0 after the ECO's first route, 26 when stopped
+     - tnc_branch SIGNOFF PASS again on its unchanged database; the drain case and STATE's ready fix

@@ -62,14 +62,72 @@ in STOPPED (``rtl/top/tnc_regs.v``), and the top's bench passes every run, the d
 included. This RTL change after the freeze has the failing run as its reason, and it
 touches only the register read.
 
-Router stall
-------------
+Router stalls
+-------------
 
-The first rebuild on the final RTL stopped in the finish stage. After 47 diodes went in, the
-antenna round's router went 1,839, 207, 175 and 52 markers in its first four passes and
-then sat at 52 in its fifth, with one worker at 100% of one core for 47 minutes, and the
-run was stopped. The top's finish stage now stops its router after four passes, in the
-first route and in each antenna round (``DROUTE_END_ITER = 3``), and the ECO's router,
-which runs up to 20 passes, takes the markers left.
+The top was built again from synthesis on the new RTL (9096f91), with the branch's views
+unchanged, on 11 threads. It did not reach sign-off. Both runs stopped in the detailed
+router, each time in a pass after antenna diodes had gone in, with one worker at 100% of one
+core while the others waited.
 
-RESULTS
+* With ten passes (``DROUTE_END_ITER = 10``) the finish stage's first route ended at 27
+  markers after 29 minutes. After 47 diodes went in, the antenna round's router went 1,839,
+  207, 175 and 52 markers in its first four passes and then sat at 52 in its fifth for 47
+  minutes, and the run was stopped.
+* With four passes (``DROUTE_END_ITER = 3``, 128fc10) the finish stage ended in 1,726 s with
+  2,862 markers and setup at -0.299 ns. The ECO's router, with up to 20 passes, took them
+  from 1,067 to 0 in 12 passes. Its antenna round then put in 4 diodes on 2 nets, and its
+  router went 158, 27 and 26 markers before its fourth pass sat at 80% for 7 minutes, and
+  the run was stopped, with no time left for a sign-off run after it.
+
+The first ECO run had stopped earlier, in legalization, because the driver step had sized
+the hand-placed ``gen_branch[0].hold_released`` and the legalizer leaves FIRM cells where
+they stand::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     u_clk_rst_ctrl/gen_branch\[0\].hold_released$_DFFE_PN0P_ (sg13g2_sdfrbpq_2) overlaps tap_data_port\[11\]$_DFF_PN0_ (sg13g2_sdfrbpq_1)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The ECO now legalizes a resized FIRM cell and gives it back its status (e509275).
+
+The build at 75f84fb's RTL had routed the same flow's finish stage without a stall, so the
+stall follows the layout and not a setting. Neither stall was reduced to a smaller case, and
+no attempt to avoid it (diodes before detailed routing, a bound on the antenna rounds'
+passes) was run.
+
+Results
+-------
+
+.. list-table:: Top on the new RTL, stage reports (flow's parasitics), against the build at 75f84fb
+   :header-rows: 1
+
+   * - Figure
+     - 75f84fb
+     - 9096f91 RTL, 128fc10 to e509275 flow
+   * - registers given a leaf buffer of their own
+     - none
+     - 3 (13 on 75f84fb's placement)
+   * - clock tree, setup at slow after repair, hold at fast
+     - +0.322 ns, +0.031 ns
+     - +0.419 ns, +0.030 ns
+   * - global route, overflow, setup after repair, hold
+     - 0, +0.083 ns, +0.032 ns
+     - 0, +0.107 ns, +0.033 ns
+   * - finish stage, setup at slow, hold at fast
+     - -0.022 ns, -0.006 ns (10 passes)
+     - -0.299 ns, +0.013 ns (4 passes, 2,862 markers)
+   * - ECO, drivers sized, setup after sizing (before routing), hold buffers
+     - no driver step, +0.234 ns after routing, 1
+     - 5, +0.131 ns, 10
+   * - ECO, router markers
+     - 0
+     - 0 after 12 passes, then stopped in the antenna round
+   * - sign-off
+     - run record "Tap-store selects and the top's ECO"
+     - not reached
+
+The figures of the head's layout therefore stand unmeasured by sign-off. The capacitance
+and clock-slew rows stay in the pending list with their figures from 75f84fb, and the
+README keeps that build's results. The branch's sign-off passed again on its unchanged
+database (SIGNOFF PASS, 27 passed, during the first rebuild). The top's bench passes every
+run on the new RTL, and its mutant check is given in the pending list.

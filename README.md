@@ -16,20 +16,32 @@ The specification, interface, integration notes, reset scheme and design review 
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-The current build is that of both levels at 75f84fb, made by one `make signoff` from an empty
-build folder (run record "Tap-store selects and the top's ECO"). Release 1.0, the build at
-d33bacd, keeps its own record ("Release 1.0"). The design is not signed off as a whole.
-`tnc_branch` is signed off: SIGNOFF PASS in both builds, in release 1.0 by its `signoff run
---release`. `plumet_tnc` is not. Its layout is clean (0 router markers, DRC, LVS and antennas
-pass), setup and hold are met at every corner in both modes, and the project's flat timing
-and clock checks pass. Open are three port registers that drive up to 318.9 fF against
-300 fF, four clock pins at 166.34 ps of slew at typ against 150 ps, a mutant score of 24 of
-30, and sign-off's finding of no port buffer on the rx and cor ports, whose buffers stand
-inside the partitions; see "Open items". `make layout` takes both levels to GDS, and `make
-signoff` adds a full `signoff run` of each level, the project's own checks and the hand-off
-views. Every miss stands in `signoff/pending` with its figure and cause, and
-`runs/signoff.csv` is written by `signoff run --record` and still holds release 1.0's
-figures (run record "Tap-store selects and the top's ECO" says why).
+The last complete build is that of both levels at 75f84fb, made by one `make signoff` from
+an empty build folder (run record "Tap-store selects and the top's ECO"), and the figures
+below are its own unless another run is named. Release 1.0, the build at d33bacd, keeps its
+own record ("Release 1.0"). The design is not signed off as a whole. `tnc_branch` is signed
+off: SIGNOFF PASS in both builds, in release 1.0 by its `signoff run --release`, and again on
+its unchanged database with the present flow. `plumet_tnc` is not. At 75f84fb its layout has
+0 router markers and no antenna violation and passes LVS, setup and hold are met at every
+corner in both modes, and the project's flat timing and clock checks pass. Its DRC was not
+completed on that build and passed in release 1.0. Open are three port registers that drive
+up to 318.9 fF against 300 fF, four clock pins at 166.34 ps of slew at typ against 150 ps, a
+mutant score below the bar, and sign-off's finding of no port buffer on the rx and cor ports,
+whose buffers stand inside the partitions; see "Open items".
+
+The head differs from 75f84fb in three ways (run record "Far clock sinks, port-register
+drivers and STATE in STOPPED"). STATE reads a stopped branch's ready bit as 0, a fault that
+the new drain case found. The top's clock hook gives a register far from its leaf buffer a
+buffer of its own, and the top's ECO sizes up drivers over their capacitance limit, the
+fixes for the two electrical misses above. The top's rebuild on the head stopped twice in
+the detailed router after antenna diodes went in, so no layout of the head has been signed
+off, and those two misses stand at their 75f84fb figures.
+
+`make layout` takes both levels to GDS, and `make signoff` adds a full `signoff run` of each
+level, the project's own checks and the hand-off views. Every miss stands in
+`signoff/pending` with its figure and cause, and `runs/signoff.csv` is written by `signoff
+run --record` and still holds release 1.0's figures (run record "Tap-store selects and the
+top's ECO" says why).
 
 The routed branch is drawn in `doc/pictures/tnc_branch_routed.png` (`make -C flow
 tnc_branch-routed-picture`).
@@ -79,15 +91,22 @@ netlists and databases of that build.
 
 Every miss below stands in `signoff/pending` with its figure and cause.
 
-- **Top capacitance.** Three port registers whose routed nets run into the partitions drive
-  up to 318.9 fF at slow against 300 fF (`block_delay_port[11]`, `read_data_port[65]` and
-  `tap_commit_port[0]`). The route stage's repair met them on global-route parasitics. One
-  ECO run with `repair_design` moved the misses to its own new buffers without clearing
-  them, so the ECO does not repair them (run record "Tap-store selects and the top's ECO").
-- **Top clock slew.** Four clock pins reach 166.34 ps at typ against 150 ps. Their leaf
-  clusters `u_tap_store/read_data[23]` with word-select registers about 800 um away and
-  carries 242 fF of wire. The tree builder bounds no cluster's diameter, and the ECO's clock
-  step only resizes buffers.
+- **Top capacitance.** Three port registers drive up to 318.9 fF at slow against the 300 fF
+  of `sg13g2_sdfrbpq_1` (`block_delay_port[11]`, `read_data_port[65]` and
+  `tap_commit_port[0]`). The route stage's repair met them on global-route parasitics, and
+  `repair_design` in the ECO moved the misses onto its own buffers. The ECO's new driver step
+  sizes each such driver to the next size of its cell (0.6 pF), which cleared all three in a
+  scratch run on 75f84fb's database, but no layout of the head has reached sign-off.
+- **Top clock slew.** Four clock pins reach 166.34 ps at typ against 150 ps. The tree
+  builder fills its leaves to 8 sinks and left `u_tap_store/read_data[23]` 717 um from its
+  leaf buffer, with 242 fF of wire on the leaf. The top's clock hook now gives each register
+  more than 400 um from its leaf buffer a buffer of its own, which is not yet signed off for
+  the same reason.
+- **Top router stalls.** The top's rebuild on the head stopped twice in the detailed router,
+  each time in a pass after antenna diodes went in, with one worker busy for minutes while the
+  others waited: in the finish stage's antenna round after 47 diodes (52 markers), and, with
+  the finish stage cut to four passes, in the ECO's antenna round after 4 diodes (26
+  markers). Neither was reduced to a smaller case, and no fix for it was run.
 - **Top port buffers.** Sign-off finds no port buffer on the 264 rx and cor ports, because
   it reads the partitions through their abstract: the partitions' own port buffers stand
   17.7 to 126.4 um from those die pins. That item is a fault of the command for this
