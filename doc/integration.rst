@@ -11,8 +11,10 @@ The figures below were measured on release 1.0, the build of both levels at d33b
 record "Release 1.0"), or read from its sign-off runs and hand-off views, unless another run
 is named. The build at 75f84fb changed the tap store's read select and added the top's ECO
 stage, which resized four of the top's clock buffers. Section Known misses gives that build's
-figures; the other figures here were not measured again on it. The block is not signed off,
-and the misses that concern integration are listed in section Known misses.
+figures; the other figures here were not measured again on it. The present RTL also reads
+a stopped branch's ready bit in STATE as 0, and its layout has not been signed off. The block
+is not signed off, and the misses that concern integration are listed in section Known
+misses.
 
 
 Views
@@ -417,7 +419,7 @@ their figures, and those that reach the chip are these.
   cells are the partitions' own port buffers, 17.7 to 126.4 um inside the die pins.
 * The LEF carries no antenna figures for the pins, so the chip's router cannot check the
   block's side of an antenna.
-* The top catches 24 of 30 mutants against 26 (build at 75f84fb).
+* The top catches 25 of 30 mutants against 26 (RTL at 9096f91).
 * The LEF obstructs every layer over the block's whole outline, which covers the TopMetal2
   supply pins too.
 

@@ -59,7 +59,7 @@ netlists and databases of that build.
 | main path latency, rx valid to cor valid | at most 20 cycles | 8 | same |
 | restarted branch exact within its integer delay plus | 32 samples | 0 | same, and `make restart-sim` |
 | mutants caught, tnc_branch (all, control) | 85%, 70% | 96.7%, 80% | signoff, tnc_branch |
-| mutants caught, plumet_tnc (all, control) | 85%, 70% | 80%, 80% (open) | signoff, plumet_tnc |
+| mutants caught, plumet_tnc (all, control) | 85%, 70% | 83.3%, 80% (open), 25 of 30 on the RTL at 9096f91; 80% at 75f84fb | `signoff run --only coverage,mutants` at b4c1dcf |
 | line and branch coverage, tnc_branch, plumet_tnc | 90% | 99.6% and 99.6%, 99.1% and 98.9% (release 1.0; both pass again at 75f84fb) | signoff, both levels |
 | cells, 4 x branch + top | about 83,000 | 4 x 30,689 + 18,612 = 141,368 at TAPS = 8 | `make count`, 2d59eb4 |
 | die area, plumet_tnc | at most 6,400,000 um2 | 3,998.40 x 1,598.94 um = 6,393,202 um2 | signoff, plumet_tnc (goals) |
