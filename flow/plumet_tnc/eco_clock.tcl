@@ -57,6 +57,75 @@ proc window_of {arrivals} {
     return [expr {[lindex $times end] - [lindex $times 0]}]
 }
 
+# far clock sinks
+# The ring's tree hangs request_data registers placed beside the solver on last-level buffers at
+# the west end, up to 1,375 um away, and their clock pins read 306 ps at typical against 150 ps.
+# Registers more than 600 um from their clock driver get a buffer of their own beside them, one
+# for each such group on a net.
+set far_limit [ord::microns_to_dbu 600]
+set far_buffers 0
+foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock] || ![$master isSequential]
+            || [string match *lgcp* [$master getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+            lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {![llength $far_pins]} {
+        continue
+    }
+    incr far_buffers
+    set count [llength $far_pins]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far_pins -buffer_name clkbuf_eco_far \
+        -net_name clknet_eco_far -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] \
+        [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    puts "[$net getName]: $count registers beyond 600 um get a buffer of their own"
+}
+lappend ::eco_notes "far clock sinks: $far_buffers buffers"
+
+# loaded clock buffers
+# A routed clock net can carry far more wire than the tree builder's estimate, as
+# clknet_6_6_0_clk_dsp_regs with 0.393 pF at slow, whose 0.301 ns slew made its leaves the
+# latest of the top. Each clock buffer that drives more than 0.25 pF at slow is sized up one step.
+set loaded_buffers 0
+foreach inst [get_cells -hierarchical clkbuf*] {
+    set master [get_property $inst ref_name]
+    set size [lsearch -exact $clock_sizes $master]
+    if {$size < 0 || $size + 1 >= [llength $clock_sizes]} {
+        continue
+    }
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set net [get_nets -of_objects $output]
+    if {[$net capacitance [sta::find_scene slow] max] > 0.25e-12} {
+        replace_cell $inst [lindex $clock_sizes [expr {$size + 1}]]
+        incr loaded_buffers
+    }
+}
+lappend ::eco_notes "loaded clock buffers sized up: $loaded_buffers"
+
 set arrivals [slow_arrivals]
 set chains [dict create]
 dict for {pin time} $arrivals {
@@ -132,3 +201,36 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 lappend ::eco_notes [format "clock window at slow: %.3f ns before, %.3f ns after, %d buffers resized" \
     $window_before $window $clock_resized]
+
+# partition inputs
+# The partitions' views time hold at their inputs without the derate on the partition's own
+# clock path, and flat timing read 51 ps less hold slack on u_branch0/tap_data[31] (-0.019 ns at
+# fast) than the top did. Each partition input with less than 0.08 ns of hold at fast and more
+# than 1 ns of setup at slow gets a delay cell in front of it.
+set delayed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tnc_branch"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        # a search frees the path ends of the one before, so each slack is read at once
+        set hold_end [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0]
+        if {$hold_end eq "" || [$hold_end slack] >= 0.08e-9} {
+            continue
+        }
+        set setup_end [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+        if {$setup_end ne "" && [$setup_end slack] > 1e-9} {
+            lappend delayed $pin
+        }
+    }
+}
+foreach pin $delayed {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name hold_partition \
+        -net_name net_hold_partition
+}
+lappend ::eco_notes "partition inputs delayed for hold: [llength $delayed]"
