@@ -500,3 +500,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 2,862 markers after the finish stage, 0 after the ECO's first route, 26 when stopped
      - tnc_branch SIGNOFF PASS again on its unchanged database; the drain case and STATE's ready fix
+   * - Rebuild of the head from an empty build folder
+     - both
+     - 096fe8d, e38d1d3
+     - make signoff of both levels, then the top's ECO and make signoff again
+     - +0.406, +0.126
+     - 0.000, 0.000
+     - +0.030, +0.032 at fast
+     - 0
+     - 0 router, 0 antenna at both levels
+     - tnc_branch SIGNOFF PASS; top clock slew and flat hold met, window 0.514 ns against 0.45 ns

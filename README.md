@@ -16,26 +16,20 @@ The specification, interface, integration notes, reset scheme and design review 
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-The last complete build is that of both levels at 75f84fb, made by one `make signoff` from
-an empty build folder (run record "Tap-store selects and the top's ECO"), and the figures
-below are its own unless another run is named. Release 1.0, the build at d33bacd, keeps its
-own record ("Release 1.0"). The design is not signed off as a whole. `tnc_branch` is signed
-off: SIGNOFF PASS in both builds, in release 1.0 by its `signoff run --release`, and again on
-its unchanged database with the present flow. `plumet_tnc` is not. At 75f84fb its layout has
-0 router markers and no antenna violation and passes LVS, setup and hold are met at every
-corner in both modes, and the project's flat timing and clock checks pass. Its DRC was not
-completed on that build and passed in release 1.0. Open are three port registers that drive
-up to 318.9 fF against 300 fF, four clock pins at 166.34 ps of slew at typ against 150 ps, a
-mutant score below the bar, and sign-off's finding of no port buffer on the rx and cor ports,
-whose buffers stand inside the partitions; see "Open items".
-
-The head differs from 75f84fb in three ways (run record "Far clock sinks, port-register
-drivers and STATE in STOPPED"). STATE reads a stopped branch's ready bit as 0, a fault that
-the new drain case found. The top's clock hook gives a register far from its leaf buffer a
-buffer of its own, and the top's ECO sizes up drivers over their capacitance limit, the
-fixes for the two electrical misses above. The top's rebuild on the head stopped twice in
-the detailed router after antenna diodes went in, so no layout of the head has been signed
-off, and those two misses stand at their 75f84fb figures.
+The last complete build is that of the head's RTL and flow, both levels from an empty build
+folder (run record "Rebuild of the head from an empty build folder"): `make signoff` at
+096fe8d, then the top's ECO again with its new clock and hold steps and `make signoff` again
+at e38d1d3. The figures below are from the second run unless another run is named. The
+design is not signed off as a whole. `tnc_branch` is signed off, SIGNOFF PASS in every build
+and in release 1.0's `signoff run --release`. `plumet_tnc` is not. Its layout has 0 router
+markers and no antenna violation, passes DRC and LVS, meets setup (+0.126 ns at slow) and
+hold (+0.032 ns at fast) in both modes, meets every capacitance and clock-slew limit, and
+passes the project's flat timing. Open are sign-off's finding of no port buffer on the rx and
+cor ports, whose buffers stand inside the partitions (a `tool:` row), a mutant score of 25
+of 30 against 26, and the project's clock shares: the top's window is 0.514 ns against its
+0.45 ns and the partitions' entries reach 3.375 ns against 3.1 ns. The sign-off run of
+e38d1d3 failed only on the two clock-slew rows under which nothing failed, and those rows
+are removed; see "Open items".
 
 `make layout` takes both levels to GDS, and `make signoff` adds a full `signoff run` of each
 level, the project's own checks and the hand-off views. Every miss stands in
@@ -48,8 +42,8 @@ tnc_branch-routed-picture`).
 
 ## Targets and results
 
-Figures are from the build at 75f84fb (run record "Tap-store selects and the top's ECO")
-unless another commit is named. "signoff" means the full `signoff run --record` of that level
+Figures are from the build at e38d1d3 (run record "Rebuild of the head from an empty build
+folder") unless another commit is named. "signoff" means the full `signoff run --record` of that level
 in its `make signoff`. The project's own checks are the make targets named, run on the final
 netlists and databases of that build.
 
@@ -68,19 +62,19 @@ netlists and databases of that build.
 | router markers, antenna, plumet_tnc | 0 | 0, 0 | signoff, plumet_tnc |
 | setup at slow, hold at fast, tnc_branch | met | +0.406 ns, +0.030 ns | signoff, tnc_branch |
 | recovery, removal, gating, tnc_branch, both modes | met | met | signoff, tnc_branch |
-| setup and hold, plumet_tnc | met | setup +0.234 ns at slow; hold +0.022 ns at fast, +0.040 ns at typ and +0.067 ns at slow, in both modes; -0.451 ns and -0.065 ns in release 1.0 | signoff, plumet_tnc |
+| setup and hold, plumet_tnc | met | setup +0.126 ns at slow, hold +0.032 ns at fast, both modes; -0.451 ns and -0.065 ns in release 1.0 | signoff, plumet_tnc, e38d1d3 |
 | recovery, removal, gating, plumet_tnc, both modes | met | met | signoff, plumet_tnc |
 | slew, capacitance and fanout, tnc_branch | within Liberty's and the SDC's limits | met at every corner, and a buffer at every switching port | signoff, tnc_branch |
-| slew, capacitance and fanout, plumet_tnc | same | 3 driver pins over 300 fF at slow, worst 318.9 fF (open); no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`); slew and fanout met | signoff, plumet_tnc |
-| clock-pin slew at typical, plumet_tnc | 150 ps | 166.34 ps on 4 of 6,216 pins (open); 144.1 ps in release 1.0 | signoff, plumet_tnc |
-| flat timing, both levels, both modes, slow and fast | met | met: setup +0.234 ns and hold +0.067 ns at slow, hold +0.022 ns at fast; removal +0.325 ns at fast and recovery +3.410 ns at slow; in shift, recovery +7.436 ns at slow and removal +10.171 ns at fast on all 18,596 reset pins | `make flat-timing` |
-| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.459 ns, 4.681 ns at slow; 0.237 ns, 1.943 ns at fast; the top's window 0.410 ns against its share of 0.45 ns and the latest partition entry 3.088 ns (branch 1) against 3.1 ns at slow | `make clock-skew` |
+| slew, capacitance and fanout, plumet_tnc | same | met at every corner; no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc, e38d1d3 |
+| clock-pin slew at typical, plumet_tnc | 150 ps | met on all 6,216 pins; 306.12 ps on 24 pins at 096fe8d | signoff, plumet_tnc, e38d1d3 |
+| flat timing, both levels, both modes, slow and fast | met | met: setup +0.126 ns and hold +0.078 ns at slow, hold +0.026 ns at fast; removal +0.325 ns at fast and recovery +2.679 ns at slow; in shift, recovery +7.553 ns at slow and removal +10.183 ns at fast | `make flat-timing`, e38d1d3 |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.564 ns, 4.972 ns at slow; 0.285 ns, 2.058 ns at fast; the top's window 0.514 ns against its share of 0.45 ns and the latest partition entry 3.375 ns (branch 0) against 3.1 ns at slow (open) | `make clock-skew`, e38d1d3 |
 | clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.170 ns, 1.224 ns at slow; 0.091 ns, 0.555 ns at fast, worst of clk_aux0 to clk_aux3 | same |
 | starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.2% routed | floorplan logs, `make utilization` |
-| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.411%, 0.430%; both 0.494%, 0.514% (the workload's activity) | `make ir-drop`, release 1.0 |
-| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass, except the top's IR drop, judged on a power that left out the branches, and its DRC, whose run the machine's memory limit stopped (klayout killed out of memory) and which was not run again; DRC of both levels passed in release 1.0. The top's LVS and levels passed when run after the branch's sign-off | signoff, both levels |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (27 passed), as in release 1.0's `signoff run --release`; plumet_tnc SIGNOFF FAIL (22 passed): electrical, clocks and mutants fail on their listed misses, DRC was stopped out of memory, LVS and levels read the branch before its sign-off had ended and pass when run again, and slack passed under a pending row since removed | signoff, both levels |
-| power at the bench workload | | tnc_branch 33.21 mW; plumet_tnc 160.84 mW in release 1.0 | signoff, both levels |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.478%, 0.502%; both 0.561%, 0.587% (the workload's activity) | `make ir-drop`, e38d1d3 |
+| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass | signoff, both levels, e38d1d3 |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (28 passed); plumet_tnc SIGNOFF FAIL (27 passed): clocks failed only on two pending slew rows under which nothing failed, since removed; electrical (port buffers, `tool:`) and mutants open | signoff, both levels, e38d1d3 |
+| power at the bench workload | | tnc_branch 33.21 mW; plumet_tnc 161.25 mW | signoff, both levels, e38d1d3 |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,345 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
 | 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the final netlists: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output, 1,489 s; Verilator, 40 more seeds: 332,419 samples over 595 restarts, all exact within the window | `make restart-sim` |
@@ -91,22 +85,16 @@ netlists and databases of that build.
 
 Every miss below stands in `signoff/pending` with its figure and cause.
 
-- **Top capacitance.** Three port registers drive up to 318.9 fF at slow against the 300 fF
-  of `sg13g2_sdfrbpq_1` (`block_delay_port[11]`, `read_data_port[65]` and
-  `tap_commit_port[0]`). The route stage's repair met them on global-route parasitics, and
-  `repair_design` in the ECO moved the misses onto its own buffers. The ECO's new driver step
-  sizes each such driver to the next size of its cell (0.6 pF), which cleared all three in a
-  scratch run on 75f84fb's database, but no layout of the head has reached sign-off.
-- **Top clock slew.** Four clock pins reach 166.34 ps at typ against 150 ps. The tree
-  builder fills its leaves to 8 sinks and left `u_tap_store/read_data[23]` 717 um from its
-  leaf buffer, with 242 fF of wire on the leaf. The top's clock hook now gives each register
-  more than 400 um from its leaf buffer a buffer of its own, which is not yet signed off for
-  the same reason.
-- **Top router stalls.** The top's rebuild on the head stopped twice in the detailed router,
-  each time in a pass after antenna diodes went in, with one worker busy for minutes while the
-  others waited: in the finish stage's antenna round after 47 diodes (52 markers), and, with
-  the finish stage cut to four passes, in the ECO's antenna round after 4 diodes (26
-  markers). Neither was reduced to a smaller case, and no fix for it was run.
+- **Top clock shares.** The project's split of clk_dsp's budgets (design-review finding
+  R-17) gives the top a window of 0.45 ns and the partitions' clock pins an entry of at most
+  3.1 ns at slow. The build reads 0.514 ns and 3.161 to 3.375 ns, while the flat skew (0.564
+  ns) and insertion (4.972 ns) meet their limits of 0.7 ns and 5.1 ns. The tree puts a 2.3 ns
+  delay chain ahead of the register tree and reaches the partitions after more than 3.1 ns.
+  The ECO's sizing steps took the window from 0.657 to 0.519 ns, and no fix of the entries
+  was run (`make clock-skew` fails).
+- **Router stalls.** The finish stage's router once sat at 52 markers for 47 minutes in its
+  fifth pass after antenna diodes, and now stops after four passes. It was not reduced to a
+  smaller case. The ECO's antenna rounds ran to 0 markers in both runs of this build.
 - **Top port buffers.** Sign-off finds no port buffer on the 264 rx and cor ports, because
   it reads the partitions through their abstract: the partitions' own port buffers stand
   17.7 to 126.4 um from those die pins. That item is a fault of the command for this
