@@ -60,6 +60,151 @@ foreach far $far_sinks {
         [$best getName]]
 }
 
+# gated subtrees
+# The tree builder balances each clock gate's subtree and each partition against the ungated
+# registers with delay buffers ahead of it, and misjudges by a buffer or two: the solver's ring
+# gate arrived 0.17 ns before the ungated registers' mean at slow, the four pending gates of the
+# tap store 0.2 ns after it and three partitions 0.12 to 0.17 ns before it. A group whose mean
+# lies more than half a delay buffer early gains a buffer ahead of its gate or partition buffer.
+# Where every group below a chain of delay buffers lies more than half a buffer late, the chain
+# loses one. The arrivals are measured again after each round.
+set trim_step 0.11
+
+# the clock cells from a pin up to the root, nearest first, through buffers and clock gates
+proc clock_cells {pin} {
+    set cells {}
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        set drivers [get_pins -of_objects $net -filter "direction == output"]
+        if {![llength $drivers]} {
+            break
+        }
+        set inst [get_cells -of_objects [lindex $drivers 0]]
+        set master [get_property $inst ref_name]
+        if {[string match sg13g2_*lgcp* $master]} {
+            lappend cells [get_full_name $inst]
+            set net [get_nets -of_objects [get_pins [get_full_name $inst]/CLK]]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            lappend cells [get_full_name $inst]
+            set net [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
+        } else {
+            break
+        }
+    }
+    return $cells
+}
+
+# Each group has its arrival at slow, the pin ahead of which a buffer delays it, and its cells up
+# to the root. A register group is named after its gate, and a partition after itself.
+proc clock_groups {} {
+    sta::worst_slack_cmd max
+    set times [dict create]
+    set cells [dict create ungated {}]
+    set ::ungated_cells [dict create]
+    dict for {pin arrivals} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_dsp] {
+        set chain [clock_cells [get_pins $pin]]
+        set group ungated
+        foreach cell $chain {
+            if {[string match sg13g2_*lgcp* [get_property [get_cells $cell] ref_name]]} {
+                set group $cell
+                break
+            }
+        }
+        dict lappend times $group [expr {[dict get $arrivals slow] * 1e9}]
+        if {$group eq "ungated"} {
+            foreach cell $chain {
+                dict set ::ungated_cells $cell 1
+            }
+        } elseif {![dict exists $cells $group]} {
+            dict set cells $group $chain
+        }
+    }
+    set groups [dict create]
+    dict for {group values} $times {
+        set chain [dict get $cells $group]
+        set index [lsearch -exact $chain $group]
+        dict set groups $group [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            $group/CLK [lrange $chain $index end]]
+    }
+    foreach index {0 1 2 3} {
+        set pin [get_pins u_branch$index/clk_dsp]
+        set chain [clock_cells $pin]
+        set arrival [arrival_at u_branch$index/clk_dsp]
+        dict set groups u_branch$index [list [expr {[dict get $arrival slow] * 1e9 + [branch_latency slow]}] \
+            [lindex $chain 0]/A $chain]
+    }
+    return $groups
+}
+
+set trimmed 0
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set groups [clock_groups]
+    set reference [lindex [dict get $groups ungated] 0]
+    set changes 0
+
+    # early groups
+    dict for {group facts} $groups {
+        lassign $facts mean pin chain
+        if {$group eq "ungated" || $mean > $reference - $trim_step / 2} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pin] -buffer_name delaybuf_trim \
+            -net_name delaynet_trim -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        lappend ::clock_notes [format "%s at %.3f ns against %.3f ns gains a delay buffer" $group $mean $reference]
+        incr changes
+    }
+
+    # late chains
+    # A delay buffer qualifies when its output has one load and every group below it is late.
+    set below [dict create]
+    foreach cell [dict keys $::ungated_cells] {
+        dict lappend below $cell ungated
+    }
+    dict for {group facts} $groups {
+        lassign $facts mean pin chain
+        foreach cell $chain {
+            dict lappend below $cell $group
+        }
+    }
+    set removed {}
+    dict for {cell members} $below {
+        if {![string match *delaybuf* $cell] || [lsearch -exact $removed $members] >= 0} {
+            continue
+        }
+        set late 1
+        foreach group $members {
+            if {$group eq "ungated" || [lindex [dict get $groups $group] 0] < $reference + $trim_step / 2} {
+                set late 0
+            }
+        }
+        set buffer [sta::sta_to_db_inst [get_cells $cell]]
+        set net [[$buffer findITerm X] getNet]
+        if {!$late || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        set input_net [[$buffer findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne [$buffer findITerm X]} {
+                set load $iterm
+            }
+        }
+        $load disconnect
+        $load connect $input_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        lappend removed $members
+        lappend ::clock_notes [format "%s loses %s" [join $members ", "] $cell]
+        incr changes
+    }
+    if {!$changes} {
+        break
+    }
+    incr trimmed $changes
+}
+estimate_parasitics -placement
+
 # balance against the partitions
 # The tree builder balances each partition's clock pin against the top's registers with the
 # latency that the partition's view gives; the result is measured here for the report.
