@@ -510,3 +510,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 0 router, 0 antenna at both levels
      - tnc_branch SIGNOFF PASS; top clock slew and flat hold met, window 0.514 ns against 0.45 ns
+   * - Top clock shares: partition clock buffers and tree trimming
+     - plumet_tnc
+     - 096fe8d
+     - make signoff of the top from its clock stage (178343c), then three ECOs stopped in the detailed router
+     - +0.093
+     - 0.000
+     - -0.014 at fast
+     - 0
+     - 0 router, 0 antenna after the first ECO
+     - entries 2.807 ns against 3.1 ns, window 0.577 ns against 0.45 ns; 178343c reverted

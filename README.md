@@ -88,13 +88,22 @@ Every miss below stands in `signoff/pending` with its figure and cause.
 - **Top clock shares.** The project's split of clk_dsp's budgets (design-review finding
   R-17) gives the top a window of 0.45 ns and the partitions' clock pins an entry of at most
   3.1 ns at slow. The build reads 0.514 ns and 3.161 to 3.375 ns, while the flat skew (0.564
-  ns) and insertion (4.972 ns) meet their limits of 0.7 ns and 5.1 ns. The tree puts a 2.3 ns
-  delay chain ahead of the register tree and reaches the partitions after more than 3.1 ns.
-  The ECO's sizing steps took the window from 0.657 to 0.519 ns, and no fix of the entries
-  was run (`make clock-skew` fails).
+  ns) and insertion (4.972 ns) meet their limits of 0.7 ns and 5.1 ns (`make clock-skew`
+  fails). The cause of the entries is the single-strength root gate, which takes 0.92 to
+  1.03 ns into each partition's clk_dsp pin and makes the partitions the tree's latest
+  sinks, so that the tree puts delay chains of up to 2.3 ns ahead of the rest. A buffer
+  beside each root gate and a trimming of the tree's balancing by whole delay buffers
+  (178343c) met the entries at 2.807 ns and lowered the insertion to 4.386 ns, but the
+  routed window was 0.577 ns, and its ECO left one hold miss (-0.014 ns) and one 329.1 fF pin
+  that this build does not have. Three ECOs that would mend them stalled in the detailed
+  router, so the change was reverted (run record "Top clock shares: partition clock buffers
+  and tree trimming"). The window is set by a few level-6 nets of the register tree that
+  span up to 1,019 um, which were not split.
 - **Router stalls.** The finish stage's router once sat at 52 markers for 47 minutes in its
-  fifth pass after antenna diodes, and now stops after four passes. It was not reduced to a
-  smaller case. The ECO's antenna rounds ran to 0 markers in both runs of this build.
+  fifth pass after antenna diodes, and now stops after four passes. Three ECOs on the
+  reverted clock tree of 178343c stalled for 15 to 20 minutes each, with 76 to 157 new cells
+  and 29 to 97 markers, and were stopped. None was reduced to a smaller case. The ECO's
+  antenna rounds of the head's build ran to 0 markers.
 - **Top port buffers.** Sign-off finds no port buffer on the 264 rx and cor ports, because
   it reads the partitions through their abstract: the partitions' own port buffers stand
   17.7 to 126.4 um from those die pins. That item is a fault of the command for this
