@@ -520,3 +520,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 0 router, 0 antenna after the first ECO
      - entries 2.807 ns against 3.1 ns, window 0.577 ns against 0.45 ns; 178343c reverted
+   * - Top clock shares: leaf buffers at their branch points
+     - both
+     - 4881d49
+     - make signoff of the head from an empty build folder; then the top from its clock stage (1dc0214) with two ECOs and sign-off of each
+     - +0.126 (head), +0.282 (first ECO)
+     - 0.000
+     - +0.032, +0.029 at fast
+     - 0
+     - 0 router, 0 antenna after each ECO
+     - head: tnc_branch SIGNOFF PASS, plumet_tnc SIGNOFF OPEN (28 passed); first ECO: window 0.325 ns and entries 2.862 ns met, but one 343.6 fF pin and three drivers without parasitics; reverted

@@ -17,25 +17,25 @@ in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
 The last complete build is that of the head's RTL and flow, both levels from an empty build
-folder (run record "Rebuild of the head from an empty build folder"): `make signoff` at
-096fe8d, then the top's ECO again with its new clock and hold steps and `make signoff` again
-at e38d1d3. The figures below are from the second run unless another run is named. The
+folder, `make signoff SIGNOFF_FLAGS=--record` at 4881d49 on a new machine (run record "Top
+clock shares: leaf buffers at their branch points", section Sign-off of the head). It gave
+every figure of the earlier build at e38d1d3 again (run record "Rebuild of the head from an
+empty build folder"), and the figures below are from it unless another run is named. The
 design is not signed off as a whole. `tnc_branch` is signed off, SIGNOFF PASS in every build
-and in release 1.0's `signoff run --release`. `plumet_tnc` is not. Its layout has 0 router
-markers and no antenna violation, passes DRC and LVS, meets setup (+0.126 ns at slow) and
-hold (+0.032 ns at fast) in both modes, meets every capacitance and clock-slew limit, and
-passes the project's flat timing. Open are sign-off's finding of no port buffer on the rx and
-cor ports, whose buffers stand inside the partitions (a `tool:` row), a mutant score of 25
-of 30 against 26, and the project's clock shares: the top's window is 0.514 ns against its
-0.45 ns and the partitions' entries reach 3.375 ns against 3.1 ns. The sign-off run of
-e38d1d3 failed only on the two clock-slew rows under which nothing failed, and those rows
-are removed; see "Open items".
+and in release 1.0's `signoff run --release`. `plumet_tnc` gives SIGNOFF OPEN (28 passed).
+Its layout has 0 router markers and no antenna violation, passes DRC and LVS, meets setup
+(+0.126 ns at slow) and hold (+0.032 ns at fast) in both modes, meets every slew,
+capacitance and clock-slew limit, and passes the project's flat timing. Open are sign-off's
+finding of no port buffer on the rx and cor ports, whose buffers stand inside the partitions
+(a `tool:` row), a mutant score of 25 of 30 against 26, and the project's clock shares: the
+top's window is 0.514 ns against its 0.45 ns and the partitions' entries reach 3.375 ns
+against 3.1 ns. A change to the top's clock tree met both shares in a build that was then
+reverted; see "Open items".
 
 `make layout` takes both levels to GDS, and `make signoff` adds a full `signoff run` of each
 level, the project's own checks and the hand-off views. Every miss stands in
 `signoff/pending` with its figure and cause, and `runs/signoff.csv` is written by `signoff
-run --record` and still holds release 1.0's figures (run record "Tap-store selects and the
-top's ECO" says why).
+run --record` and holds the figures of the head's build.
 
 The routed branch is drawn in `doc/pictures/tnc_branch_routed.png` (`make -C flow
 tnc_branch-routed-picture`).
@@ -43,7 +43,8 @@ tnc_branch-routed-picture`).
 ## Targets and results
 
 Figures are from the build at e38d1d3 (run record "Rebuild of the head from an empty build
-folder") unless another commit is named. "signoff" means the full `signoff run --record` of that level
+folder"), which the build of 4881d49 gave again figure for figure, unless another commit is
+named. "signoff" means the full `signoff run --record` of that level
 in its `make signoff`. The project's own checks are the make targets named, run on the final
 netlists and databases of that build.
 
@@ -73,7 +74,7 @@ netlists and databases of that build.
 | starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.2% routed | floorplan logs, `make utilization` |
 | static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.478%, 0.502%; both 0.561%, 0.587% (the workload's activity) | `make ir-drop`, e38d1d3 |
 | LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass | signoff, both levels, e38d1d3 |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (28 passed); plumet_tnc SIGNOFF FAIL (27 passed): clocks failed only on two pending slew rows under which nothing failed, since removed; electrical (port buffers, `tool:`) and mutants open | signoff, both levels, e38d1d3 |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (28 passed); plumet_tnc SIGNOFF OPEN (28 passed): electrical (port buffers, `tool:`) and mutants open | signoff, both levels, 4881d49 |
 | power at the bench workload | | tnc_branch 33.21 mW; plumet_tnc 161.25 mW | signoff, both levels, e38d1d3 |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,345 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
@@ -87,22 +88,25 @@ Every miss below stands in `signoff/pending` with its figure and cause.
 
 - **Top clock shares.** The project's split of clk_dsp's budgets (design-review finding
   R-17) gives the top a window of 0.45 ns and the partitions' clock pins an entry of at most
-  3.1 ns at slow. The build reads 0.514 ns and 3.161 to 3.375 ns, while the flat skew (0.564
+  3.1 ns at slow. The build reads 0.514 ns and 3.115 to 3.375 ns, while the flat skew (0.564
   ns) and insertion (4.972 ns) meet their limits of 0.7 ns and 5.1 ns (`make clock-skew`
-  fails). The cause of the entries is the single-strength root gate, which takes 0.92 to
-  1.03 ns into each partition's clk_dsp pin and makes the partitions the tree's latest
-  sinks, so that the tree puts delay chains of up to 2.3 ns ahead of the rest. A buffer
-  beside each root gate and a trimming of the tree's balancing by whole delay buffers
-  (178343c) met the entries at 2.807 ns and lowered the insertion to 4.386 ns, but the
-  routed window was 0.577 ns, and its ECO left one hold miss (-0.014 ns) and one 329.1 fF pin
-  that this build does not have. Three ECOs that would mend them stalled in the detailed
-  router, so the change was reverted (run record "Top clock shares: partition clock buffers
-  and tree trimming"). The window is set by a few level-6 nets of the register tree that
-  span up to 1,019 um, which were not split.
+  fails). Two causes were found. The single-strength root gate takes 0.92 to 1.03 ns into
+  each partition's clk_dsp pin, and the tree builder gives every last-level branch point an
+  equal share of leaves, so a dense area's leaves hang on branch points up to 1,340 um away.
+  A buffer beside each root gate, leaves bounded to 150 um and far leaf buffers moved to the
+  nearest branch point (1dc0214) met every share in its first build, with a window of 0.325
+  ns, entries of 2.772 to 2.862 ns and a flat skew of 0.327 ns. But its clock stage left branch-point buffers
+  without loads, whose nets have no parasitics, and the ECO that removed them took away only
+  the last level of them, so the flat timing, IR drop and hand-off checks stopped on one
+  unannotated driver. The change was reverted (run record "Top clock shares: leaf buffers at
+  their branch points"). The next build removes such buffers in the clock stage, down the
+  tree until none is left.
 - **Router stalls.** The finish stage's router once sat at 52 markers for 47 minutes in its
   fifth pass after antenna diodes, and now stops after four passes. Three ECOs on the
   reverted clock tree of 178343c stalled for 15 to 20 minutes each, with 76 to 157 new cells
-  and 29 to 97 markers, and were stopped. None was reduced to a smaller case. The ECO's
+  and 29 to 97 markers, and were stopped. An ECO of 1dc0214's tree that sized 48 drivers and
+  routed 291 nets again sat with 23 markers for 15 minutes and was stopped; with 10 drivers
+  and 144 nets it routed to 0 markers. None was reduced to a smaller case. The ECO's
   antenna rounds of the head's build ran to 0 markers.
 - **Top port buffers.** Sign-off finds no port buffer on the 264 rx and cor ports, because
   it reads the partitions through their abstract: the partitions' own port buffers stand
