@@ -127,7 +127,7 @@ $(OUT)/pictures/$(DESIGN_NAME)_routed.png: $(OUT)/$(FINAL_STAGE).odb $(SCRIPTS)/
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(OUT)/$(FINAL_STAGE).def $@ $(PICTURE_SIZE) $(PICTURE_LEFS)
 
 $(OUT)/cts.inputs: FORCE
-	$(call inputs_hash,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL)/clock_*.tcl),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER))
+	$(call inputs_hash,$(SCRIPTS)/cts.tcl $(wildcard $(LEVEL)/clock_*.tcl),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_DIAMETER))
 $(OUT)/7_cts.odb: $(OUT)/cts.inputs $(OUT)/6_place.odb
 	$(call openroad,cts)
 

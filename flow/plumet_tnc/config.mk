@@ -78,6 +78,9 @@ export PICTURE_LEFS = $(FLOW_BUILD)/tnc_branch/abstract/tnc_branch.lef
 # the top, 120 of them among the tap store's registers).
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER = sg13g2_buf_16
+# Sink clustering fills each leaf to 8 sinks wherever they stand, and leaves up to 578 um wide
+# ended the tree's latest paths at the head's placement. Leaves are bounded to 150 um.
+export CTS_CLUSTER_DIAMETER = 150
 
 # routing
 # The top routes only in its strip, since the partitions take Metal1 to TopMetal1 and the channels

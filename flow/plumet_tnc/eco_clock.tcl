@@ -1,5 +1,38 @@
 source flow/$::level/clock_latency.tcl
 
+# driver margin
+# A net that the ECO routes again can carry more wire than the finish stage's extraction gave it.
+# In the first ECO of the leaf-buffer moves, u_tap_store/write_data[2], which drives five read
+# multiplexers across the tap store, read 343.6 fF at slow against the register's 300 fF after
+# its route, though the drivers step had found it within its limit. Each single-strength cell,
+# whose limit is 0.3 pF, that drives more than 0.28 pF takes the next size of its own cell here.
+# At 0.255 pF the step sized 48 cells, and the detailed router stalled on the 291 nets that it
+# routed again. The cells are found through a design limit that is lifted again at once. The
+# timer keeps the tighter of the design's and the cell's limit, so a design limit of 1 nF leaves
+# each cell's own.
+set_max_capacitance 0.28 [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+set margin_text [sta::redirect_string_end]
+set_max_capacitance 1000 [current_design]
+set margin_sized 0
+foreach {line pin_name} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $margin_text] {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+        continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    set next [next_size $master]
+    if {![string match sg13g2_*_1 $master] || $next eq ""} {
+        continue
+    }
+    puts "margin $pin_name: $master to $next"
+    replace_cell $inst $next
+    incr margin_sized
+}
+lappend ::eco_notes "drivers sized for the 0.28 pF margin: $margin_sized"
+
 # clock window
 # The top's registers and the partitions' mean clk_dsp arrivals must lie within the top's share of
 # 0.45 ns at slow. The tree builder balances on placement's wire estimate, and the routed tree

@@ -35,6 +35,10 @@ set tree_arguments [list -sink_clustering_enable -sink_clustering_size 8 -distan
 if {$::env(CTS_BUFFERS) ne ""} {
     lappend tree_arguments -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 }
+# CTS_CLUSTER_DIAMETER bounds the span of a leaf's sinks, in um, where a level sets it.
+if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+    lappend tree_arguments -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis {*}$tree_arguments
 
 # The leaves of a tree, each with the number of sinks it drives, found from its root net.

@@ -16,18 +16,26 @@ proc net_state {net} {
     }
     return [lsort $state]
 }
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL"} {
-        dict set before [$net getName] [net_state $net]
+proc net_states {} {
+    set states [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            dict set states [$net getName] [net_state $net]
+        }
     }
+    return $states
 }
+set before [net_states]
 
 # The master of every cell before the repair; all others stay locked while new and resized ones move.
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
+set masters [cell_masters]
 
 # repair on extracted parasitics
 set legal_range {}
@@ -119,6 +127,24 @@ if {"sram_buffers" in $repairs} {
 }
 puts "sram input buffers: $sram_buffers"
 
+# the next size of a cell, or nothing where its name gives no size or none is larger
+proc next_size {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+        return ""
+    }
+    set larger {}
+    foreach cell [get_lib_cells */${stem}*] {
+        set suffix [string range [get_property $cell name] [string length $stem] end]
+        if {[string is digit -strict $suffix] && $suffix > $size} {
+            lappend larger $suffix
+        }
+    }
+    if {![llength $larger]} {
+        return ""
+    }
+    return $stem[lindex [lsort -integer $larger] 0]
+}
+
 # drivers over their capacitance limit
 # Repair before routing judged loads on global-route parasitics, and a few port registers whose
 # extracted nets read up to 319 fF passed sg13g2_sdfrbpq_1's limit of 0.3 pF. Each driver over its
@@ -136,20 +162,10 @@ if {"drivers" in $repairs} {
         foreach {line pin_name} $over {
             set inst [get_cells -of_objects [get_pins $pin_name]]
             set master [get_property $inst ref_name]
-            if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
-                error "no size in the name of $master, which drives $pin_name over its limit"
-            }
-            set larger {}
-            foreach cell [get_lib_cells */${stem}*] {
-                set suffix [string range [get_property $cell name] [string length $stem] end]
-                if {[string is digit -strict $suffix] && $suffix > $size} {
-                    lappend larger $suffix
-                }
-            }
-            if {![llength $larger]} {
+            set next [next_size $master]
+            if {$next eq ""} {
                 error "$master, which drives $pin_name over its limit, has no larger size"
             }
-            set next $stem[lindex [lsort -integer $larger] 0]
             puts "$pin_name: $master to $next"
             replace_cell $inst $next
             incr drivers_sized
@@ -181,61 +197,70 @@ if {"hold" in $repairs} {
 # Every other cell is locked, so that only those move. A resized cell that the floorplan placed
 # by hand (FIRM) is legalized too and then keeps its status, since the legalizer leaves FIRM
 # cells where they stand and a larger size would overlap its neighbour.
-set locked {}
-set firm {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        continue
+proc legalize_changed {masters legal_range} {
+    set locked {}
+    set firm {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            continue
+        }
+        set resized [expr {[dict get $masters $name] ne [[$inst getMaster] getName]}]
+        if {!$resized && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } elseif {$resized && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend firm $inst
+        }
     }
-    set resized [expr {[dict get $masters $name] ne [[$inst getMaster] getName]}]
-    if {!$resized && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    } elseif {$resized && [$inst getPlacementStatus] eq "FIRM"} {
+    detailed_placement {*}$legal_range
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
-        lappend firm $inst
     }
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
+    }
+    check_placement -verbose
 }
-detailed_placement {*}$legal_range
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $firm {
-    $inst setPlacementStatus FIRM
-}
-check_placement -verbose
+legalize_changed $masters $legal_range
 
 # the touched nets lose their wires and are routed again
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_state $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+proc route_touched {before route_arguments} {
+    set touched 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
         }
-        incr touched
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_state $net]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
     }
+    puts "nets to route again: $touched"
+    global_route -end_incremental
+    detailed_route {*}$route_arguments
+
+    # antenna repair
+    # A rerouted long net can break the rule again after its diode's route, so repair runs up to
+    # three times. One round left the branch's detoured net10485 at a ratio of 237.
+    for {set round 0} {$round < 3 && [repair_antennas sg13g2_antennanp]} {incr round} {
+        detailed_route {*}$route_arguments
+    }
+    return $touched
 }
-puts "nets to route again: $touched"
-global_route -end_incremental
 set route_arguments [list -output_drc $out/reports/eco_drc.rpt -verbose 1]
 # ECO_DROUTE_END_ITER bounds the router's passes, which here work on the rerouted nets and on the
 # markers that the finish stage left.
 if {$::env(ECO_DROUTE_END_ITER) ne ""} {
     lappend route_arguments -droute_end_iter $::env(ECO_DROUTE_END_ITER)
 }
-detailed_route {*}$route_arguments
+set touched [route_touched $before $route_arguments]
 
-# antenna repair
-# A rerouted long net can break the rule again after its diode's route, so repair runs up to three
-# times. One round left the branch's detoured net10485 at a ratio of 237.
-for {set round 0} {$round < 3 && [repair_antennas sg13g2_antennanp]} {incr round} {
-    detailed_route {*}$route_arguments
-}
+level_hook eco_route
 set antenna_violations [check_antennas -report_file $out/reports/antennas_eco.txt]
 
 # every net with two pins or more has a wire

@@ -61,6 +61,7 @@ export PICTURE_SIZE = 560 770
 # The branch keeps the tree builder's own buffer, with which it was signed off.
 export CTS_BUFFERS =
 export CTS_ROOT_BUFFER =
+export CTS_CLUSTER_DIAMETER =
 
 # routing
 export ROUTE_ADJUSTMENTS = 0.65 0.5 0.15
