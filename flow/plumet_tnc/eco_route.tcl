@@ -2,13 +2,18 @@
 # A net that the ECO routes again can carry more wire than the finish stage's extraction gave it,
 # and the router moves neighbouring nets too. After the leaf-buffer moves of the clock stage, one
 # such net read 330.2 fF at slow against its register's 300 fF, though the repairs before the
-# route had found it within its limit. The routed block is extracted, the driver of each pin over
-# its capacitance or slew limit takes the next size of its own cell, and the nets that this
-# touches are routed again, for up to two rounds.
+# route had found it within its limit. A copy of the routed block is extracted, the driver of each
+# pin over its capacitance or slew limit takes the next size of its own cell, and the nets that
+# this touches are routed again, for up to two rounds.
 set recheck_sized 0
 set recheck_rounds 0
 for {set round 1} {$round <= 2} {incr round} {
-    read_extracted_parasitics $out/eco_recheck.spef
+    # extraction of a copy, which keeps the router's patches here
+    write_db $out/eco_recheck.odb
+    exec env EXTRACT_DATABASE=$out/eco_recheck.odb EXTRACT_SPEF=$out/eco_recheck.spef \
+        openroad -no_init -threads [ord::thread_count] -exit flow/$level/eco_extract.tcl >& $out/logs/eco_extract.log
+    file delete $out/eco_recheck.odb
+    read_corner_parasitics $out/eco_recheck.spef
 
     # drivers of the pins over their limits
     set drivers [dict create]
