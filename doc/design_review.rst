@@ -231,15 +231,14 @@ Findings R-16 to R-19 come from that review.
        exceeded. The functional constraints carry the ``rst_n`` shares, 2.68 ns from the
        partition's port (its share and the recovery time) and 6.0 ns from the pin to each
        partition's port.
-     - ``make clock-skew`` and ``make flat-timing`` on the rebuild of the head (e38d1d3,
-       and again at 4881d49), worst partition and top at slow: skew 0.218 ns and a window
-       of 0.514 ns, insertion 1.599 ns and an entry of 3.375 ns, ``rst_n`` 0.982 and
-       2.706 ns. The window and the entries are over their shares and open. A buffer beside
-       each root gate met the entries at 2.807 ns in a run that was reverted (run record
-       "Top clock shares: partition clock buffers and tree trimming"). Leaf buffers moved to
-       their nearest branch point met both, a window of 0.325 ns and entries up to 2.862 ns,
-       in a build that was reverted for a capacitance pin and clock buffers left without
-       loads (run record "Top clock shares: leaf buffers at their branch points").
+     - ``make clock-skew`` and ``make flat-timing`` in the make signoff of a13e220 (run
+       record "Top clock shares: leaf moves with every clock buffer loaded"), worst partition
+       and top at slow: skew 0.218 ns and a window of 0.306 ns, insertion 1.369 ns and an
+       entry of 2.780 ns, ``rst_n`` 0.991 and 2.623 ns, every share met. The top's tree meets
+       them with a buffer beside each root gate, leaves bounded to 150 um, far leaf buffers
+       moved to their nearest branch point and the buffers this leaves without loads removed.
+       The head before it (e38d1d3, again at 4881d49) read a window of 0.514 ns and an entry
+       of 3.375 ns.
    * - R-18
      - medium
      - The die was sized below the 56% starting utilization. The first full pass held

@@ -9,9 +9,9 @@ registers in the Plumet-TNC interface.
 
 The figures below were measured on release 1.0, the build of both levels at d33bacd (run
 record "Release 1.0"), or read from its sign-off runs and hand-off views, unless another run
-is named. The build of 4881d49 (run record "Top clock shares: leaf buffers at their branch
-points", section Sign-off of the head) gives the clock latencies of section Clocks and the
-figures of section Known misses. The other figures here were not measured again on it. The
+is named. The build of a13e220 (run record "Top clock shares: leaf moves with every clock buffer
+loaded") gives the clock latencies of section Clocks and the figures of section Known
+misses. The other figures here were not measured again on it. The
 block is not signed off, and the misses that concern integration are listed in section Known
 misses.
 
@@ -227,23 +227,23 @@ much insertion of its own meets it.
      - fast
    * - clk_dsp
      - Launching rx<b>_data and rx<b>_valid, capturing cor<b>_data and cor<b>_valid
-     - 4.587
-     - 2.835
-     - 1.886
+     - 3.957
+     - 2.452
+     - 1.625
    * - clk_aux<b>
      - Launching aux<b>_data and aux<b>_valid (b = 0 to 3)
-     - 1.095 to 1.218
-     - 0.693 to 0.773
-     - 0.473 to 0.529
+     - 1.099 to 1.208
+     - 0.696 to 0.766
+     - 0.474 to 0.523
    * - clk_ring
      - Launching ring_in and ring_in_frame, capturing ring_out and ring_out_frame
-     - 1.366
-     - 0.849
-     - 0.561
+     - 1.513
+     - 0.932
+     - 0.613
 
 The partitions' own rx and cor registers see clk_dsp later than that mean. Measured flat
-through both levels, their mean arrival is 4.640 to 4.909 ns at slow, 2.849 to 3.050 ns at
-typ and 1.853 to 2.021 ns at fast across the four branches, with branch 0 the latest, and
+through both levels, their mean arrival is 3.991 to 4.080 ns at slow, 2.533 to 2.622 ns at
+typ and 1.717 to 1.795 ns at fast across the four branches, with branch 1 the latest, and
 the 66 registers of one branch lie within 0.14 ns of each other. Sign-off timed the port
 budgets with these arrivals against the means in the table, so the chip keeps to the table.
 The aux and ring budgets left 19.29 ns and 25.74 ns inside the block on rebuild 5 (run record
@@ -408,14 +408,11 @@ The block is not signed off. The misses below stand in the project's pending lis
 their figures, and those that reach the chip are these.
 
 * Setup and hold were missed in release 1.0, on reads and scan stitches of the tap store
-  inside the top's strip. The build of 4881d49 meets them at every corner in both modes
-  (setup +0.126 ns at slow, hold +0.032 ns at fast), and no port budget was ever among the
+  inside the top's strip. The build of a13e220 meets them at every corner in both modes
+  (setup +0.346 ns at slow, hold +0.017 ns at fast), and no port budget was ever among the
   misses.
-* The same build meets every slew and capacitance limit and the clock-pin slew of 150 ps at
-  typ. Its clk_dsp tree gives the top's registers a window of 0.514 ns against the top's
-  share of 0.45 ns, and the partitions' clock pins an entry of up to 3.375 ns against 3.1 ns.
-  The flat skew (0.564 ns) and insertion (4.972 ns) meet the block's limits of 0.7 ns and
-  5.1 ns, so the chip sees no effect.
+* The same build meets every slew and capacitance limit, the clock-pin slew of 150 ps at
+  typ and every share of the clock and ``rst_n`` budgets between the levels.
 * Sign-off sees no port buffer on the 264 rx and cor ports, because their first and last
   cells are the partitions' own port buffers, 17.7 to 126.4 um inside the die pins.
 * The LEF carries no antenna figures for the pins, so the chip's router cannot check the

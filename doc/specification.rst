@@ -619,10 +619,10 @@ the top bounds the path from the pin to the partitions' ``rst_n`` ports by 6.0 n
 shares are in the shift constraints. The flat timing judges both shares as well. The skew
 and insertion shares are targets for each level's clock tree.
 
-The figures below are from the flat timing of the closure rebuild of both levels at
-683fb8f, the branch after its ECO and the top's finish-stage database, with each level's
-extracted parasitics (``make flat-timing clock-skew``, run record "Closure rebuild of both
-levels"). Where the four partitions differ, the worst is given.
+The figures below are from the flat timing of the build at a13e220, both levels after their
+ECO with each level's extracted parasitics (``make flat-timing clock-skew`` in its make
+signoff, run record "Top clock shares: leaf moves with every clock buffer loaded"). Where
+the four partitions differ, the worst is given.
 
 .. list-table:: Shares as measured
    :header-rows: 1
@@ -638,32 +638,30 @@ levels"). Where the four partitions differ, the worst is given.
      - 0.101 ns
    * - Top's window
      - 0.45 ns
-     - 0.482 ns
-     - 0.248 ns
+     - 0.306 ns
+     - 0.228 ns
    * - Partition's clk_dsp insertion
      - 2.0 ns
-     - 1.602 ns (branch 1)
-     - 0.682 ns
+     - 1.369 ns
+     - 0.633 ns
    * - Top's clk_dsp insertion to a partition
      - 3.1 ns
-     - 2.938 ns (branch 1)
-     - 1.241 ns
+     - 2.780 ns (branch 1)
+     - 1.201 ns (branch 1)
    * - Partition's ``rst_n`` path in func
      - 2.2 ns
-     - 1.036 ns (branch 3)
-     - 0.383 ns
+     - 0.991 ns (branch 3)
+     - 0.371 ns (branch 3)
    * - Top's ``rst_n`` path in func
      - 6.0 ns
-     - 3.108 ns (branch 3)
-     - 1.273 ns
+     - 2.623 ns (branch 3)
+     - 1.091 ns (branch 3)
    * - Flat clk_dsp skew and insertion
      - 0.7 ns, 5.1 ns
-     - 0.549 ns, 4.541 ns
-     - 0.254 ns, 1.940 ns
+     - 0.342 ns, 4.179 ns
+     - 0.266 ns, 1.831 ns
 
-Every share but the top's window at slow is met. The window is 32 ps over its share, and its
-earliest register is one of the tap store's committed registers, clocked at 3.991 ns. The
-flat skew and insertion are met, and the miss is listed in the pending rows.
+Every share is met at both corners.
 
 
 Stop, drain and restart

@@ -530,3 +530,13 @@ parasitics are those of the stage named. Router and antenna counts need detailed
      - 0
      - 0 router, 0 antenna after each ECO
      - head: tnc_branch SIGNOFF PASS, plumet_tnc SIGNOFF OPEN (28 passed); first ECO: window 0.325 ns and entries 2.862 ns met, but one 343.6 fF pin and three drivers without parasitics; reverted
+   * - Top clock shares: leaf moves with every clock buffer loaded
+     - both
+     - a13e220
+     - the top from its clock stage (1f514d0) and make signoff, then its ECO again (a13e220) and make signoff
+     - +0.346
+     - 0.000
+     - +0.017 at fast
+     - 0
+     - 0 router, 0 antenna; the first ECO failed routing and DRC on 22,460 minimum-area shapes
+     - tnc_branch SIGNOFF PASS, plumet_tnc SIGNOFF OPEN (28 passed); window 0.306 ns, entries up to 2.780 ns, every project check passed

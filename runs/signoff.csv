@@ -20,19 +20,19 @@ plumet_tnc,bench_samples_compared_b1,2568
 plumet_tnc,bench_samples_compared_b2,2568
 plumet_tnc,bench_samples_compared_b3,2568
 plumet_tnc,bench_traffic_cycles,41181
-plumet_tnc,cell_area_um2,600263
+plumet_tnc,cell_area_um2,599485
 plumet_tnc,core_area_um2,6.31754e+06
 plumet_tnc,die_area_um2,6.3932e+06
-plumet_tnc,excepted_endpoints,85626
+plumet_tnc,excepted_endpoints,85660
 plumet_tnc,exceptions,15
-plumet_tnc,hold_slack_ns,0.031632
+plumet_tnc,hold_slack_ns,0.017296
 plumet_tnc,max_delays_ns,54.68
 plumet_tnc,period_ns,8.68
-plumet_tnc,power_mw,161.251
-plumet_tnc,setup_slack_ns,0.125957
+plumet_tnc,power_mw,161.005
+plumet_tnc,setup_slack_ns,0.346476
 plumet_tnc,synth_cells,17792
 plumet_tnc,timed_endpoints,38464
-plumet_tnc,wire_length_um,3.17675e+06
+plumet_tnc,wire_length_um,3.18135e+06
 tnc_branch,bench_clk_dsp_cycles,45699
 tnc_branch,bench_cycles_per_sample,15
 tnc_branch,bench_latency_cycles,8

@@ -16,21 +16,19 @@ The specification, interface, integration notes, reset scheme and design review 
 in `doc/`, the run records in `runs/`. The bit-exact reference model is
 `model/plumet_tnc.py`, and `model/gen_cases.py` writes the bench cases in `tests/cases/`.
 
-The last complete build is that of the head's RTL and flow, both levels from an empty build
-folder, `make signoff SIGNOFF_FLAGS=--record` at 4881d49 on a new machine (run record "Top
-clock shares: leaf buffers at their branch points", section Sign-off of the head). It gave
-every figure of the earlier build at e38d1d3 again (run record "Rebuild of the head from an
-empty build folder"), and the figures below are from it unless another run is named. The
-design is not signed off as a whole. `tnc_branch` is signed off, SIGNOFF PASS in every build
-and in release 1.0's `signoff run --release`. `plumet_tnc` gives SIGNOFF OPEN (28 passed).
-Its layout has 0 router markers and no antenna violation, passes DRC and LVS, meets setup
-(+0.126 ns at slow) and hold (+0.032 ns at fast) in both modes, meets every slew,
-capacitance and clock-slew limit, and passes the project's flat timing. Open are sign-off's
-finding of no port buffer on the rx and cor ports, whose buffers stand inside the partitions
-(a `tool:` row), a mutant score of 25 of 30 against 26, and the project's clock shares: the
-top's window is 0.514 ns against its 0.45 ns and the partitions' entries reach 3.375 ns
-against 3.1 ns. A change to the top's clock tree met both shares in a build that was then
-reverted; see "Open items".
+The last complete build is that of the head's RTL and flow, `make signoff
+SIGNOFF_FLAGS=--record` at a13e220 (run record "Top clock shares: leaf moves with every clock
+buffer loaded"). The branch was built at 4881d49 from an empty build folder and its ECO run
+again at a13e220 with every figure unchanged, and the top was built again from its clock
+stage. The figures below are from that run unless another run is named. The design is not
+signed off as a whole. `tnc_branch` is signed off, SIGNOFF PASS in every build and in
+release 1.0's `signoff run --release`. `plumet_tnc` gives SIGNOFF OPEN (28 passed). Its
+layout has 0 router markers and no antenna violation, passes DRC and LVS, meets setup
+(+0.346 ns at slow) and hold (+0.017 ns at fast) in both modes, meets every slew,
+capacitance and clock-slew limit, and passes every project check, the flat timing and the
+clock shares included. Open are sign-off's finding of no port buffer on the rx and cor
+ports, whose buffers stand inside the partitions (a `tool:` row), and a mutant score of 25
+of 30 against 26; see "Open items".
 
 `make layout` takes both levels to GDS, and `make signoff` adds a full `signoff run` of each
 level, the project's own checks and the hand-off views. Every miss stands in
@@ -42,9 +40,9 @@ tnc_branch-routed-picture`).
 
 ## Targets and results
 
-Figures are from the build at e38d1d3 (run record "Rebuild of the head from an empty build
-folder"), which the build of 4881d49 gave again figure for figure, unless another commit is
-named. "signoff" means the full `signoff run --record` of that level
+Figures are from the build at a13e220 (run record "Top clock shares: leaf moves with every
+clock buffer loaded"), unless another commit is named. The branch's figures are those of
+e38d1d3 and 4881d49 again. "signoff" means the full `signoff run --record` of that level
 in its `make signoff`. The project's own checks are the make targets named, run on the final
 netlists and databases of that build.
 
@@ -63,22 +61,22 @@ netlists and databases of that build.
 | router markers, antenna, plumet_tnc | 0 | 0, 0 | signoff, plumet_tnc |
 | setup at slow, hold at fast, tnc_branch | met | +0.406 ns, +0.030 ns | signoff, tnc_branch |
 | recovery, removal, gating, tnc_branch, both modes | met | met | signoff, tnc_branch |
-| setup and hold, plumet_tnc | met | setup +0.126 ns at slow, hold +0.032 ns at fast, both modes; -0.451 ns and -0.065 ns in release 1.0 | signoff, plumet_tnc, e38d1d3 |
+| setup and hold, plumet_tnc | met | setup +0.346 ns at slow, hold +0.017 ns at fast, both modes; -0.451 ns and -0.065 ns in release 1.0 | signoff, plumet_tnc |
 | recovery, removal, gating, plumet_tnc, both modes | met | met | signoff, plumet_tnc |
 | slew, capacitance and fanout, tnc_branch | within Liberty's and the SDC's limits | met at every corner, and a buffer at every switching port | signoff, tnc_branch |
-| slew, capacitance and fanout, plumet_tnc | same | met at every corner; no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc, e38d1d3 |
-| clock-pin slew at typical, plumet_tnc | 150 ps | met on all 6,216 pins; 306.12 ps on 24 pins at 096fe8d | signoff, plumet_tnc, e38d1d3 |
-| flat timing, both levels, both modes, slow and fast | met | met: setup +0.126 ns and hold +0.078 ns at slow, hold +0.026 ns at fast; removal +0.325 ns at fast and recovery +2.679 ns at slow; in shift, recovery +7.553 ns at slow and removal +10.183 ns at fast | `make flat-timing`, e38d1d3 |
-| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.564 ns, 4.972 ns at slow; 0.285 ns, 2.058 ns at fast; the top's window 0.514 ns against its share of 0.45 ns and the latest partition entry 3.375 ns (branch 0) against 3.1 ns at slow (open) | `make clock-skew`, e38d1d3 |
-| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.170 ns, 1.224 ns at slow; 0.091 ns, 0.555 ns at fast, worst of clk_aux0 to clk_aux3 | same |
-| starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.2% routed | floorplan logs, `make utilization` |
-| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.478%, 0.502%; both 0.561%, 0.587% (the workload's activity) | `make ir-drop`, e38d1d3 |
-| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass | signoff, both levels, e38d1d3 |
-| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (28 passed); plumet_tnc SIGNOFF OPEN (28 passed): electrical (port buffers, `tool:`) and mutants open | signoff, both levels, 4881d49 |
-| power at the bench workload | | tnc_branch 33.21 mW; plumet_tnc 161.25 mW | signoff, both levels, e38d1d3 |
+| slew, capacitance and fanout, plumet_tnc | same | met at every corner; no buffer seen on the 264 rx and cor ports, whose buffers stand inside the partitions (open, `tool:`) | signoff, plumet_tnc |
+| clock-pin slew at typical, plumet_tnc | 150 ps | met on every pin; 306.12 ps on 24 pins at 096fe8d | signoff, plumet_tnc |
+| flat timing, both levels, both modes, slow and fast | met | met: setup +0.346 ns and hold +0.029 ns at slow, hold +0.017 ns at fast; removal +0.325 ns at fast and recovery +2.706 ns at slow; in shift, recovery +8.381 ns at slow and removal +10.176 ns at fast | `make flat-timing` |
+| clk_dsp skew and insertion, all registers, flat | 0.7 ns, 5.1 ns | 0.342 ns, 4.179 ns at slow; 0.266 ns, 1.831 ns at fast; the top's window 0.306 ns against its share of 0.45 ns and the latest partition entry 2.780 ns (branch 1) against 3.1 ns at slow | `make clock-skew` |
+| clk_aux skew and insertion, all registers, flat | 0.5 ns, 4.6 ns | 0.178 ns, 1.212 ns at slow; 0.091 ns, 0.549 ns at fast, worst of clk_aux0 to clk_aux3 | same |
+| starting utilization | 56% | partitions 56% and strip 57.0% at the floorplan; tnc_branch 61.4% and the strip 68.4% routed | floorplan logs, `make utilization` |
+| static IR drop per rail, each level's own and both | 2.0% branch, 1.0% top, 3.0% | branch 0.083% VDD, 0.085% VSS; top 0.476%, 0.471%; both 0.559%, 0.556% (the workload's activity) | `make ir-drop` |
+| LVS, DRC, grid, IR drop, crossings, equivalence, gate simulation, both levels | pass | pass | signoff, both levels |
+| sign-off verdicts | SIGNOFF PASS | tnc_branch SIGNOFF PASS (28 passed); plumet_tnc SIGNOFF OPEN (28 passed): electrical (port buffers, `tool:`) and mutants open | signoff, both levels |
+| power at the bench workload | | tnc_branch 33.21 mW; plumet_tnc 161.01 mW | signoff, both levels |
 | scan shift through every chain | no error | tnc_branch 19,703 shifts, plumet_tnc with the branches 67,345 shifts, 0 errors | `make scan-shift` |
 | no unknown control output after reset (Icarus) | none | none at either level | `make reset-xprop` |
-| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the final netlists: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output, 1,489 s; Verilator, 40 more seeds: 332,419 samples over 595 restarts, all exact within the window | `make restart-sim` |
+| 40,000-cycle random restart on the netlists, no output unknown | exact, within D + 32 | Icarus on the final netlists: 40,891 cycles, 8,108 samples exact over 18 restarts, excess 0, no unknown output, 1,544 s; Verilator, 40 more seeds: 332,419 samples over 595 restarts, all exact within the window | `make restart-sim` |
 | hand-off views and the checks of the top's views | built, pass | built; LEF, GDS and SDC checks of the top pass (8 of 8) | `make handoff` |
 | DCD solve, worst case | 1,800 cycles | 1,483 (68 TAPS + 939) | directed simulation of the top, dcc6b1d |
 
@@ -86,28 +84,17 @@ netlists and databases of that build.
 
 Every miss below stands in `signoff/pending` with its figure and cause.
 
-- **Top clock shares.** The project's split of clk_dsp's budgets (design-review finding
-  R-17) gives the top a window of 0.45 ns and the partitions' clock pins an entry of at most
-  3.1 ns at slow. The build reads 0.514 ns and 3.115 to 3.375 ns, while the flat skew (0.564
-  ns) and insertion (4.972 ns) meet their limits of 0.7 ns and 5.1 ns (`make clock-skew`
-  fails). Two causes were found. The single-strength root gate takes 0.92 to 1.03 ns into
-  each partition's clk_dsp pin, and the tree builder gives every last-level branch point an
-  equal share of leaves, so a dense area's leaves hang on branch points up to 1,340 um away.
-  A buffer beside each root gate, leaves bounded to 150 um and far leaf buffers moved to the
-  nearest branch point (1dc0214) met every share in its first build, with a window of 0.325
-  ns, entries of 2.772 to 2.862 ns and a flat skew of 0.327 ns. But its clock stage left branch-point buffers
-  without loads, whose nets have no parasitics, and the ECO that removed them took away only
-  the last level of them, so the flat timing, IR drop and hand-off checks stopped on one
-  unannotated driver. The change was reverted (run record "Top clock shares: leaf buffers at
-  their branch points"). The next build removes such buffers in the clock stage, down the
-  tree until none is left.
 - **Router stalls.** The finish stage's router once sat at 52 markers for 47 minutes in its
   fifth pass after antenna diodes, and now stops after four passes. Three ECOs on the
   reverted clock tree of 178343c stalled for 15 to 20 minutes each, with 76 to 157 new cells
   and 29 to 97 markers, and were stopped. An ECO of 1dc0214's tree that sized 48 drivers and
-  routed 291 nets again sat with 23 markers for 15 minutes and was stopped; with 10 drivers
-  and 144 nets it routed to 0 markers. None was reduced to a smaller case. The ECO's
-  antenna rounds of the head's build ran to 0 markers.
+  routed 291 nets again sat with 23 markers for 15 minutes and was stopped. A stack of such a
+  pass, taken in an ECO run at 4 threads, showed one worker's maze search with every other
+  thread idle; that pass took 17 minutes and then ended, where the same pass at 11 threads had
+  taken 2.7 minutes. The slow passes therefore follow the thread count as well as the layout,
+  and none was reduced to a smaller case. The head's ECO routed to 0 markers in 14 passes and
+  25 minutes, and its passes 5 to 11 ran on one thread, three of them for 4.7 to 6.5 minutes
+  (run record "Top clock shares: leaf moves with every clock buffer loaded").
 - **Top port buffers.** Sign-off finds no port buffer on the 264 rx and cor ports, because
   it reads the partitions through their abstract: the partitions' own port buffers stand
   17.7 to 126.4 um from those die pins. That item is a fault of the command for this
