@@ -202,9 +202,10 @@ gives the clocks no phase relation. A clk_aux<b> may stop only after the STATE r
 branch b stopped, and must run from the wake of branch b until STATE shows it running, as
 the Plumet-TNC interface gives in section Obligations of the radio. clk_ring may be held
 through an rst_n pulse and started after the release, and ring_out and ring_out_frame stay
-0 until it runs, as the bench checks. A stop of clk_ring at any other time, and any stop of
-clk_dsp while the block is out of reset, has not been verified. The SDC's uncertainty
-is 260 ps for setup and 50 ps for hold in every mode, with 5% derates.
+0 until it runs, as the bench checks. clk_ring may stop once the last byte of a frame has
+left ring_out, and start again before the next frame. A stop of clk_dsp while the block is
+out of reset has not been verified. The SDC's uncertainty is 260 ps for setup and 50 ps
+for hold in every mode, with 5% derates.
 
 Every port budget counts from the mean clock arrival at the block's own registers, which
 the SDC gives as the register nearest that mean. The chip's registers that launch an input
@@ -339,7 +340,8 @@ scheme.
 
 In shift mode the tester changes rst_n only between 10 ns and 20 ns after the shift clocks'
 rising edge, counted from the mean clock arrival at the registers, so that its release meets
-recovery and removal at every flop. The bounds that the block's SDC sets on rst_n in each mode
+recovery and removal at every flop. In shift mode an rst_n low pulse lasts at least 8
+cycles of every shift clock. The bounds that the block's SDC sets on rst_n in each mode
 are given in the Plumet-TNC reset scheme, sections Timing targets and Reset in shift mode.
 
 Stopping and restarting a branch

@@ -5,7 +5,8 @@ This document specifies what is seen at the ports of ``plumet_tnc`` and ``tnc_br
 at the registers, fully enough to verify the design from. The function behind the ports,
 the number formats and the stop and restart sequence are in the Plumet-TNC specification.
 Every clocked port is sampled or launched on the rising edge of its clock, and cycle
-numbers count edges of that clock at the named port.
+numbers count edges of that clock at the named port. A signal in cycle k is the value at
+edge k. An input is sampled at edge k, and an output in cycle k is launched at edge k - 1.
 
 
 Top ports
@@ -288,9 +289,9 @@ the slot of sample n - 1 is n - 502, and the newest entry written is at most n +
 504 entries fit in the 512 words with 8 to spare.
 
 A read of aux index i returns 0 without a flag when i < 0. It returns 0 and pulses
-sts_late when sample i has not yet been written. A sample later than the window therefore
-sets the LATE bit of its branch. A sample earlier than the window is not detected and the
-result is then not specified.
+sts_late when sample i has not yet been written. A sample later than the window sets the
+LATE bit of its branch when a read comes before it has been written. A sample earlier than
+the window is not detected and the result is then not specified.
 
 
 Control ports
@@ -530,18 +531,33 @@ sequence ends.
 branch in reset), and both are 0 during a wake or a stop. Ready bit b is the branch's ready
 port, and reads 0 in STOPPED.
 
+A wake opens the root gate at edge c + 4 and releases the branch reset at edge c + 35,
+where c + 3 is the edge at which the RUN write reaches RUN. ready rises at the branch port
+at the fourth clk_dsp edge after the ninth clk_aux edge that follows, or one edge of its
+clock later for each of the two synchronizers on that path that takes a cycle longer. STATE
+shows RUNNING TAPS + 8 cycles after ready rises at the branch port. Branches that wait
+together are restored one at a time, lowest branch first, each in TAPS + 6 cycles, and a
+ring read of a TAP register while a restore reads the taps delays it by one cycle.
+
+STATE shows STOPPED 2 cycles after stopped rises at the branch port. If the stop request
+reaches RUN at edge c + 3 while the solver is solving the branch, the solver abandons the
+solve and STATE shows STOPPED at edge c + 15 if that is later. A request that arrives in the
+solver's final flush of 8 cycles waits only for the flush to end.
+
 **STICKY.** A pulse of sts_late or sts_overflow of branch b sets its bit. Writing 1 clears
 a bit. A set in the same cycle as a clear wins, so no event is lost.
 
 **CONFIG.** The updates code is taken by each branch when it starts (U = 32 << code, 32 to
 256). track_en and track_step apply to every tracker decision made after the write. A
-step of 0 disables tracking.
+step of 0 disables tracking, the clamp included.
 
 **DELAY_b.** The committed delay of branch b. It changes while the branch runs, whenever a
 pending set with a new delay becomes committed. A write is taken only while branch b is in
 STOPPED. The integer field is clamped to 5 to 500, and the mu field is stored as written.
 
-**BLOCKS_b.** Counts the pending sets of branch b that became committed.
+**BLOCKS_b.** Counts the pending sets of branch b that became committed. A pending set
+becomes committed, and BLOCKS_b counts it, at the third clk_dsp edge after the edge that
+samples rx<b>_valid of the block's last sample.
 
 **TAP_b_j.** Committed tap j of branch b in the sample format. A write is taken only while
 branch b is in STOPPED. For j of TAPS or above the register reads 0 and ignores writes.

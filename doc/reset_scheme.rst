@@ -183,7 +183,8 @@ change 10 ns clear of the edge that it is removed against, so removal does not r
 shortest path through the reset tree. The upper limit is the scan inputs' half period. The
 partition's port sees the pin through the top's strip and the AND gate in ``clk_rst_ctrl``,
 which are given 6 ns, so the partition's window ends at 26 ns. The shift constraints of both
-levels set these windows as input delays of ``rst_n`` against every shift clock.
+levels set these windows as input delays of ``rst_n`` against every shift clock. In shift
+mode an ``rst_n`` low pulse lasts at least 8 cycles of every shift clock.
 
 .. list-table:: rst_n in shift mode (40 ns period)
    :header-rows: 1

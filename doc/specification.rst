@@ -466,7 +466,7 @@ one loaded into the branch. With t the solved taps::
     E_first = |t_0|^2 + |t_1|^2
     E_last  = |t_(TAPS-2)|^2 + |t_(TAPS-1)|^2
     total   = Dn * 256 + mn
-    if track_en and (Dc, mc) == (Dn, mn):
+    if track_en and step > 0 and (Dc, mc) == (Dn, mn):
         if   E_last  > 2 E_first and E_last  >= 2^20:  total = total + step
         elif E_first > 2 E_last  and E_first >= 2^20:  total = total - step
         total = clamp(total, 5 * 256, 500 * 256)
@@ -477,7 +477,10 @@ in units of 1/256 sample, and a step of 0 disables tracking.
 The tracker takes no decision from a block collected at another delay than the one in
 force, so it never acts twice on one leak position.
 
-The taps that go live with (D2, m2) describe the leakage at that delay. A leak at lag
+The taps that go live with (D2, m2) are the solved taps moved by the change of delay
+rounded to whole samples. After a step that is not a whole sample they are therefore off
+from the leakage by the rest of the step, up to half a sample. How deeply a leak is
+cancelled in that case, or when it lies between two taps, is not specified. A leak at lag
 D + j moves to tap j - s when the delay grows by s samples. The shift s is the change of
 the total delay between collection and going live, in 1/256 sample, rounded to the nearest
 whole sample::
@@ -599,8 +602,9 @@ measures every share and the whole, and fails when either is exceeded.
      - 8.68 ns, less the recovery time
    * - ``rst_n`` in shift
      - 10 ns to 26 ns after the shift clocks' edge at the port
-     - 6.0 ns from the pin to each partition's port
-     - 40 ns (Plumet-TNC reset scheme, section Reset in shift mode)
+     - None. The partition's window leaves 6.0 ns from the pin to each partition's port.
+     - 40 ns, timed whole from the pin to every flop (Plumet-TNC reset scheme, section
+       Reset in shift mode)
 
 Each partition register arrives within the partition's skew of that partition's mean
 arrival, and the top keeps every mean and its own registers inside its window, so the flat
@@ -615,9 +619,10 @@ pin, 3,255 um away.
 
 The shares of ``rst_n`` are in the constraints of both levels. In func the partition bounds
 its ``rst_n`` port by 8.68 - 6.0 = 2.68 ns, which holds its 2.2 ns and the recovery time, and
-the top bounds the path from the pin to the partitions' ``rst_n`` ports by 6.0 ns. The shift
-shares are in the shift constraints. The flat timing judges both shares as well. The skew
-and insertion shares are targets for each level's clock tree.
+the top bounds the path from the pin to the partitions' ``rst_n`` ports by 6.0 ns. In shift
+only the partition's window is a constraint. The top's 6.0 ns is neither constrained nor
+measured on its own, and the flat timing times the whole path from the pin to every flop.
+The skew and insertion shares are targets for each level's clock tree.
 
 The figures below are from the flat timing of the build at a13e220, both levels after their
 ECO with each level's extracted parasitics (``make flat-timing clock-skew`` in its make
@@ -1095,10 +1100,11 @@ and 1,847 um for branch 3. The aux hops on clk_aux are at most 1,052 um.
 
 Minimum external delays are 0 at both levels. Each scan port is given half the period of
 its chain's clock outside the partition, because it is not registered at the top. In shift
-that is 20 ns of the 40 ns period, which holds the top's 14 ns at the west pins and the wire
-to branch 3, whose ports lie about 3.3 mm from the west pins. ``rst_n`` is asynchronous at both levels and
-is bounded as the Plumet-TNC reset scheme states. ``test_mode`` and ``scan_en`` are held by
-case analysis in each mode.
+that is 20 ns of the 40 ns period. The top's scan ports also take 20 ns outside the block,
+so the partition's 20 ns is no budget that the top keeps. The whole path from the west pins
+is timed at the top through the partition's model and again in the flat timing. ``rst_n``
+is asynchronous at both levels and is bounded as the Plumet-TNC reset scheme states.
+``test_mode`` and ``scan_en`` are held by case analysis in each mode.
 
 The SRAM reads are registered at the macro, so each read path is the macro's access time
 with the 5% derate, the 260 ps uncertainty and about 0.45 ns for the register's setup and
