@@ -20,7 +20,10 @@ The last complete build is that of the head's RTL and flow, `make signoff
 SIGNOFF_FLAGS=--record` at a13e220 (run record "Top clock shares: leaf moves with every clock
 buffer loaded"). The branch was built at 4881d49 from an empty build folder and its ECO run
 again at a13e220 with every figure unchanged, and the top was built again from its clock
-stage. The figures below are from that run unless another run is named. The design is not
+stage. `make signoff SIGNOFF_FLAGS=--record` of cf49c77, whose RTL, constraints and flow are
+those of a13e220, built both levels again from an empty build folder on another machine of
+the same kind and gave every figure of `runs/signoff.csv` again, with every project check
+passing. The figures below are from that run unless another run is named. The design is not
 signed off as a whole. `tnc_branch` is signed off, SIGNOFF PASS in every build and in
 release 1.0's `signoff run --release`. `plumet_tnc` gives SIGNOFF OPEN (28 passed). Its
 layout has 0 router markers and no antenna violation, passes DRC and LVS, meets setup
