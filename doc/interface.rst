@@ -539,10 +539,11 @@ shows RUNNING TAPS + 8 cycles after ready rises at the branch port. Branches tha
 together are restored one at a time, lowest branch first, each in TAPS + 6 cycles, and a
 ring read of a TAP register while a restore reads the taps delays it by one cycle.
 
-STATE shows STOPPED 2 cycles after stopped rises at the branch port. If the stop request
-reaches RUN at edge c + 3 while the solver is solving the branch, the solver abandons the
-solve and STATE shows STOPPED at edge c + 15 if that is later. A request that arrives in the
-solver's final flush of 8 cycles waits only for the flush to end.
+STATE shows STOPPED 2 cycles after stopped rises at the branch port. If the solver is
+solving the branch in the cycle after edge c + 3, or starts it in that cycle, it abandons
+the solve, and STATE shows STOPPED at edge c + 15 (c + 14 if the solve was issuing its
+commit, c + 16 if it started in that cycle), or 2 cycles after stopped rises at the branch
+port if that is later.
 
 **STICKY.** A pulse of sts_late or sts_overflow of branch b sets its bit. Writing 1 clears
 a bit. A set in the same cycle as a clear wins, so no event is lost.
@@ -556,8 +557,8 @@ pending set with a new delay becomes committed. A write is taken only while bran
 STOPPED. The integer field is clamped to 5 to 500, and the mu field is stored as written.
 
 **BLOCKS_b.** Counts the pending sets of branch b that became committed. A pending set
-becomes committed, and BLOCKS_b counts it, at the third clk_dsp edge after the edge that
-samples rx<b>_valid of the block's last sample.
+becomes committed, and BLOCKS_b and DELAY_b change, at the third clk_dsp edge after the edge
+that samples rx<b>_valid of the block's last sample. TAP_b_j changes j + 1 edges later.
 
 **TAP_b_j.** Committed tap j of branch b in the sample format. A write is taken only while
 branch b is in STOPPED. For j of TAPS or above the register reads 0 and ignores writes.

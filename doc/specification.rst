@@ -576,7 +576,8 @@ both levels together, and the one partition is placed four times. Each level clo
 share of them, counted at the partition's ports: the partition from its clk_dsp and
 ``rst_n`` ports to its registers, and the top from its pins to those ports and to its own
 registers. The flat timing of both levels (``make clock-skew`` and ``make flat-timing``)
-measures every share and the whole, and fails when either is exceeded.
+measures every share in func, and the whole in both modes, and fails when either is
+exceeded.
 
 .. list-table:: Shares at the slow corner
    :header-rows: 1
